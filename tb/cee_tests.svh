@@ -1079,6 +1079,38 @@ task automatic test_token_race();
   end
   settle(12000);
 
+  // A burst's last sends are still being hashed when their tokens arrive. Receive is idle and one partition
+  // sends, so every token serves an item, and the reports of the first 15 words are older than the last
+  // word's 64 sends, which must then leave in 64 consecutive slots.
+  write_partition(1, ADDRESS_TICK_PERIOD, 128'd32);
+  for (int k = 0; k < 2; k++) begin
+    logic [127:0] word;
+    longint       first;
+    longint       last;
+    for (int w = 0; w < words_per_group - 1; w++) begin
+      for (int i = 0; i < connections_per_word; i++) word[2 * i +: 2] = ($urandom % 2) ? PHASE_OPEN : PHASE_FIN_SENT;
+      write_word(1, (40 + k) * 16 + w, word);
+    end
+    for (int i = 0; i < connections_per_word; i++) word[2 * i +: 2] = (k == 1 && $urandom % 2) ? PHASE_SYN_SENT : PHASE_CLOSED;
+    write_word(1, (40 + k) * 16 + 15, word);
+    wait_quiet(4000);
+    tx_send_cycles.delete();
+    recording = 1;
+    arm(1, 70 + 90 * k, 64'd1 << (40 + k));
+    for (int g = 0; g < group_count; g++) armed_slot[1][g] = -1;
+    settle(20000);
+    recording = 0;
+    disarm(1, 70 + 90 * k);
+    wait_quiet(200);
+    first = tx_send_cycles[0];
+    last = tx_send_cycles[tx_send_cycles.size() - 1];
+    $display("token_race: burst %0d, %0d sends in %0d slots", k, tx_send_cycles.size(), (last - first + 2) / 2);
+    report_gaps("token_race burst", tx_send_cycles);
+    expect_true(tx_send_cycles.size() == 64 && last - first + 2 == 128,
+                $sformatf("token_race: the last word's 64 sends took %0d slots, one partition alone is served a token per slot",
+                          (last - first + 2) / 2));
+  end
+
   for (int k = 0; k < 5; k++) begin
     answer_sends(1, 10 + k, 16);
     answer_sends(1, 30 + k, 16);
