@@ -234,6 +234,7 @@ A send goes out after the visit that decided it. A segment of that connection
 that arrives in between is checked against the phase the scanner wrote, and does
 not cancel the send. The timeouts of one word are reported together as one
 timeout report that adds their count to the ``timeout`` counter.
+A timeout report is only counted and never appears at the transmit port.
 
 Sends, tokens and the holding queue
 -----------------------------------

@@ -324,7 +324,9 @@ its pin, and that pin register clears ``rx_ready`` and the port handshake
 registers directly. It also clears a four-stage stretch, which holds the
 internal reset low for four cycles after the pin register rises again, so
 even a one-cycle pulse at the pin holds the tree low for longer than the tree
-takes. The stretched reset feeds a two-stage registered tree with one branch
+takes. The stretched reset and the classifier's own branch also clear
+``rx_ready``, so after a one-cycle pulse it cannot rise while the tree is low.
+The stretched reset feeds a two-stage registered tree with one branch
 per partition and one branch for each top unit (classifier, crossbar,
 statistics, configuration). Synthesis keeps every branch register apart, since
 it had merged them into one register that drove all the reset loads (commit
