@@ -265,14 +265,14 @@ Configuration registers
 Top registers, target 0
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-======= ================= ==== ================================================
-Address Name              Bits Function
-======= ================= ==== ================================================
-0       ``local_base``    32   Local address, bits 31:8 compared
-1       ``lport_base``    16   Local port, bits 15:10 compared
-2       ``remote_address`` 32  Remote address
-3       ``remote_port``   16   Remote port
-======= ================= ==== ================================================
+======= ================== ==== ================================================
+Address Name               Bits Function
+======= ================== ==== ================================================
+0       ``local_base``     32   Local address, bits 31:8 compared
+1       ``lport_base``     16   Local port, bits 15:10 compared
+2       ``remote_address`` 32   Remote address
+3       ``remote_port``    16   Remote port
+======= ================== ==== ================================================
 
 Profile SRAM, target 1
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -251,8 +251,10 @@ unrelated later announcement.
 Decisions in the model and RTL
 ------------------------------
 
-The reference model and the RTL settle these points, which the interface
-leaves to the implementation or states only by its outcome:
+The reference model works at descriptor level. It has no slots, tokens,
+holding queue or reset timing, so the slot, token and reset rules are checked
+by the top-level bench alone. The model and the RTL settle these points, which
+the interface leaves to the implementation or states only by its outcome:
 
 * A send takes the counter's present value, and the counter then advances.
   The first send after a counter write therefore carries the value written,
