@@ -6,7 +6,7 @@ TOP_REPORTS    := $(TOP_BUILD)/reports/asap7/cee_top/base
 TOP_CHECKS     := $(TOP_BUILD)/checks
 TOP_PART_VIEWS ?= $(BUILD)/cee_part/abstract
 override TOP_PART_VIEWS := $(abspath $(TOP_PART_VIEWS))
-TOP_CORES      := 6
+TOP_CORES      := 8
 
 # Yosys maps every flop to DFFHQx4, which has no scan twin, and the platform
 # bans every scan flop and clock gate. The platform overwrites this list, so it
@@ -49,8 +49,15 @@ top-finish: $(TOP_RESULTS)/6_final.gds
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_RTL_FILES) $(TOP_PART_LIBS) $(TS)/design.mk $(TS)/corners.mk $(TS)/synthesis.mk $(TS)/command.txt
 	$(top_orfs) do-yosys-canonicalize do-yosys
 
-$(TOP_RESULTS)/1_synth.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_SRC)/constraints/cee_top.func.sdc
-	cp $(TOP_SRC)/constraints/cee_top.func.sdc $(TOP_RESULTS)/1_2_yosys.sdc
+# The flow's SDC leaves scan_en free. On a net held constant repair_design
+# inserts no buffer, and scan_en reached its 11,288 pins unbuffered. The tree
+# step reads the whole SDC again for the port budgets.
+TOP_SCAN_CASE := ^set_case_analysis 0 \[get_ports scan_en\]$$
+TOP_FLOW_SDC  := $(call stamp_text,$(TOP_BUILD)/settings/flow_sdc.txt,'scan_en free in the flow SDC')
+
+$(TOP_RESULTS)/1_synth.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_SRC)/constraints/cee_top.func.sdc $(TOP_FLOW_SDC)
+	grep -q '$(TOP_SCAN_CASE)' $(TOP_SRC)/constraints/cee_top.func.sdc
+	grep -v '$(TOP_SCAN_CASE)' $(TOP_SRC)/constraints/cee_top.func.sdc > $(TOP_RESULTS)/1_2_yosys.sdc
 	$(top_orfs) do-1_synth
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_PART_LEF) $(TS)/floorplan.mk \
