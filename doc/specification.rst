@@ -386,6 +386,43 @@ top is 271.188 x 339.930 um, no longer near square: its height is 1.25 times
 its width. We accept this, because the plan's near-square die rested on a
 partition outline that cannot be routed on M1 to M5.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 439cff4. No file under ``rtl/`` has changed since,
+and the routed partition and the top are built from it. The five cases of the
+second plan review needed no change at freeze: each is shown by its bench test,
+which fails on a copy of the RTL with the case put back (section Second review
+of the design review).
+
+At freeze the partition's standard cells take 4,924 um2 placed and 5,293 um2
+routed, with the tree and hold buffers (``make part-check-floorplan`` on the
+placed database and ``make targets`` on the routed one of 3ba94f2). The SRAMs
+and their halos take 7,868 um2 of the 17,319 um2 core. With the width kept,
+54% gives these outlines, computed from the measured areas:
+
+The top's own cells take 5,740 um2 of the spine's 9,392 um2 of rows when
+placed on the routed partition's views, 61.1% (read from the placed database
+of d1ca8fe). At 54% they need 10,630 um2 of rows, which a spine about 4.6 um
+taller gives, so its 55 um become 60 um:
+
+========= ======================= ================ ======================
+Level     Area at 54%             Free core        Outline
+========= ======================= ================ ======================
+cee_part  4,924 um2 placed        9,119 um2        129.600 x 140.130 um
+cee_part  5,293 um2 routed        9,802 um2        129.600 x 145.530 um
+cee_top   5,740 um2 placed and    10,630 um2 of    271.188 x 340.200 um
+          the first partition     spine rows
+          row
+cee_top   the same and the        10,630 um2 of    271.188 x 351.000 um
+          second partition row    spine rows
+========= ======================= ================ ======================
+
+The built partition of 129.600 x 142.560 um lies between its two rows, at
+52.1% placed and 56.0% routed. Its height is set by the 52 um band that carries
+the east-west wiring, so we keep it. The built top of 271.188 x 339.930 um
+keeps the 55 um spine, at 61.1%.
+
 Pins
 ----
 
