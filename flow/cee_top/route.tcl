@@ -9,3 +9,12 @@ set_global_routing_layer_adjustment M4 0.15
 set_global_routing_layer_adjustment M5 0.15
 set_global_routing_layer_adjustment M6 0.10
 set_global_routing_layer_adjustment M7 0.10
+
+# HOLD AT GLOBAL ROUTING
+# Hold repair against the global router's estimates met 1,264 endpoints, up
+# to 142 ps, where the tree's repair had left 11 ps, and its buffers kept the
+# incremental reroute turning for over half an hour. The repair here is setup
+# only, and hold keeps the tree step's repair.
+proc ::repair_timing_helper {args} {
+  log_cmd repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+}
