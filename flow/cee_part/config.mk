@@ -68,7 +68,14 @@ export POST_GLOBAL_PLACE_TCL = $(PART_SRC)/flow/cee_part/place.tcl
 export POST_DETAIL_PLACE_TCL = $(PART_SRC)/flow/cee_part/placed.tcl
 
 # CLOCK TREE
-export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+# The tree builder takes the clock gates as macro sinks and clustered them
+# four at a time within 168 um, so that one leaf fed gates in both SRAM
+# channels and the second got its clock 200 ps after the first. Clusters of
+# gates now stay within 20 um, and gated branches are balanced with the free
+# ones.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -balance_levels \
+                                -macro_clustering_max_diameter 20 -macro_clustering_size 4 \
+                                -buf_list BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL            = $(PART_SRC)/flow/cee_part/clock.tcl
 export POST_CTS_TCL           = $(PART_SRC)/flow/cee_part/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -76,11 +83,10 @@ export HOLD_SLACK_MARGIN      = 6
 export SETUP_SLACK_MARGIN     = 0
 
 # ROUTING
-# Global routing runs without its own repair. On its estimates the tree's
-# -46 ps read as -228 ps, and hold repair against them added about four
-# buffers a minute for 587 endpoints. Repair follows detailed routing, on
-# extracted parasitics, as an ECO.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Global routing repairs slew and setup on its own estimates. Without that
+# repair the routed partition kept 1,219 pins over the slew limit and missed
+# setup by 516 ps. Hold is left to the tree's repair (route.tcl).
+export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_GLOBAL_ROUTE_TCL = $(PART_SRC)/flow/cee_part/route.tcl
 export GLOBAL_ROUTE_ARGS    = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 

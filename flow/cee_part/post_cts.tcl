@@ -9,10 +9,18 @@ read_sdc $::env(PART_FUNC_SDC)
 estimate_parasitics -placement
 
 # SRAM USEFUL SKEW
-sram_clock_skew 40.0
-estimate_parasitics -placement
+# Nets within 30 um, four tries each, slew at the pin under 80 ps.
+sram_clock_skew 30.0 4 80.0
 report_clock_skew
 report_clock_latency -include_internal_latency
+
+# SLEW REPAIR
+# A fifth of margin on slew and load, since the routed wires of the position
+# selects came out longer than the placement's estimates.
+set_dont_use $::env(DONT_USE_CELLS)
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+detailed_placement
+estimate_parasitics -placement
 
 # TIMING REPAIR
 repair_timing_helper

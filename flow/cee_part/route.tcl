@@ -8,3 +8,11 @@ set_global_routing_layer_adjustment M2 0.15
 set_global_routing_layer_adjustment M3 0.10
 set_global_routing_layer_adjustment M4 0.10
 set_global_routing_layer_adjustment M5 0.10
+
+# HOLD AT GLOBAL ROUTING
+# Hold repair against the global router's estimates added about four buffers
+# a minute for 587 endpoints, so the repair here is setup only, and hold
+# keeps the tree step's repair.
+proc ::repair_timing_helper {args} {
+  log_cmd repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+}

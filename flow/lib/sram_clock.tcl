@@ -68,10 +68,13 @@ proc sram_clock_attach {} {
 # SRAM USEFUL SKEW
 # An SRAM's read data leaves 240 ps after its clock, and its nearest leaf
 # clocks it later than most registers, so the read paths miss while the
-# address and write paths keep slack. Each SRAM moves to the ungated clock
-# net within reach whose arrival comes closest to splitting the difference.
+# address and write paths keep slack. Each SRAM tries the ungated clock nets
+# within reach whose drivers come closest to splitting the difference, and
+# keeps the one whose arrival at its own pin, wire included, comes closest.
+# A step that judged nets by their drivers alone put one SRAM on a trunk
+# 80 um away, whose wire then carried 231 ps and 0.52 ns of slew.
 # Needs the SDC and parasitics loaded.
-proc sram_clock_skew {reach} {
+proc sram_clock_skew {reach tries slew_limit} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set nets {}
@@ -101,23 +104,39 @@ proc sram_clock_skew {reach} {
       puts [format "sram clock: %s stays, input slack %.1f ps, read slack %.1f ps" $name $input_slack $output_slack]
       continue
     }
+
     set iterm [$inst findITerm clk]
     set box [$iterm getBBox]
-    set arrival [get_property [get_pins $name/clk] arrival_max_rise]
+    set clock_pin [get_pins $name/clk]
+    set original [$iterm getNet]
+    set arrival [get_property $clock_pin arrival_max_rise]
     set target [expr {$arrival - $shift}]
-    set best {}
+    set candidates {}
     foreach entry $nets {
       lassign $entry net x y net_arrival
+      if {$net eq $original} continue
       if {abs($x - [$box xMin]) + abs($y - [$box yMin]) > $reach * $dbu} continue
-      set error [expr {abs($net_arrival - $target)}]
-      if {$best eq "" || $error < [lindex $best 1]} {
-        set best [list $net $error $net_arrival]
+      lappend candidates [list $net [expr {abs($net_arrival - $target)}]]
+    }
+    set candidates [lrange [lsort -real -index 1 $candidates] 0 [expr {$tries - 1}]]
+
+    set best [list $original [expr {abs($arrival - $target)}] $arrival]
+    foreach entry $candidates {
+      set net [lindex $entry 0]
+      $iterm disconnect
+      $iterm connect $net
+      estimate_parasitics -placement
+      set pin_arrival [get_property $clock_pin arrival_max_rise]
+      set pin_slew [get_property $clock_pin slew_max_rise]
+      puts [format "sram clock: %s tries %s, %.1f ps, slew %.1f ps" $name [$net getName] $pin_arrival $pin_slew]
+      if {$pin_slew < $slew_limit && abs($pin_arrival - $target) < [lindex $best 1]} {
+        set best [list $net [expr {abs($pin_arrival - $target)}] $pin_arrival]
       }
     }
-    if {$best eq ""} continue
     $iterm disconnect
     $iterm connect [lindex $best 0]
-    puts [format "sram clock: %s to %s, driver at %.1f ps for a target of %.1f ps (was %.1f), input slack %.1f ps, read slack %.1f ps" \
+    estimate_parasitics -placement
+    puts [format "sram clock: %s on %s at %.1f ps for a target of %.1f ps (was %.1f), input slack %.1f ps, read slack %.1f ps" \
       $name [[lindex $best 0] getName] [lindex $best 2] $target $arrival $input_slack $output_slack]
   }
 }
