@@ -39,3 +39,7 @@ cee_top,top on the taller partition's tree views,cts,-99.2,-413.8,5.6,,,,cee_top
 cee_top,top on the taller partition's tree views,grt,-29.4,-209.9,,0,,,cee_top_taller.rst
 cee_top,top detailed routing (first pass),route,,,,,40722,,cee_top_taller.rst
 cee_part,ECO repair and whole reroute (variant eco),route,-939.8,-939561.4,-60.8,,1,,cee_part_routed.rst
+cee_part,clock step and repair at placement and global routing (aceeb84),place,-15.4,-25.8,,,,,cee_part_clock_step.rst
+cee_part,clock step and repair at placement and global routing (aceeb84),cts,-80.7,-6924.0,4.8,,,,cee_part_clock_step.rst
+cee_part,clock step and repair at placement and global routing (aceeb84),grt,-176.0,-28312.4,,0,,,cee_part_clock_step.rst
+cee_part,clock step and repair at placement and global routing (aceeb84),route,-213.1,-46627.1,-40.8,0,0,,cee_part_clock_step.rst
