@@ -79,3 +79,39 @@ What is left
   macro sink.
 * The worst hold path is the scan input to the key registers, an input port
   path whose budget the hold repair did not meet.
+
+Sign-off
+--------
+
+The whole sign-off ran on this database (``signoff run signoff/cee_part.toml
+-j 6 --record`` at b2673d9, the flow of aceeb84)::
+
+  SIGNOFF FAIL cee_part (not signed off): 23 passed; failed: ir; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The IR check failed only because its pending row had nothing left to cover:
+the drop is 0.79% against 0.8%, where the first route dropped 2.44%. We
+removed the row.
+
+============== ================================ ================================
+Check          First route (3ba94f2)            This run
+============== ================================ ================================
+slack          setup -516 ps SS, 3,238          setup -213 ps SS (1,130
+               endpoints; hold -182 ps          endpoints), -39 ps TT; hold -29
+                                                ps SS, -41 ps FF
+electrical     1,219 slew pins, worst 1.53 ns   194 slew pins, worst 0.58 ns;
+                                                four scan ports without a buffer
+clocks         port skew 242 ps                 port skew 91 ps (limit 42 ps)
+ir             2.44%                            0.79% (limit 0.8%)
+power          34.4 mW                          35.2 mW
+cell area      5,290 um2                        5,396 um2
+============== ================================ ================================
+
+The four scan ports without a buffer (``scan_in[1]``, ``scan_out[0]``,
+``scan_out[2]``, ``scan_out[8]``) are new. The setup repair at placement
+reports four buffers removed, which most likely were those ports' buffers. We
+have not checked this in the database. The repair can be told to keep
+buffers (``-skip_buffer_removal``).
+
+The mutant check passed with three survivors, numbers 12, 24 and 29 of this
+run: a segment qualifier of the reply decision, one bit of the tick counter's
+decrement, and the bank 3 visit-write address select.
