@@ -10,13 +10,13 @@ partition `cee_part` and 23 SRAM macros.
 
 ![Routed partition](runs/cee_part_routed.png)
 
-The design is **not signed off**. The partition is routed to GDS and has run
-the whole sign-off: DRC, LVS, equivalence, the RTL match, the gate-level bench
-and mutants pass, and slack, slew, clock skew at the ports and static IR drop
-fail (`runs/cee_part_routed.rst`). The top is placed, its clock tree built and
-globally routed with no overflow on the partition's tree-stage views, and its
-detailed routing had not finished at this commit. The misses are listed in
-`signoff/pending` and at the end.
+The design is **not signed off**. The RTL is frozen at 439cff4. The partition
+is routed to GDS and has run the whole sign-off on its second route: DRC, LVS,
+equivalence, the RTL match, the gate-level bench, IR drop (0.79%) and mutants
+pass, and slack, slew and clock skew at the ports stay open
+(`runs/cee_part_clock_step.rst`). The top is being rebuilt on that route's
+views; the state of its routing and sign-off is given below. The misses are
+listed in `signoff/pending` and at the end.
 
 ## Targets and results
 
@@ -28,12 +28,15 @@ detailed routing had not finished at this commit. The misses are listed in
 | Send rate of one partition alone | 595.2 Mpps at queue depths 4 to 7 | 2,048 sends in 2,048 slots at each depth | `tests/unit/part/part_check.py --scenario rate` |
 | Coverage | 90% of lines and branches | passed | `signoff run signoff/cee_top.toml --only coverage` |
 | Mutants | 85% of 30 and 70% of 20 caught | 30 of 30 and 20 of 20 | `signoff run signoff/cee_top.toml --only mutants` at 1f03586 |
-| Partition sign-off | SIGNOFF PASS | FAIL: 23 checks pass; slack, electrical, clocks, ir fail | `signoff run signoff/cee_part.toml` at 3ba94f2, `runs/cee_part_routed.rst` |
-| Clock, partition, routed | 840 ps at SS and FF, setup and hold | setup -516 ps at SS (3,238 endpoints), hold -182 ps | same run |
-| Clock, partition, tree | 840 ps at SS | -46.3 ps setup, +6.1 ps hold (-2.85 ps on the 138.24 um outline) | `runs/cee_part_band.rst` |
+| Partition sign-off | SIGNOFF PASS | FAIL: 23 checks pass; slack, electrical and clocks open | `signoff run signoff/cee_part.toml` at b2673d9 (flow of aceeb84), `runs/cee_part_clock_step.rst` |
+| Clock, partition, routed | 840 ps at SS and FF, setup and hold | setup -213 ps at SS (1,130 endpoints), -39 ps at TT; hold -29 ps at SS, -41 ps at FF | same run (first route: -516 ps, -182 ps) |
+| Clock, partition, placed | within about 5% (-42 ps) at SS | -15.4 ps after the placement repair | `make part-place` at aceeb84, `runs/cee_part_clock_step.rst` |
+| Clock, partition, tree | 840 ps at SS | -80.7 ps setup, +4.8 ps hold | same record |
 | Partition global routing | no overflow | 0 | same record |
-| Partition utilization | 54% | 52.1% placed, 56.0% routed, on 129.6 x 142.56 um | `make part-check-floorplan`, `make targets` |
-| Static IR drop, partition | at most 0.8% | 2.44% VDD, 2.40% VSS | partition sign-off |
+| Partition utilization | 54% | 52.1% placed, 57.1% routed (5,396 um2 of 9,451), on 129.6 x 142.56 um | `make part-check-floorplan` at aceeb84, partition sign-off cell area |
+| Static IR drop, partition | at most 0.8% | 0.79% | partition sign-off at b2673d9 |
+| Clock skew at the partition ports | at most 42 ps | 91 ps at SS (903 of 6,729 port registers over) | same run |
+| Slew | at most 320 ps | 194 pins over at SS, worst 0.58 ns | same run |
 | Plain channels | at most 12 um | 11.976 um | `make top-check-floorplan` |
 | Keep-out | 20 x 20 um with a 2 um halo, no cells, no M1 to M4 | no cells or low-metal shapes at placement | `make top-check-floorplan` |
 | SLVT share | at most 32% of cells | 10.1% in the routed partition | `make targets` |
@@ -69,22 +72,17 @@ integration notes in `doc/integration.rst`. Run records are in `runs/`.
 
 ## Open work
 
-- Partition timing after routing: the SRAMs' read paths start late, because
-  the useful-skew step hung each SRAM clock on an early net up to 80 um away,
-  and one leaf of the tree joins clock gates in both channels, so a gate in
-  the second channel is clocked 200 ps late. The ECO stage (`make part-eco`)
-  buffers the SRAM clocks and its repair took setup from -516 to -189 ps, but
-  routing its 3,500 touched nets failed, and routing the whole block again
-  left setup at -940 ps, so the signed-off database is the one without it
-  (`runs/cee_part_routed.rst`). Both causes belong in the
-  clock step.
-- Partition IR drop is 2.44% against 0.8%, worst at the clock buffers in the
-  13 um channels, which hold one M3 and one M4 strap each.
-- The top has been placed, given its tree and globally routed with no
-  overflow on the partition's tree-stage views; its detailed routing had not
-  finished at this commit, so it has no GDS, and its sign-off, flat timing
-  (`make flat-timing`), the IR sum of both levels (`make ir-sum`) and the
-  top's scan flush on a routed netlist have not run (`runs/cee_top_taller.rst`).
+- Partition timing after routing: setup misses by 213 ps at SS on the path
+  from a bitmap SRAM's read data to the reply register, which reads the phase
+  and builds the reply in one cycle. The placement repair closes it to -15 ps
+  on ideal clocks, and the clock tree and the routed wires take the rest. Hold
+  misses by 29 to 41 ps at the scan and key-register inputs, and port skew is
+  91 ps. The second route's clock step took setup from -516 ps and hold from
+  -193 ps (`runs/cee_part_clock_step.rst`).
+- Four partition scan ports lost their port buffers, most likely to the
+  placement repair's buffer removal.
+- The top on the second route's views is being routed; see the top rows of
+  the table for what has run.
 - The partition is 129.6 x 142.56 um and the top 271.188 x 339.930 um, against
   the planned 135 x 117 and 282 x 289 um. The SRAMs block M1 to M4 and M5
   runs north and south, so the partition needs a 52 um band above the macros
