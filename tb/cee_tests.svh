@@ -248,6 +248,25 @@ task automatic test_workload();
              "workload below one descriptor per slot (595.2 Mpps) in a direction");
 endtask
 
+// LONG TICK PERIODS
+// The partition must not have ticked since reset, so that its first tick reads slot 0. That slot holds a group of
+// CLOSED connections, and a tick in any of these windows would show as SYNs that no visit expects and as words
+// read back in SYN_SENT. Each period is far longer than its window, with one high bit and a few low bits set,
+// so a decrement that loses the high bit ticks inside the window.
+task automatic long_tick_periods(int partition, int group);
+  write_partition(partition, ADDRESS_WHEEL + 0, {64'd0, 64'd1 << group});
+  for (int high_bit = 16; high_bit < 24; high_bit++) begin
+    write_partition(partition, ADDRESS_TICK_PERIOD, 128'((1 << high_bit) + 64));
+    wait_quiet(200);
+    wait_cycles(300);
+    write_partition(partition, ADDRESS_TICK_PERIOD, 128'd0);
+  end
+  write_partition(partition, ADDRESS_WHEEL + 0, 128'd0);
+  read_group(partition, group);
+  wait_quiet(2000);
+  $display("long tick periods: partition %0d did not tick within 300 cycles of periods 2^16 + 64 to 2^23 + 64", partition);
+endtask
+
 // ONE PARTITION SENDING ALONE
 task automatic test_send_alone();
   longint first;
@@ -273,6 +292,7 @@ task automatic test_send_alone();
   $display("send_alone: %0d sends in %0d cycles, %.1f Mpps", count, last - first + 2, mpps(count, last - first + 2));
   report_gaps("send_alone transmit", tx_send_cycles);
   expect_true(count == 2048, "send_alone: 2,048 sends expected");
+  long_tick_periods(3, 5);
   finish_run(reaches_slot_rate(count, last - first + 2),
              $sformatf("one partition sending alone reached %.1f Mpps, below 595.2", mpps(count, last - first + 2)));
 endtask
