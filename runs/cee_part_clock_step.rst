@@ -115,3 +115,5 @@ buffers (``-skip_buffer_removal``).
 The mutant check passed with three survivors, numbers 12, 24 and 29 of this
 run: a segment qualifier of the reply decision, one bit of the tick counter's
 decrement, and the bank 3 visit-write address select.
+A check added to the bench afterwards (1147707) catches 24. We found no input
+that shows 12 or 29, and both stand in ``signoff/pending`` with the reasoning.
