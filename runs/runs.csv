@@ -43,3 +43,5 @@ cee_part,clock step and repair at placement and global routing (aceeb84),place,-
 cee_part,clock step and repair at placement and global routing (aceeb84),cts,-80.7,-6924.0,4.8,,,,cee_part_clock_step.rst
 cee_part,clock step and repair at placement and global routing (aceeb84),grt,-176.0,-28312.4,,0,,,cee_part_clock_step.rst
 cee_part,clock step and repair at placement and global routing (aceeb84),route,-213.1,-46627.1,-40.8,0,0,,cee_part_clock_step.rst
+cee_top,top on the partition's second route (cff8d63),cts,-77.0,-399.0,5.5,,,,cee_top_second_route.rst
+cee_top,top on the partition's second route (cff8d63),grt,-52.9,-111.9,,0,,,cee_top_second_route.rst
