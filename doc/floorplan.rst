@@ -195,14 +195,19 @@ cee_part  Placement at 135 x 117 um                 4,638      6,881      67%
 cee_part  Placement at 143.424 x 124.200 um         4,589      8,808      52.1%
 cee_part  Placement at 129.600 x 142.560 um         4,924      9,451      52.1%
 cee_part  Routed at 129.600 x 142.560 um            5,293      9,451      56.0%
+cee_part  Second route at 129.600 x 142.560 um      5,396      9,451      57.1%
 cee_top   Placement on the partition's first        6,117      10,795     57%
           abstract
+cee_top   Placement on the second route's views     5,745      9,392      61.2%
 ========= ========================================= ========== ========== ===========
 
-The last two partition rows are from ``make part-check-floorplan`` on the
-placed database of 9a1df95 and ``make targets`` on the routed one of 3ba94f2
+The second route's row is the cell area of its sign-off run (b2673d9), and
+the top's last row is from ``make top-utilization`` on its placed database
+of aceeb84 (taps included). The two partition rows before it are from ``make
+part-check-floorplan`` on the placed database of 9a1df95 and ``make targets``
+on the routed one of 3ba94f2
 (run records *Partition reply station, local bank logic and a taller outline*
 and *First routed partition and its sign-off*). The others are from the run
-record *Partition outline from the first synthesis* (``make part-place`` and ``make part-check-floorplan``), and the
-top row from the record of its placement. Utilization after the clock tree,
-hold repair and routing is not measured yet.
+record *Partition outline from the first synthesis* (``make part-place`` and
+``make part-check-floorplan``), and the first top row from the record of its
+placement. The routed rows include the tree, hold and repair buffers.

@@ -176,12 +176,13 @@ Known limits
 ------------
 
 * The partition is routed and has run the whole sign-off, which it fails on
-  slack, slew, port skew and IR drop (run record *First routed partition and
-  its sign-off*). Not measured yet: the routed top, flat timing with extracted
-  parasitics across both levels, and the top's IR drop, DRC, LVS and power.
-* The top was built on partition views written from the partition's tree, so
-  every top figure that crosses a partition edge is an estimate. The views
-  that ``make part-abstract`` now writes come from the routed partition.
+  slack, slew and port skew, while its IR drop passes at 0.79% (run record
+  *Partition clock step and repair, second route*). Not measured yet: flat
+  timing with extracted parasitics across both levels, and the top's IR drop,
+  DRC, LVS and power.
+* The top is built on the views that ``make part-abstract`` writes from the
+  routed partition, one corner per session (run record *Top on the
+  partition's second route*).
 * The IR feed points in the top's sign-off configuration are written from the
   floorplan database by ``make top-ir-sources`` and must be written again
   whenever the die changes.

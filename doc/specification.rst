@@ -401,27 +401,27 @@ placed database and ``make targets`` on the routed one of 3ba94f2). The SRAMs
 and their halos take 7,868 um2 of the 17,319 um2 core. With the width kept,
 54% gives these outlines, computed from the measured areas:
 
-The top's own cells take 5,740 um2 of the spine's 9,392 um2 of rows when
-placed on the routed partition's views, 61.1% (read from the placed database
-of d1ca8fe). At 54% they need 10,630 um2 of rows, which a spine about 4.6 um
-taller gives, so its 55 um become 60 um:
+The top's own cells take 5,745 um2 of the spine's 9,392 um2 of rows when
+placed on the routed partition's views, 61.2% (``make top-utilization`` on the
+placed database of aceeb84, taps included). At 54% they need 10,639 um2 of
+rows, which a spine about 4.6 um taller gives, so its 55 um become 60 um:
 
 ========= ======================= ================ ======================
 Level     Area at 54%             Free core        Outline
 ========= ======================= ================ ======================
 cee_part  4,924 um2 placed        9,119 um2        129.600 x 140.130 um
 cee_part  5,293 um2 routed        9,802 um2        129.600 x 145.530 um
-cee_top   5,740 um2 placed and    10,630 um2 of    271.188 x 340.200 um
+cee_top   5,745 um2 placed and    10,639 um2 of    271.188 x 340.200 um
           the first partition     spine rows
           row
-cee_top   the same and the        10,630 um2 of    271.188 x 351.000 um
+cee_top   the same and the        10,639 um2 of    271.188 x 351.000 um
           second partition row    spine rows
 ========= ======================= ================ ======================
 
 The built partition of 129.600 x 142.560 um lies between its two rows, at
 52.1% placed and 56.0% routed. Its height is set by the 52 um band that carries
 the east-west wiring, so we keep it. The built top of 271.188 x 339.930 um
-keeps the 55 um spine, at 61.1%.
+keeps the 55 um spine, at 61.2%.
 
 Pins
 ----

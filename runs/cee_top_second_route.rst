@@ -50,7 +50,7 @@ balances the partitions' insertion and leaves -77.0 ps.
 
 The picture is the top after global routing (``make top-picture
 TOP_PICTURE_STAGE=5_1_grt``): the partitions' outlines, the SRAMs in orange,
-the keep-out in red, and the spine's rows nearly full of cells (61.1% at
+the keep-out in red, and the spine's rows nearly full of cells (61.2% at
 placement, before the tree and repair buffers).
 
 .. image:: cee_top_grt.png

@@ -130,3 +130,10 @@ top-ir-sources: $(TOP_RESULTS)/2_floorplan.odb $(TF)/cee_top/ir_sources.tcl $(TF
 top-timing-place: $(TOP_RESULTS)/3_place.odb $(TF)/cee_top/report_timing.tcl
 	$(call top_run,$(TF)/cee_top/report_timing.tcl,3_6_timing,STAGE_ODB=3_place.odb STAGE_SDC=3_place.sdc \
 	  TIMING_REPORT=$(TOP_REPORTS)/place_timing.rpt)
+
+# UTILIZATION
+# make top-utilization TOP_UTILIZATION_STAGE=3_place
+TOP_UTILIZATION_STAGE ?= 3_place
+.PHONY: top-utilization
+top-utilization: $(TOP_RESULTS)/$(TOP_UTILIZATION_STAGE).odb flow/cee_top/utilization.tcl
+	UTILIZATION_ODB=$< openroad -no_init -no_splash -threads 1 -exit flow/cee_top/utilization.tcl
