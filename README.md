@@ -14,8 +14,12 @@ The design is **not signed off**. The RTL is frozen at 439cff4. The partition
 is routed to GDS and has run the whole sign-off on its second route: DRC, LVS,
 equivalence, the RTL match, the gate-level bench, IR drop (0.79%) and mutants
 pass, and slack, slew and clock skew at the ports stay open
-(`runs/cee_part_clock_step.rst`). The top is being rebuilt on that route's
-views; the state of its routing and sign-off is given below. The misses are
+(`runs/cee_part_clock_step.rst`). The top has been rebuilt on that route's
+views, placed, given its tree and globally routed with no overflow. Its
+detailed routing stood at 387 violations after eight optimization passes at
+this commit, nearly all where the north arm meets the spine beside the
+monitor keep-out, so the top has no GDS or sign-off yet
+(`runs/cee_top_second_route.rst`). The misses are
 listed in `signoff/pending` and at the end.
 
 ## Targets and results
@@ -42,8 +46,10 @@ listed in `signoff/pending` and at the end.
 | SLVT share | at most 32% of cells | 10.1% in the routed partition | `make targets` |
 | Scan chains | at most 500 flops | partition 20 chains of 326 to 337, top 28 own chains up to 402, all flushed in simulation | `make part-scan-flush`, `make top-scan-flush` on the placed databases |
 | Four-state reset | no control output unknown after reset | known from cycle 1 at the top ports and cycle 4 at the partition ports | `make xstate` |
-| Cells | about 25,000 a partition, 15,000 top | 29,011 partition synthesis; top 35,784 after global routing | sign-off figure `synth_cells`, flow reports |
-| Top timing, flat timing, top IR, top DRC and LVS | the specification's limits | not measured: the top was not routed to GDS in this round | |
+| Cells | about 25,000 a partition, 15,000 top | 29,011 partition synthesis; top 32,072 movable cells after global routing on the second route's views | sign-off figure `synth_cells`, the legalizer's count in the top's global routing log |
+| Clock, top, tree and global routing | 840 ps at SS | -77.0 ps setup and +5.5 ps hold after the tree; -52.9 ps after global routing, 0 overflow | `make top-finish` at aceeb84, `runs/cee_top_second_route.rst` |
+| Clock, top, placed | within about 5% (-42 ps) at SS | -124.6 ps on ideal clocks, at the partitions' reset and scan inputs | `make top-timing-place` |
+| Top timing, flat timing, top IR, top DRC and LVS | the specification's limits | not measured: the top's detailed routing had not finished at this commit | |
 
 ## Using the repository
 
@@ -81,8 +87,16 @@ integration notes in `doc/integration.rst`. Run records are in `runs/`.
   -193 ps (`runs/cee_part_clock_step.rst`).
 - Four partition scan ports lost their port buffers, most likely to the
   placement repair's buffer removal.
-- The top on the second route's views is being routed; see the top rows of
-  the table for what has run.
+- The top's detailed routing converges slowly where the north arm's buses
+  enter the spine beside the monitor keep-out (x 120 to 160 um, y 160 to 180
+  um held 748 of the 788 violations after the fifth pass). The spine's rows
+  are 61.2% full at placement against the 54% that the specification sizes
+  for, and a spine about 5 um taller gives 54%. Without a routed top, its
+  sign-off, flat timing (`make flat-timing`), the IR sum of both levels
+  (`make ir-sum`) and the top's scan flush on a routed netlist have not run.
+- The placed top misses by 124.6 ps on ideal clocks at the partitions' reset
+  and scan inputs, because the partition's view counts its 229 ps of clock
+  insertion there; the tree leaves -77.0 ps.
 - The partition is 129.6 x 142.56 um and the top 271.188 x 339.930 um, against
   the planned 135 x 117 and 282 x 289 um. The SRAMs block M1 to M4 and M5
   runs north and south, so the partition needs a 52 um band above the macros
