@@ -88,7 +88,7 @@ integration notes in `doc/integration.rst`. Run records are in `runs/`.
 - Four partition scan ports lost their port buffers, most likely to the
   placement repair's buffer removal.
 - The top's detailed routing converges slowly where the north arm's buses
-  enter the spine beside the monitor keep-out (x 120 to 160 um, y 160 to 180
+  enter the spine beside the monitor keep-out (x 120 to 180 um, y 160 to 180
   um held 748 of the 788 violations after the fifth pass). The spine's rows
   are 61.2% full at placement against the 54% that the specification sizes
   for, and a spine about 5 um taller gives 54%. Without a routed top, its
