@@ -69,6 +69,6 @@ The router's report after the fifth pass (``5_route_drc.rpt-5.rpt``) places
 180 um: where the north arm's side B buses enter the spine, beside and over the
 monitor keep-out, which blocks M1 to M4 from x 155.4 um. The kinds are
 end-of-line keep-out (297), shorts (183), metal spacing (172), end-of-line
-spacing (67) and cut spacing (58). Later passes left 303 (tenth) and 150
-(thirteenth), about ten minutes each, and routing was still running when the
+spacing (67) and cut spacing (58). Later passes left 303 (tenth), 150
+(thirteenth) and 111 (fourteenth), about ten minutes each, and routing was still running when the
 session ended, so the top has no routed database.

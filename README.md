@@ -16,7 +16,7 @@ equivalence, the RTL match, the gate-level bench, IR drop (0.79%) and mutants
 pass, and slack, slew and clock skew at the ports stay open
 (`runs/cee_part_clock_step.rst`). The top has been rebuilt on that route's
 views, placed, given its tree and globally routed with no overflow. Its
-detailed routing stood at 150 violations after thirteen optimization passes at
+detailed routing stood at 111 violations after fourteen optimization passes at
 this commit, nearly all where the north arm meets the spine beside the
 monitor keep-out, so the top has no GDS or sign-off yet
 (`runs/cee_top_second_route.rst`). The misses are
