@@ -99,5 +99,6 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # FINISHING
 export SKIP_REPORT_METRICS = 1
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final.tcl
-# The partition's layout comes from its own GDS.
-export ADDITIONAL_GDS       = $(TOP_PART_GDS)
+# The partition's layout comes from a copy of its GDS with its via cells
+# renamed (part_gds.py).
+export ADDITIONAL_GDS       = $(TOP_MERGE_GDS)

@@ -21,18 +21,22 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 4.4 -pitch 12.0 -offset 3.0
+# M8 carries the current from the bump columns across the die, twice as dense as the first grid, which
+# dropped 1.7% at the east edge 34 um from the last VDD column.
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.4 -pitch 6.0 -offset 1.5
 
-# M9 straps
-# One strap runs under each column of bumps, as wide as half the pad, so that every pad lands on its own
-# rail's strap along its full height.
-set strap_width [expr {$bump_pad / 2.0}]
+# M9 STRAPS
+# Five straps run under each column of bumps, so that every pad lands on its own rail's straps along its
+# full height. Each is 1.6 um wide, since M9.W.5 allows at most 2 um.
+set strap_width 1.6
+set strap_pitch 3.0
 lassign [bump_grid $die_width $die_height] bump_columns bump_rows pitch_x pitch_y
 puts [format "cee_top bumps: %d x %d a rail, pitch %.3f x %.3f um" $bump_columns $bump_rows $pitch_x $pitch_y]
-add_pdn_stripe -grid top -layer M9 -nets VDD -width $strap_width -pitch $pitch_x \
-  -offset [expr {0.25 * $pitch_x - $strap_width / 2.0}]
-add_pdn_stripe -grid top -layer M9 -nets VSS -width $strap_width -pitch $pitch_x \
-  -offset [expr {0.75 * $pitch_x - $strap_width / 2.0}]
+foreach strap {-2 -1 0 1 2} {
+  set shift [expr {$strap * $strap_pitch - $strap_width / 2.0}]
+  add_pdn_stripe -grid top -layer M9 -nets VDD -width $strap_width -pitch $pitch_x -offset [expr {0.25 * $pitch_x + $shift}]
+  add_pdn_stripe -grid top -layer M9 -nets VSS -width $strap_width -pitch $pitch_x -offset [expr {0.75 * $pitch_x + $shift}]
+}
 
 # Vias above M6 stand apart by the pitches that the V6 to V8 spacing rules need.
 add_pdn_connect -grid top -layers {M1 M2}

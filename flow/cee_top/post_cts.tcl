@@ -29,6 +29,11 @@ proc place_near {inst x y} {
 # exists only now that the tree is built.
 set ::clock_tree_built 1
 read_sdc $::env(TOP_FUNC_SDC)
+# The SDC holds scan_en low for the functional mode. The flow leaves it free,
+# as from synthesis on, so that hold and slew repair also meet the shift paths
+# and the scan enable's nets, which the last sign-off found short by 26.5 ps
+# and over the slew limit.
+unset_case_analysis [get_ports scan_en]
 
 # The lead that setup.tcl gave the partition clock pins before the tree holds
 # them at an ideal latency, which put their outputs 470 ps ahead of the

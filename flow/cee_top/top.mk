@@ -8,6 +8,7 @@ TOP_PART_VIEWS ?= $(BUILD)/cee_part/abstract
 override TOP_PART_VIEWS := $(abspath $(TOP_PART_VIEWS))
 TOP_PART_GDS   ?= $(BUILD)/cee_part/results/asap7/cee_part/base/6_final.gds
 override TOP_PART_GDS := $(abspath $(TOP_PART_GDS))
+TOP_MERGE_GDS  := $(abspath $(BUILD))/cee_top/cee_part_merge.gds
 TOP_CORES      := 8
 
 # Yosys maps every flop to DFFHQx4, which has no scan twin, and the platform
@@ -32,7 +33,7 @@ TOP_PART_LIBS  := $(TOP_PART_VIEWS)/cee_part_WC.lib $(TOP_PART_VIEWS)/cee_part_B
 
 top_orfs = $(orfs) DESIGN_CONFIG=$(TF)/cee_top/config.mk WORK_HOME=$(TOP_BUILD) \
   NUM_CORES=$(TOP_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)' \
-  TOP_SRC=$(TOP_SRC) TOP_PART_VIEWS=$(TOP_PART_VIEWS) TOP_PART_GDS=$(TOP_PART_GDS) FLOW_LIB=$(TF)/lib TOP_CHECKS=$(TOP_CHECKS)
+  TOP_SRC=$(TOP_SRC) TOP_PART_VIEWS=$(TOP_PART_VIEWS) TOP_MERGE_GDS=$(TOP_MERGE_GDS) FLOW_LIB=$(TF)/lib TOP_CHECKS=$(TOP_CHECKS)
 
 # A script of our own in the flow's environment: script, log name, then variables.
 top_run = $(top_orfs) run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2) $(3)
@@ -82,8 +83,11 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(TS)/finishing.mk $(TF)/cee_top/final.tcl
 	$(top_orfs) do-finish
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TOP_PART_GDS)
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TOP_MERGE_GDS)
 	$(top_orfs) do-gds
+
+$(TOP_MERGE_GDS): $(TOP_PART_GDS) $(TF)/cee_top/part_gds.py
+	$(PYTHON_EXE) $(TF)/cee_top/part_gds.py $< $@
 
 # FLOORPLAN PICTURE
 $(TOP_BUILD)/floorplan.png: $(TOP_RESULTS)/2_floorplan.odb $(TF)/cee_top/picture.tcl $(TF)/cee_top/picture.py
