@@ -65,6 +65,7 @@ export PLACE_DENSITY          = 0.65
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/place.tcl
+export POST_DETAIL_PLACE_TCL  = $(TOP_FLOW)/placed.tcl
 # Scan bits above this count belong to the partitions' chains.
 export TOP_SCAN_CHAINS        = 28
 # The stock step bound of 1.05 diverged (GPL-0307) once the RTL of the day

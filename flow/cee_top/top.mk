@@ -68,7 +68,7 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_PART_LEF) $(TS)
 	$(top_orfs) do-floorplan
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TS)/placement.mk $(TF)/cee_top/place.tcl \
-    $(TF)/cee_top/scan_stitch.tcl
+    $(TF)/cee_top/scan_stitch.tcl $(TF)/cee_top/placed.tcl
 	$(top_orfs) do-place
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TS)/clock.mk $(TF)/cee_top/clock.tcl $(TF)/cee_top/post_cts.tcl

@@ -1,0 +1,18 @@
+# SUPPLIES
+global_connect
+
+# TIMING REPAIR
+# Setup is repaired on ideal clocks before the tree, as in the partition. The
+# stock placement repairs only slew and load, and left the placed top at
+# -108.9 ps, most of it wire from the scan ports in the arms to the
+# partitions' scan pins. The platform's cell list is not loaded in this step,
+# so the banned cells are named again.
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -verbose
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
