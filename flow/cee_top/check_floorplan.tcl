@@ -299,7 +299,8 @@ verdict supply_mesh [expr {$supply_high > 0}] "$supply_high VDD and VSS shapes o
 # SCAN CHAINS
 # The top's own chains run from scan_in to scan_out bits below TOP_SCAN_CHAINS
 # through buffers and scan flops, at most 500 flops each, and hold every scan
-# flop of the top. Higher bits join a partition pin on both sides.
+# flop of the top. Higher bits join a partition pin on both sides, each through
+# one register.
 set settings [open $::env(CHECK_SETTINGS)]
 set chains 0
 while {[gets $settings line] >= 0} {
@@ -350,6 +351,11 @@ foreach bterm [$block getBTerms] {
   incr scan_inputs
   set next [chain_next [$bterm getNet]]
   if {$index >= $chains} {
+    # A partition chain passes one register of the top on the way in.
+    if {[llength $next] == 1 && [lindex $next 0 0] eq "flop"} {
+      incr chained
+      set next [chain_next [[[lindex $next 0 1] findITerm QN] getNet]]
+    }
     if {[llength $next] == 1 && [lindex $next 0 0] eq "partition"} {
       incr partition_bits
     } else {
@@ -375,6 +381,21 @@ foreach bterm [$block getBTerms] {
   }
   incr chained $length
   set longest [expr {max($longest, $length)}]
+}
+# and one on the way out.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "cee_part"} continue
+  foreach iterm [$inst getITerms] {
+    if {![string match scan_out* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    set next [chain_next [$iterm getNet]]
+    if {[llength $next] == 1 && [lindex $next 0 0] eq "flop"} {
+      incr chained
+      set next [chain_next [[[lindex $next 0 1] findITerm QN] getNet]]
+    }
+    if {[llength $next] != 1 || [lindex $next 0 0] ne "port"} {
+      lappend broken "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
 }
 verdict scan_chains [expr {$chains > 0 && [llength $broken] == 0 && $chained == $scan_flops && $longest <= 500}] \
   "$chained of $scan_flops flops on $chains chains, longest $longest, broken: [lrange $broken 0 4]"

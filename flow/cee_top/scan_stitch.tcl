@@ -125,6 +125,81 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   puts $report [format "%-6d %-12s %-13s %6d" $chain [$input getName] [$output getName] [llength $members]]
 }
+
+# PARTITION CHAIN REGISTERS
+# The arms hold no rows, so each partition chain's scan pins lie some 140 um of wire from the nearest cell,
+# and a partition's scan output reached its port 95 ps after the output budget at global routing. Every
+# partition chain gets one flop in the spine where its arm opens, on the way in and on the way out, so that
+# each top scan port is registered next to the spine as the plan has every top port. D and SI take the same
+# net, so the flop passes the chain in both modes.
+# The flow sources this file inside a procedure, so what the procedures below read is global.
+set ::register_master [[ord::get_db] findMaster SDFHx1_ASAP7_75t_L]
+set ::clock_net [[$block findBTerm clk] getNet]
+set ::enable_net [[$block findBTerm scan_en] getNet]
+set ::spine_bottom 0
+set ::spine_top [ord::dbu_to_microns [[$block getDieArea] yMax]]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "cee_part"} continue
+  set box [$inst getBBox]
+  if {[$box yMin] == [[$block getDieArea] yMin]} {
+    set ::spine_bottom [expr {max($::spine_bottom, [ord::dbu_to_microns [$box yMax]])}]
+  } else {
+    set ::spine_top [expr {min($::spine_top, [ord::dbu_to_microns [$box yMin]])}]
+  }
+}
+
+proc chain_register {name net x y} {
+  set block [ord::get_db_block]
+  set flop [odb::dbInst_create $block $::register_master $name]
+  [$flop findITerm D] connect $net
+  [$flop findITerm SI] connect $net
+  [$flop findITerm SE] connect $::enable_net
+  [$flop findITerm CLK] connect $::clock_net
+  set output [odb::dbNet_create $block "${name}_output"]
+  [$flop findITerm QN] connect $output
+  $flop setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $flop setPlacementStatus PLACED
+  return $output
+}
+
+# The register stands one row inside the spine at the port's x.
+proc register_place {port} {
+  set box [$port getBBox]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  if {[ord::dbu_to_microns [$box yMin]] > $::spine_top} {
+    return [list $x [expr {$::spine_top - 0.54}]]
+  }
+  return [list $x [expr {$::spine_bottom + 0.27}]]
+}
+
+set registers 0
+foreach port [$block getBTerms] {
+  if {![regexp {^scan_(in|out)\[(\d+)\]$} [$port getName] -> direction chain] || $chain < $chains} continue
+  set net [$port getNet]
+  set partition_pins [lmap iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] ne "cee_part"} continue
+    set iterm
+  }]
+  if {[llength $partition_pins] != 1 || [llength [$net getITerms]] != 1} {
+    error "scan: [$port getName] reaches [llength [$net getITerms]] pins, not one partition pin alone"
+  }
+  set partition [[[lindex $partition_pins 0] getInst] getName]
+  lassign [register_place $port] x y
+  if {$direction eq "in"} {
+    set pin [lindex $partition_pins 0]
+    $pin disconnect
+    $pin connect [chain_register "scan_in_register_$chain" $net $x $y]
+  } else {
+    $port disconnect
+    $port connect [chain_register "scan_out_register_$chain" $net $x $y]
+  }
+  incr registers
+  if {$direction eq "in"} {
+    puts $report [format "%-6d %-12s %-13s %6d %s" $chain "scan_in\[$chain\]" "scan_out\[$chain\]" 2 $partition]
+  }
+}
+puts "scan: $registers partition chain registers at the arms' openings"
+
 puts $report "total [llength $flops] flops in $chains chains, limit $chain_limit"
 close $report
 puts "scan: [llength $flops] flops stitched into $chains chains of at most $length"

@@ -8,6 +8,7 @@ write_verilog $work/netlist.v
 
 # REPORTED LENGTHS
 set reported {}
+set top_chains 0
 set report_file $::env(SCAN_REPORT)
 if {![file exists $report_file]} {
   lappend errors "no chain report $report_file"
@@ -17,11 +18,15 @@ if {![file exists $report_file]} {
     if {[regexp {^\s*$} $line] || [regexp {^chain\s+input\s+output\s+flops$} $line]} {
       continue
     }
-    if {[regexp {^(\d+)\s+scan_in\[(\d+)\]\s+scan_out\[(\d+)\]\s+(\d+)$} $line -> chain input output flops]} {
+    # A row that names a partition counts the top's own flops on that partition's chain.
+    if {[regexp {^(\d+)\s+scan_in\[(\d+)\]\s+scan_out\[(\d+)\]\s+(\d+)(?:\s+(u_part_[a-z]+))?$} $line -> chain input output flops partition]} {
       if {$input != $chain || $output != $chain} {
         lappend errors "report row $chain joins scan_in\[$input\] to scan_out\[$output\]"
       }
       dict set reported $chain $flops
+      if {$partition eq ""} {
+        incr top_chains
+      }
     } elseif {![regexp {^total \d+ flops in \d+ chains, limit \d+$} $line]} {
       lappend errors "unread report line: $line"
     }
@@ -137,7 +142,7 @@ foreach bterm [lsort -dictionary [lmap term [$block getBTerms] {$term getName}]]
         break
       }
       dict set entered "[[$object getInst] getName]/$pin" $chain
-      set offset [expr {$chain - [dict size $reported]}]
+      set offset [expr {$chain - $top_chains}]
       set width [dict size $part_chains]
       set expected_pin "[lindex $partition_order [expr {$offset / $width}]]/scan_in\[[expr {$offset % $width}]\]"
       if {$offset < 0 || "[[$object getInst] getName]/$pin" ne $expected_pin} {
