@@ -175,28 +175,43 @@ proc register_place {port} {
 set registers 0
 foreach port [$block getBTerms] {
   if {![regexp {^scan_(in|out)\[(\d+)\]$} [$port getName] -> direction chain] || $chain < $chains} continue
-  set net [$port getNet]
-  set partition_pins [lmap iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] getName] ne "cee_part"} continue
-    set iterm
-  }]
-  if {[llength $partition_pins] != 1 || [llength [$net getITerms]] != 1} {
-    error "scan: [$port getName] reaches [llength [$net getITerms]] pins, not one partition pin alone"
-  }
-  set partition [[[lindex $partition_pins 0] getInst] getName]
   lassign [register_place $port] x y
+  set net [$port getNet]
   if {$direction eq "in"} {
-    set pin [lindex $partition_pins 0]
+    # Behind the port's buffer, if it has one, the net's only load is the partition's pin.
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set net [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+    set loads [lmap iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set iterm
+    }]
+    set pin [lindex $loads 0]
+    if {[llength $loads] != 1 || [[[$pin getInst] getMaster] getName] ne "cee_part"} {
+      error "scan: [$port getName] reaches [llength $loads] loads, not one partition pin alone"
+    }
+    set partition [[$pin getInst] getName]
     $pin disconnect
     $pin connect [chain_register "scan_in_register_$chain" $net $x $y]
+    puts $report [format "%-6d %-12s %-13s %6d %s" $chain "scan_in\[$chain\]" "scan_out\[$chain\]" 2 $partition]
   } else {
-    $port disconnect
-    $port connect [chain_register "scan_out_register_$chain" $net $x $y]
+    # Ahead of the port's buffer, if it has one, the partition's pin drives the net.
+    set load $port
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set load [[$driver getInst] findITerm A]
+      set net [$load getNet]
+      set driver [$net getFirstOutput]
+    }
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne "cee_part"} {
+      error "scan: [$port getName] is not driven by a partition's pin alone"
+    }
+    $load disconnect
+    $load connect [chain_register "scan_out_register_$chain" $net $x $y]
   }
   incr registers
-  if {$direction eq "in"} {
-    puts $report [format "%-6d %-12s %-13s %6d %s" $chain "scan_in\[$chain\]" "scan_out\[$chain\]" 2 $partition]
-  }
 }
 puts "scan: $registers partition chain registers at the arms' openings"
 
