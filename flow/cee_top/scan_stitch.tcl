@@ -178,29 +178,29 @@ foreach port [$block getBTerms] {
   lassign [register_place $port] x y
   set net [$port getNet]
   if {$direction eq "in"} {
-    # Behind the port's buffer, if it has one, the net's only load is the partition's pin.
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        set net [[[$iterm getInst] findITerm Y] getNet]
-      }
+    # Behind the port's buffer and any repeaters of timing-driven placement, the net's only load is the
+    # partition's pin.
+    while 1 {
+      set loads [lmap iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set iterm
+      }]
+      if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} break
+      set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
     }
-    set loads [lmap iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set iterm
-    }]
     set pin [lindex $loads 0]
     if {[llength $loads] != 1 || [[[$pin getInst] getMaster] getName] ne "cee_part"} {
-      error "scan: [$port getName] reaches [llength $loads] loads, not one partition pin alone"
+      error "scan: [$port getName] reaches [llength $loads] loads ([lmap load $loads {$load getName}]), not one partition pin alone"
     }
     set partition [[$pin getInst] getName]
     $pin disconnect
     $pin connect [chain_register "scan_in_register_$chain" $net $x $y]
     puts $report [format "%-6d %-12s %-13s %6d %s" $chain "scan_in\[$chain\]" "scan_out\[$chain\]" 2 $partition]
   } else {
-    # Ahead of the port's buffer, if it has one, the partition's pin drives the net.
+    # Ahead of the port's buffer and any repeaters, the partition's pin drives the net.
     set load $port
     set driver [$net getFirstOutput]
-    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
       set load [[$driver getInst] findITerm A]
       set net [$load getNet]
       set driver [$net getFirstOutput]
