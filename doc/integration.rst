@@ -72,8 +72,8 @@ Port                         Dir   Width Edge  Budget           Behind the pin
 ``tx_valid``, ``tx_data``    out   257   east  420 ps output    Transmit port register
 ``tx_ready``                 in    1     east  340 ps input     Enables the port register and the FIFO read
 ``scan_en``                  in    1     north held at 0        Scan enable, held at 1 in ``shift``
-``scan_in``                  in    108   both  340 ps input     Scan flops, [67:0] north, [107:68] south
-``scan_out``                 out   108   both  420 ps output    Scan flops, [67:28] north, the rest south
+``scan_in``                  in    108   both  340 ps input     Scan flops, [67:0] north, [107:68] south; partition chains through a top register
+``scan_out``                 out   108   both  420 ps output    Scan flops, [67:28] north, the rest south; partition chains through a top register
 ============================ ===== ===== ===== ================ ===============================================
 
 ``tx_ready`` is the one input with logic behind its pin, because a registered

@@ -535,4 +535,13 @@ chains of at most 322 once stitched (computed). Both levels keep well below
 the limit of 500.
 
 The top's ``scan_in`` and ``scan_out`` are 108 bits wide. Bits 27:0 are the
-top's own chains and bits ``28+20p`` to ``47+20p`` pass straight to partition p.
+top's own chains. Bits ``28+20p`` to ``47+20p`` carry partition p's chains,
+each through one register of the top on the way in and one on the way out, so
+that every top scan port is registered (Integration notes, Ports and budgets). The
+arms hold no rows, so the registers stand in the spine where the partition's
+arm opens. Without them a partition's scan output crossed about 140 um of arm
+after the partition's own 619 ps from clock to ``scan_out`` at SS, and missed
+its 420 ps output budget by 95 ps at global routing (run record *Top with a
+registered scan boundary*). A partition chain is two flops longer at the top
+than inside the partition. The registers' D and SI inputs take the same net,
+so they pass the chain in both modes.
