@@ -1,5 +1,3 @@
-#!/usr/bin/env python3
-"""Writes a copy of the RTL with one partition mutant applied."""
 import argparse
 import shutil
 import sys

@@ -27,12 +27,17 @@ module cee_hash_lane (
   // The lane is the same in both copies of a miter, so while its inputs agree
   // its results agree. Its results are one free input shared by both copies
   // and its inputs are compared, so no digest has to be solved for.
-  (* keep *) logic [35:0]  cut_read;
-  (* keep *) logic [326:0] cut_pins;
+  logic [35:0]  cut_read;
+  logic [326:0] cut_pins;
 
   assign {done, digest, match_syn, match_open, match_fin} = cut_read;
   assign cut_pins = {rst_n, scan_en, start, start_previous, key_current, key_previous, start_index, start_count,
                      local_prefix, remote_address, port_prefix, remote_port, address_write, compare_ack,
                      offset_open, offset_fin};
+
+  formal_cut_lane u_cut (
+    .pins(cut_pins),
+    .read(cut_read)
+  );
 
 endmodule

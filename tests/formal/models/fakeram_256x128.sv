@@ -12,10 +12,15 @@ module fakeram_256x128 (
   // cut_pins. Copies that give a macro the same accesses read the same data,
   // so free read data covers every content, and the address counts only
   // while the macro is enabled.
-  (* keep *) logic [127:0] cut_read;
-  (* keep *) logic [137:0] cut_pins;
+  logic [127:0] cut_read;
+  logic [137:0] cut_pins;
 
   assign rd_out   = cut_read;
   assign cut_pins = {ce_in, ce_in && we_in, ce_in ? addr_in : 8'd0, (ce_in && we_in) ? wd_in : 128'd0};
+
+  formal_cut_bitmap u_cut (
+    .pins(cut_pins),
+    .read(cut_read)
+  );
 
 endmodule

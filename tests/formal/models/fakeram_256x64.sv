@@ -8,10 +8,15 @@ module fakeram_256x64 (
   output logic [63:0] rd_out
 );
 
-  (* keep *) logic [63:0] cut_read;
-  (* keep *) logic [73:0] cut_pins;
+  logic [63:0] cut_read;
+  logic [73:0] cut_pins;
 
   assign rd_out   = cut_read;
   assign cut_pins = {ce_in, ce_in && we_in, ce_in ? addr_in : 8'd0, (ce_in && we_in) ? wd_in : 64'd0};
+
+  formal_cut_wheel u_cut (
+    .pins(cut_pins),
+    .read(cut_read)
+  );
 
 endmodule
