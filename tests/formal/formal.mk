@@ -1,6 +1,6 @@
 # MUTANT PROOFS
-# Each proof may take up to 20 minutes on one thread, so these stay out of CI. Run them from the root of the
-# checkout, or with make -f tests/formal/formal.mk.
+# Each solver run may take up to 20 minutes on one thread, so these stay out of CI. Run them from the root of
+# the checkout, or with make -f tests/formal/formal.mk.
 MUTANT_SECONDS ?= 1200
 
 .PHONY: mutant-proofs mutant-proofs-fails
@@ -9,7 +9,10 @@ mutant-proofs:
 	python3 tests/formal/mutant_check.py part_12 --seconds $(MUTANT_SECONDS)
 	python3 tests/formal/mutant_check.py bitmap_29 --seconds $(MUTANT_SECONDS)
 
-# Mutants on the same lines that do change the outputs, so the same miters must find their traces.
+# Mutants that do change the outputs must fail the same checks: configuration entries that keep their flag bits
+# break the reply lemmas, the tick period decoded at the wrong address shows under the lemmas of mutant 12, and
+# the condition of mutant 29 stuck in bank 0 shows because bank 0 visits follow a bank 3 visit of the row before.
 mutant-proofs-fails:
-	python3 tests/formal/mutant_check.py part_12_stuck_zero --seconds $(MUTANT_SECONDS) --expect-fail
+	python3 tests/formal/mutant_check.py part_config_flags --seconds $(MUTANT_SECONDS) --lemmas-only --expect-fail
+	python3 tests/formal/mutant_check.py part_tick_address --seconds $(MUTANT_SECONDS) --expect-fail
 	python3 tests/formal/mutant_check.py bitmap_29_bank_0 --seconds $(MUTANT_SECONDS) --expect-fail

@@ -69,13 +69,13 @@ def escaped(name):
     return name if name.replace("_", "a").isalnum() else "\\" + name + " "
 
 
-def build_model(work, mutant_rtl, lemmas=None):
+def build_model(work, mutant_rtl, lemmas=None, rtl=ROOT / "rtl"):
     # MODEL
     # With a mutant, the RTL and the mutant as a miter, the lemmas assumed in
     # the RTL's copy. Without one, the RTL alone with the lemmas asserted.
     if mutant_rtl is None:
         top = "gold"
-        script = [read_copy(ROOT / "rtl", "gold", lemmas), "design -copy-from gold -as gold gold"]
+        script = [read_copy(rtl, "gold", lemmas), "design -copy-from gold -as gold gold"]
     else:
         top = "miter"
         script = [
@@ -186,7 +186,8 @@ def solve(work, name, seconds):
 # alone first, by k-induction, and the miter then assumes them.
 LEMMAS = {
     "part_12": "reply_lemmas.sv",
-    "part_12_stuck_zero": "reply_lemmas.sv",
+    "part_tick_address": "reply_lemmas.sv",
+    "part_config_flags": "reply_lemmas.sv",
 }
 
 
@@ -197,31 +198,43 @@ def main():
     parser.add_argument("--depth", type=int, default=40, help="frames of a bounded search")
     parser.add_argument("--seconds", type=int, default=1200, help="time allowed to each solver run")
     parser.add_argument("--work", type=Path, default=None)
-    parser.add_argument("--expect-fail", action="store_true", help="pass only when the miter finds a trace")
+    parser.add_argument("--expect-fail", action="store_true", help="pass only when the check finds a trace")
+    parser.add_argument("--lemmas-only", action="store_true", help="prove the lemmas on the mutated copy alone")
     arguments = parser.parse_args()
 
     work = (arguments.work or ROOT / "build" / "formal" / f"{arguments.mutant}_{arguments.mode}").resolve()
     work.mkdir(parents=True, exist_ok=True)
     lemmas = LEMMAS.get(arguments.mutant)
 
-    # LEMMAS
-    if lemmas:
-        lemma_work = work / "lemmas"
-        lemma_work.mkdir(exist_ok=True)
-        if not build_model(lemma_work, None, lemmas):
-            return 1
-        write_task(lemma_work, "lemmas", "prove", 4, "smtbmc yices", "part_alone.sv")
-        verdict = solve(lemma_work, "lemmas", arguments.seconds)
-        if verdict != "PASS":
-            print(f"mutant_check: FAIL, the lemmas of {lemmas} are not proved")
-            return 1
-
-    # MITER
     mutate = subprocess.run([sys.executable, str(FORMAL / "mutate.py"), arguments.mutant, str(work / "rtl")],
                             capture_output=True, text=True)
     print(mutate.stdout.strip())
     if mutate.returncode != 0:
         return 1
+
+    # LEMMAS
+    if lemmas:
+        lemma_work = work / "lemmas"
+        lemma_work.mkdir(exist_ok=True)
+        lemma_rtl = work / "rtl" if arguments.lemmas_only else ROOT / "rtl"
+        if not build_model(lemma_work, None, lemmas, lemma_rtl):
+            return 1
+        write_task(lemma_work, "lemmas", "prove", 4, "smtbmc yices", "part_alone.sv")
+        verdict = solve(lemma_work, "lemmas", arguments.seconds)
+        if arguments.lemmas_only:
+            if arguments.expect_fail and verdict == "FAIL":
+                print(f"mutant_check: PASS, the lemmas of {lemmas} fail on {arguments.mutant} as expected")
+                return 0
+            if not arguments.expect_fail and verdict == "PASS":
+                print(f"mutant_check: PASS, the lemmas of {lemmas} hold on {arguments.mutant}")
+                return 0
+            print(f"mutant_check: FAIL, the lemmas of {lemmas} on {arguments.mutant}: {verdict}")
+            return 1
+        if verdict != "PASS":
+            print(f"mutant_check: FAIL, the lemmas of {lemmas} are not proved")
+            return 1
+
+    # MITER
     if not build_model(work, work / "rtl", lemmas):
         return 1
 
