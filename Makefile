@@ -38,6 +38,7 @@ include flow/cee_top/top.mk
 include flow/flat.mk
 include tests/xstate/xstate.mk
 include tests/scan/scan.mk
+include tests/formal/formal.mk
 
 .PHONY: all ci-flow
 all: part
