@@ -89,6 +89,28 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TOP_MERGE_GDS)
 $(TOP_MERGE_GDS): $(TOP_PART_GDS) $(TF)/cee_top/part_gds.py
 	$(PYTHON_EXE) $(TF)/cee_top/part_gds.py $< $@
 
+# ECO
+# One round of repairs on the routed database, timed on the sign-off's own
+# parasitics at SS, FF and TT, with only the touched nets routed again. The
+# flow's final report and GDS then run on the result as the variant eco.
+TOP_ECO          := $(TOP_BUILD)/results/asap7/cee_top/eco
+TOP_ECO_SPEF_DIR ?= $(BUILD)/signoff/cee_top/parasitics
+TOP_TC_LIB_FILES  = $$(TC_NLDM_LIB_FILES) $(foreach name,fakeram7_64x256 fakeram_256x64 fakeram_256x128,$$(PLATFORM_DIR)/lib/NLDM/$(name).lib) \
+  $(TOP_PART_VIEWS)/cee_part_TC.lib
+.PHONY: top-eco
+top-eco: $(TOP_ECO)/6_final.gds
+
+$(TOP_ECO)/6_1_fill.odb: $(TOP_RESULTS)/5_route.odb $(TOP_ECO_SPEF_DIR)/SS.spef $(TF)/cee_top/eco.tcl
+	$(call top_run,$(TF)/cee_top/eco.tcl,5_4_eco,ECO_RESULTS=$(TOP_ECO) ECO_SPEF_DIR=$(TOP_ECO_SPEF_DIR) \
+	  ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=8 CORNERS='WC BC TC' TC_LIB_FILES='$(TOP_TC_LIB_FILES)')
+
+$(TOP_ECO)/6_final.odb: $(TOP_ECO)/6_1_fill.odb
+	cp $(TOP_ECO)/6_1_fill.sdc $(TOP_ECO)/6_final.sdc
+	$(top_orfs) FLOW_VARIANT=eco do-6_report
+
+$(TOP_ECO)/6_final.gds: $(TOP_ECO)/6_final.odb $(TOP_MERGE_GDS)
+	$(top_orfs) FLOW_VARIANT=eco do-gds
+
 # FLOORPLAN PICTURE
 $(TOP_BUILD)/floorplan.png: $(TOP_RESULTS)/2_floorplan.odb $(TF)/cee_top/picture.tcl $(TF)/cee_top/picture.py
 	$(call top_run,$(TF)/cee_top/picture.tcl,2_5_picture,STAGE_ODB=2_floorplan.odb PICTURE_RECTS=$(TOP_BUILD)/floorplan.rects)
