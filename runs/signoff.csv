@@ -39,17 +39,17 @@ cee_top,bench_rx_segments,2400
 cee_top,bench_rx_window_cycles,4800
 cee_top,bench_tx_segments,3424
 cee_top,bench_tx_window_cycles,6848
-cee_top,cell_area_um2,6338.31
+cee_top,cell_area_um2,6387.92
 cee_top,core_area_um2,93576.1
 cee_top,die_area_um2,93576.1
 cee_top,excepted_endpoints,0
 cee_top,exceptions,2
-cee_top,hold_slack_ns,-0.026485
+cee_top,hold_slack_ns,-0.033013
 cee_top,period_ns,0.84
 cee_top,reply_latency_spread,0
 cee_top,rx_mpps,595.238
-cee_top,setup_slack_ns,-0.033888
+cee_top,setup_slack_ns,-0.025651
 cee_top,synth_cells,26113
-cee_top,timed_endpoints,48820
+cee_top,timed_endpoints,49460
 cee_top,tx_mpps,595.238
-cee_top,wire_length_um,543476
+cee_top,wire_length_um,548902
