@@ -1,10 +1,8 @@
 # ROUTED DATABASE
 # One ECO round on the routed top, timed on the sign-off's own parasitics at
 # its three corners. New and resized cells are placed with every other cell
-# held, and only the nets that they touch are routed again, with the other
-# signal nets of the cells at their ends. The result goes to the ECO
-# variant's results as 6_1_fill.odb, from which the flow's own final report
-# and GDS steps run.
+# held. The result goes to the ECO variant's results as 6_1_fill.odb, from
+# which the flow's own final report and GDS steps run.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
@@ -29,23 +27,6 @@ proc report_slack {label} {
   puts "eco: slew violations [sta::max_slew_violation_count]"
 }
 
-proc net_pins {} {
-  set pins {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set names {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend names "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]@[[$inst getMaster] getName]"
-    }
-    foreach bterm [$net getBTerms] {
-      lappend names [$bterm getName]
-    }
-    dict set pins [$net getName] [lsort $names]
-  }
-  return $pins
-}
-
 proc cell_state {inst} {
   list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
 }
@@ -55,7 +36,6 @@ report_slack "routed, sign-off parasitics"
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 remove_fillers
-set before_nets [net_pins]
 set before_cells {}
 foreach inst [$block getInsts] {
   dict set before_cells [$inst getName] [cell_state $inst]
@@ -91,43 +71,33 @@ foreach inst $locked {
 check_placement -verbose
 
 # ROUTE
-# A kept wire that ends on a pin away from the router's access points stops
-# the router (DRT-1231) once another net of that cell is routed again, so
-# every signal net of a cell on a touched net is cleared too. Clock nets keep
-# their wires.
-set after_nets [net_pins]
-set touched {}
-dict for {name pins} $after_nets {
-  if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne $pins} {
-    dict set touched $name 1
-  }
-}
-set cleared {}
-dict for {name value} $touched {
-  foreach iterm [[$block findNet $name] getITerms] {
-    foreach other [[$iterm getInst] getITerms] {
-      set net [$other getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-      dict set cleared [$net getName] 1
-    }
-  }
-}
-set rerouted 0
-foreach name [dict keys [dict merge $touched $cleared]] {
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-}
-puts "eco: [dict size $touched] nets touched, $rerouted wires cleared, [llength $locked] cells kept in place"
+# The first round routed only the touched nets and the other signal nets of
+# their cells, 10,180 wires, and the router stopped 35 minutes in with
+# DRT-1231 on the D pin of a kept flop: kept wires end on pin bars away from
+# the access points that the router computes afresh. As in the partition's
+# round, every signal and clock wire is therefore removed once the global
+# routes are updated, and the whole top is routed on the kept guides.
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr cleared
+}
+puts "eco: wires of $cleared nets removed, [llength $locked] cells kept in place"
+file mkdir $::env(ECO_RESULTS)
+write_db $::env(ECO_RESULTS)/5_1_grt.odb
 
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
+if {![design_is_routed]} {
+  error "eco: unrouted nets"
+}
+write_db $::env(ECO_RESULTS)/5_2_route.odb
+
+# FILL
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-file mkdir $::env(ECO_RESULTS)
 write_db $::env(ECO_RESULTS)/6_1_fill.odb
 write_sdc -no_timestamp $::env(ECO_RESULTS)/6_1_fill.sdc

@@ -92,7 +92,7 @@ $(TOP_MERGE_GDS): $(TOP_PART_GDS) $(TF)/cee_top/part_gds.py
 
 # ECO
 # One round of repairs on the routed database, timed on the sign-off's own
-# parasitics at SS, FF and TT, with only the touched nets routed again. The
+# parasitics at SS, FF and TT, and the whole top routed again on its guides. The
 # flow's final report and GDS then run on the result as the variant eco.
 TOP_ECO          := $(TOP_BUILD)/results/asap7/cee_top/eco
 TOP_ECO_SPEF_DIR ?= $(BUILD)/signoff/cee_top/parasitics
