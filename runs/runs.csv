@@ -51,3 +51,8 @@ cee_top,60 um spine and hub corridor: twin run with the decoder region at 40% (2
 cee_top,60 um spine and hub corridor: twin run with the decoder region at 40% (290fdbd),grt,-54.8,-116.5,,0,,,cee_top_spine.rst
 cee_top,60 um spine and hub corridor (438307e),route,,,,0,0,,cee_top_spine.rst
 cee_top,60 um spine and hub corridor (438307e),signoff,-33.9,-1208.1,-26.5,,22207,6338.3,cee_top_spine.rst
+cee_top,registered scan boundary and merge fixes (fcbcfd5),place,2.0,0.0,,,,,cee_top_scan_boundary.rst
+cee_top,registered scan boundary and merge fixes (fcbcfd5),cts,0.4,0.0,1.7,,,,cee_top_scan_boundary.rst
+cee_top,registered scan boundary and merge fixes (fcbcfd5),grt,,,,0,,,cee_top_scan_boundary.rst
+cee_top,registered scan boundary and merge fixes (fcbcfd5),route,,,,0,0,,cee_top_scan_boundary.rst
+cee_top,registered scan boundary and merge fixes (fcbcfd5),signoff,-25.7,-1262.0,-33.0,,1728,6387.9,cee_top_scan_boundary.rst
