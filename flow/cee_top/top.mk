@@ -86,9 +86,8 @@ $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(TS)/finishing.mk $(TF)/
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TOP_MERGE_GDS)
 	$(top_orfs) do-gds
 
-TOP_PART_SRAM_LEFS := $(foreach name,fakeram_256x128 fakeram_256x64,$(FLOW_HOME)/platforms/asap7/lef/$(name).lef)
 $(TOP_MERGE_GDS): $(TOP_PART_GDS) $(TF)/cee_top/part_gds.py
-	$(PYTHON_EXE) $(TF)/cee_top/part_gds.py $< $@ $(TOP_PART_SRAM_LEFS)
+	$(PYTHON_EXE) $(TF)/cee_top/part_gds.py $< $@
 
 # ECO
 # One round of repairs on the routed database, timed on the sign-off's own

@@ -23,8 +23,10 @@ ideal clocks, routed with no violations, and passes LVS, equivalence, the RTL
 match, the gate-level bench, coverage, mutants, crossings and routing. It
 misses setup by 26 ps and hold by 33 ps at FF, slew at 142 pins and clock slew
 at five pins, all in the egress FIFO and its port register, and its level check
-fails with the partition's own run. An ECO round on the routed top (`make
-top-eco`) was still routing at the landing. At the top, `signoff` stops its
+fails with the partition's own run. Inside the partitions the top's DRC still
+reads 1,728 M4 markers at the bitmap SRAMs' supply bars, whose LEF pins it does
+not take there. An ECO round on the routed top (`make top-eco`) was still
+routing at the landing. At the top, `signoff` stops its
 power and IR checks with an error about an SRAM that stands only inside the
 partition: those two rows in `signoff/pending` begin with `tool:`. Our own
 static IR estimate of the top (`make top-ir-estimate`) stands in for the ir
@@ -56,9 +58,9 @@ straps under the bumps.
 | Top sign-off | SIGNOFF PASS | FAIL: 19 checks pass; power and ir stopped by a tool error; slack, clocks, electrical, drc and levels open; equiv and rtl failed on the partition chain registers and pass with the partitions' scan inputs held (`--only equiv,rtl` at 8027ff5); lvs failed only on its stale pending row | `signoff run signoff/cee_top.toml` at b831c12 on the top routed with the flow of fcbcfd5, `runs/cee_top_scan_boundary.rst` |
 | Clock, top, routed | 840 ps at SS and FF, setup and hold | setup -25.7 ps at SS (egress port register and `tx_ready`, 154 endpoints); hold -8.5 ps SS, -24.1 ps TT, -33.0 ps FF (612 endpoints, egress FIFO shift paths) | same run |
 | Top detailed routing | no violations | 0 after 1 h 05 min on eight threads | `make top-finish` at fcbcfd5 |
-| Top DRC and LVS | clean | 22,191 M4 markers at the grid's via pads and 12 M9 width markers in the deck's 196 sampled windows; one VDD to VSS short over a statistics SRAM | top sign-off |
-| Static IR drop, top and sum | at most 1.7% at the top, 2.5% in all | `signoff` stops the top's power and ir checks (`tool:` rows in `signoff/pending`); own estimate 3.19% VDD and 2.99% VSS at the node that carries a partition's whole current, 1.72% and 1.26% at the top's own cells; with the partition's 0.79% the estimate sums to 3.98% | `make top-ir-estimate` on the routed top of 438307e |
-| Flat timing, both levels | no negative slack at SS and FF in both modes | func SS setup -205.6 ps (inside the partitions, bitmap SRAM to reply register), hold -22.7 ps SS and -41.0 ps FF | `make flat-timing` on both sign-off runs' outputs |
+| Top DRC and LVS | clean | LVS clean; no marker in the spine; 1,728 M4.W.3 markers inside the partitions at the grid's pads on the bitmap SRAMs' supply bars, which the top's check reads without the SRAMs' LEF pins (deck's 196 sampled windows) | top sign-off at b831c12 |
+| Static IR drop, top and sum | at most 1.7% at the top, 2.5% in all | `signoff` stops the top's power and ir checks (`tool:` rows in `signoff/pending`); own estimate 2.89% VDD and 2.56% VSS at the node that carries a partition's whole current, 1.16% and 1.03% at the top's own cells; with the partition's 0.79% the sum is 3.68% at that node and 1.95% at the top's cells | `make top-ir-estimate` on the top of fcbcfd5 |
+| Flat timing, both levels | no negative slack at SS and FF in both modes | func SS setup -205.7 ps (inside the partitions, bitmap SRAM to reply register), hold -20.5 ps SS and -41.0 ps FF | `make flat-timing` on the top of fcbcfd5 and the partition of b2673d9 |
 | Slew, top | at most 320 ps | 142 pins over at SS, worst 0.42 ns; five clock pins over 60 ps at TT, worst 71.1 ps | top sign-off at b831c12 |
 | Plain channels | at most 12 um | 11.976 um, no cells | `make targets` on the routed top |
 | Keep-out | 20 x 20 um with a 2 um halo, no cells, no M1 to M4 | no cells and no M1 to M4 shapes on the routed top | `make targets` |
@@ -105,8 +107,12 @@ integration notes in `doc/integration.rst`. Run records are in `runs/`.
   and key-register inputs, port skew is 91 ps, and four scan ports lost their
   port buffers to the placement repair's buffer removal. An ECO round on the
   routed partition (`make part-eco`, `runs/cee_part_eco.rst`) takes setup to
-  -103 ps and hold to -14 ps on its own timer before routing; its routing
-  stopped twice on a pin without access (DRT-1231), so it has no sign-off.
+  -103 ps and hold to -14 ps on its own timer before routing. Routed whole on
+  its guides (3 h 45 min), its sign-off as the variant eco reads setup
+  -199.9 ps, hold -15.8 ps, 37 slew pins and port skew 102 ps, but it leaves 4
+  routing markers at two SRAM pin edges, drops 0.81% on VDD and moves the
+  abstract's blockage edge by 6 nm, so the top still uses the base partition
+  (`runs/cee_part_eco.rst`).
 - `signoff` stops the top's power and ir checks: the locked top limits give
   the partition's 256x128 SRAM a power, and the check wants every SRAM named
   there to stand in the top's own layout. These rows in `signoff/pending`
@@ -116,10 +122,10 @@ integration notes in `doc/integration.rst`. Run records are in `runs/`.
   at its sign-off's 35.2 mW, the top SRAMs at their stated power (plus
   OpenSTA's own figure, which the analysis adds) and the top's cells at
   OpenSTA's default activity. It reads 3.19% on VDD and 2.99% on VSS against
-  1.7%, at the one node on which it puts each partition's whole current, and
-  1.72% and 1.26% at the top's own cells. So the top's share misses even
-  without that lumping, and the grid needs more M9 or more feed points at the
-  east edge. A top fed from one point a rail fails it
+  1.7%, at the one node on which it puts each partition's whole current
+  (2.89% and 2.56% on the top of fcbcfd5, with M8 twice as dense and the M9
+  straps split), and 1.16% and 1.03% at the top's own cells, which meet 1.7%.
+  A top fed from one point a rail fails it
   (`make top-ir-estimate-fails`).
 - Top timing: setup -25.7 ps, hold -33.0 ps at FF (612 endpoints), 142 slew
   pins and five clock pins over the clock slew limit, all in the egress FIFO
@@ -127,9 +133,9 @@ integration notes in `doc/integration.rst`. Run records are in `runs/`.
   sign-off's parasitics: on its own timer it reads +1.0 ps setup, +8.0 ps hold
   and no slew miss before routing, with 236 hold buffers. Its first routing of
   the touched nets stopped on a pin without access (DRT-1231), so it now routes
-  the whole top on its guides; that run had not finished at the landing, and
-  the round has no sign-off. The clock slew misses are not in its repair.
-  Flat timing (on the top of 438307e) adds hold misses of up to 22.7 ps at SS
+  the whole top on its guides; that run stood at one violation when we landed,
+  and the round has no sign-off. The clock slew misses are not in its repair.
+  Flat timing adds hold misses of up to 20.5 ps at SS
   on the partitions' side B outputs, which the partition's timing view does
   not show.
 - The partition is 129.6 x 142.56 um and the top 271.188 x 345.060 um, against
