@@ -92,17 +92,13 @@ part-eco-diagnose: $(PART_RESULTS)/6_final.odb $(F)/lib/eco_diagnose.tcl
 	$(call part_run,$(F)/lib/eco_diagnose.tcl,5_4_eco_diagnose,STAGE_ODB=6_final.odb STAGE_SDC=6_final.sdc \
 	  ECO_SPEF=$(PART_ECO_SPEF) REPORT=$(PART_REPORTS)/eco_diagnose.rpt)
 
-# Cells whose nets are routed again although the round leaves them as they
-# were, because the router found no access to one of their pins. The name
-# passes through two makes, so its dollar sign is written four times.
-PART_ECO_CLEAR_CELLS ?= u_queue.g_entry\\[2\\].u_value.q\\[21\\]$$$$_SDFF_PP0_
-
 # One round of edits on the routed database, timed on the sign-off's
-# parasitics, and only the touched nets are routed again. The flow's final
-# report and GDS then run on the result as the variant eco.
+# parasitics, then detailed routing of every net on the kept and updated
+# guides. The flow's final report and GDS then run on the result as the
+# variant eco.
 $(PART_ECO)/6_1_fill.odb: $(PART_RESULTS)/5_route.odb $(PART_ECO_SPEF) $(S)/finishing.mk $(F)/lib/eco.tcl
 	$(call part_run,$(F)/lib/eco.tcl,5_4_eco,ECO_RESULTS=$(PART_ECO) ECO_SPEF=$(PART_ECO_SPEF) \
-	  ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=10 ECO_CLEAR_CELLS='$(PART_ECO_CLEAR_CELLS)')
+	  ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=10)
 
 $(PART_ECO)/6_final.odb: $(PART_ECO)/6_1_fill.odb
 	cp $(PART_ECO)/6_1_fill.sdc $(PART_ECO)/6_final.sdc

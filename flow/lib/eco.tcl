@@ -1,9 +1,9 @@
 # ROUTED DATABASE
 # One ECO round on the routed partition, timed on the sign-off's own
-# parasitics. Only new, resized and moved cells are placed and only the nets
-# whose pins changed are routed again, so the outline, pins and blockages of
-# the abstract stay as they are. The result goes to the ECO variant's results
-# as 6_1_fill.odb, from which the flow's own final report and GDS steps run.
+# parasitics. Only new and resized cells are placed, and the outline, pins
+# and blockages of the abstract stay as they are. The result goes to the ECO
+# variant's results as 6_1_fill.odb, from which the flow's own final report
+# and GDS steps run.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
@@ -53,24 +53,6 @@ proc report_units {delay} {
 
 report_slack "routed, sign-off parasitics"
 
-# Pins and their cells' places for each net, to find the nets to route again.
-proc net_shapes {} {
-  set shapes {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]@[[$inst getMaster] getName]"
-    }
-    foreach bterm [$net getBTerms] {
-      lappend pins [$bterm getName]
-    }
-    dict set shapes [$net getName] [lsort $pins]
-  }
-  return $shapes
-}
-
 # Mean place of the cells of some pins, in microns
 proc centroid {pins} {
   set x 0
@@ -90,7 +72,6 @@ proc cell_state {inst} {
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 remove_fillers
-set before_nets [net_shapes]
 set before_cells {}
 foreach inst [$block getInsts] {
   dict set before_cells [$inst getName] [cell_state $inst]
@@ -233,40 +214,33 @@ foreach inst $locked {
 check_placement -verbose
 
 # ROUTE
-set after_nets [net_shapes]
-set touched {}
-dict for {name pins} $after_nets {
-  if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne $pins} {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    lappend touched $name
-  }
-}
-puts "eco: [llength $touched] nets to route again, [llength $locked] cells kept in place"
-
-# The router stopped twice with DRT-1231 (no access point) on the scan
-# enable pin of a kept flop beside the new cells, 25 minutes into its first
-# pass. The wires of every net on the cells named in ECO_CLEAR_CELLS are
-# therefore cleared as well, so that the router can reach their pins again.
-foreach name $::env(ECO_CLEAR_CELLS) {
-  set inst [$block findInst $name]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      puts "eco: cleared [$net getName] on $name"
-    }
-  }
-}
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
 
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+# Kept wires end on the M2 pin bars of untouched scan flops away from the
+# access points that the router computes afresh, and it stopped with DRT-1231
+# wherever one of its boxes held such an end without the access point. Every
+# signal and clock wire is therefore removed, and the guides stay.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr cleared
+}
+puts "eco: wires of $cleared nets removed, [llength $locked] cells kept in place"
+file mkdir $::env(ECO_RESULTS)
+write_db $::env(ECO_RESULTS)/5_1_grt.odb
+
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+if {![design_is_routed]} {
+  error "eco: unrouted nets"
+}
+write_db $::env(ECO_RESULTS)/5_2_route.odb
+
+# FILL
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-file mkdir $::env(ECO_RESULTS)
 write_db $::env(ECO_RESULTS)/6_1_fill.odb
 write_sdc -no_timestamp $::env(ECO_RESULTS)/6_1_fill.sdc
