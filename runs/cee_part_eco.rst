@@ -5,9 +5,16 @@ The routed partition of aceeb84 (record *Partition clock step and repair,
 second route*) misses setup by 213 ps at SS, hold by 29 ps at SS and 41 ps
 at FF, keeps 194 pins over the slew limit and has four scan ports without a
 buffer. We wrote an ECO round that edits that database once, timed on the
-sign-off's own parasitics, and routes only the nets whose pins changed
-(``flow/lib/eco.tcl``, ``make part-eco``, 1394b70). The earlier ECO stage
-routed every signal wire again and ended at -940 ps, so it was replaced.
+sign-off's own parasitics (``flow/lib/eco.tcl``, ``make part-eco``,
+1394b70). The earlier ECO stage routed every signal wire again from a fresh
+global route and ended at -940 ps, so it was replaced.
+
+The round first routed only the nets whose pins changed, and the router
+stopped with DRT-1231 on pins of flops that the round had not touched. Since
+d41e564 it keeps the global routing guides, removes every signal and clock
+wire and routes the whole block again. That run reached a routed, filled
+database and GDS with four router markers left at two SRAM pin edges, and
+its sign-off (variant ``eco``) is below.
 
 Diagnosis
 ---------
@@ -50,14 +57,24 @@ The round makes these edits, in this order, on ``5_route.odb``:
 * Each net whose loads miss hold from a port gets a buffer for those loads,
   and the nets of the port buffer trees are set dont_touch for the hold
   repair, which then runs with 10 ps margin.
-* Unchanged cells are locked for ``detailed_placement``, the wires of the
-  nets whose pins changed are destroyed, and incremental global routing and
-  detailed routing follow.
+* Unchanged cells are locked for ``detailed_placement``, and incremental
+  global routing follows.
+* Since d41e564 every signal and clock wire is then removed, the guides
+  stay, and ``detailed_route`` routes the whole block.
+
+The shift paths need no change to the round's timing. The partition's flow
+SDC (``constraints/cee_part.func.sdc``) sets no case analysis on
+``scan_en`` and gives ``scan_en`` and ``scan_in`` input delays, so the
+round's slew and hold repair already cover the scan-enable and scan-input
+paths and the QN to SI paths. Only the top's func SDC holds ``scan_en`` at
+0. The sign-off times ``scan_en`` setup in func mode too, so a false path on
+it in the round would hide misses that the sign-off counts.
 
 Runs
 ----
 
-Each run below started from the same routed database. Figures before
+Each run below started from the base's routed database, except the last
+two, which started from the routed result of d41e564. Figures before
 routing are on the sign-off's SPEF, with placement estimates for the nets
 that the round changed.
 
@@ -92,84 +109,168 @@ Nets of that one flop cleared         passed the point of DRT-1231; the first
 (1394b70)                             pass ended at 24,058 violations after 17
                                       minutes, the second at 5,902 after 19;
                                       stopped there
+The same at 98cb0b5, six threads      the same two passes, then DRT-1231 on
+                                      ``u_scan.due_octet[5]$_SDFF_PN0_/SI`` in
+                                      the third
+Every signal and clock wire removed,  routed in 60 passes and 3 h 45 min, four
+guides kept (d41e564)                 markers left; final report, GDS and
+                                      sign-off ran
+Nets of those markers routed again    DRT-1231 on
+on the routed database                ``u_compare.q[72]$_SDFF_PN0_/SE`` in the
+                                      first pass
+The same and every net with a wire    wires of 9,203 nets removed; the first
+point on a pin shape above M1 away    pass passed the point of DRT-1231 and
+from the pin's preferred access       left 22,131 violations after 14.5
+point                                 minutes, as many as a whole route;
+                                      stopped in the second pass
 ===================================== ==========================================
+
+
+Pins without access
+-------------------
+
+The router raises DRT-1231 when one of its boxes holds the end of a kept
+wire on a pin but none of that pin's access points. The scan flop
+(SDFHx1) has its SI and SE pins as M2 bars, SE about 1 um long, and the
+wires that the router draws onto such a bar may end on it away from an
+access point. On the base database the SI pin of
+``u_scan.due_octet[5]$_SDFF_PN0_`` is a bar from x = 124.721 to 124.844 um,
+the access point stored for it lies at 124.749 um, and the wire of its net
+``_02647_`` has points on the bar at 124.821 and 124.830 um. Whether a box edge
+falls between the two depends on the pass, not on the distance to a new
+cell, so clearing named flops or the neighbours of new cells could not
+catch it.
+
+The same holds for wires that the router drew itself in an earlier
+session. Routing the two marker nets again on the routed ECO database
+stopped in the first pass with::
+
+  [ERROR DRT-1231] Pin u_compare.q\[72\]$_SDFF_PN0_/SE does not have access point
+
+on the SE bar of a flop whose net had not been touched. In that database
+8,002 nets had a wire point on an M2 pin shape away from the pin's
+preferred access point, 5,024 of them at SDFHx1 SI pins and 234 at SE pins.
+
+Routing
+-------
+
+We chose to route every net again on the kept guides. All the wires then
+come from the session that computes the access points, and the incremental
+route was no cheaper: its first two passes had left 24,058 and 5,902
+violations, against 21,250 and 5,534 in the base route of the whole block.
+The run at d41e564 (``make part-eco NUM_CORES=6``, started 08:33) removed the
+wires of 31,582 nets and kept 32,519 cells in place. Incremental global
+routing now took seconds. Detailed routing on six threads, with an
+eight-thread run on the same machine for most of it, read::
+
+  [INFO DRT-0199]   Number of violations = 23357.
+  [INFO DRT-0199]   Number of violations = 6990.
+  [INFO DRT-0199]   Number of violations = 6049.
+  [INFO DRT-0199]   Number of violations = 2081.
+  [INFO DRT-0199]   Number of violations = 1031.
+  ...
+  [INFO DRT-0198] Complete detail routing.
+  [INFO DRT-0267] cpu time = 13:05:45, elapsed time = 03:44:58, memory = 12555.18 (MB), peak = 15425.19 (MB)
+
+The passes fell to 653, 537, 450, 355, 321, 219, 123 and 67 by pass 12 and
+to 4 by pass 32, and stayed at 4 from pass 35 to the last, pass 60. One
+worker of pass 53 ran alone for more than 19 minutes. ``check_antennas``
+found no violation. The four markers are two spots, each an M4 spacing and an
+end-of-line spacing to an SRAM's shapes at its pin edge: net ``_18700_`` at
+bank 1 (31.91, 83.82 um) and ``compare_data[37]`` at bank 3 (80.40,
+55.02 um). The base route had no marker, and we have not read which of the
+round's cells stand there. The whole make took 3 h 51 min to GDS.
 
 Results
 -------
 
-No run has reached a routed database yet, so neither the flow's
-final report nor the sign-off ran on an ECO result, and the abstract LEF of
-one was not written. The figures after the round are the timer's before
-routing (1394b70, ``eco:`` lines of ``5_4_eco.log``)::
+The round's own timer before routing (``eco:`` lines of ``5_4_eco.log``,
+d41e564) repeats the figures of 1394b70 exactly::
 
-  eco: routed, sign-off parasitics (04:36:15)
-  eco: WC setup wns -213.1 tns -46627.1, hold wns -33.0 tns -1002.2
-  eco: BC setup wns 43.0 tns 0.0, hold wns -41.4 tns -4305.7
-  eco: after port buffers and useful skew (04:36:31)
-  eco: WC setup wns -150.8 tns -35514.5, hold wns -55.2 tns -3493.3
-  eco: after hold repair (04:38:34)
+  eco: after hold repair (08:34:56)
   eco: WC setup wns -102.7 tns -14050.4, hold wns -8.5 tns -56.4
   eco: BC setup wns 123.6 tns 0.0, hold wns -13.6 tns -249.8
   eco: slew violations 33
 
-===================== ======================= ==================== ====================
-Figure                Routed, sign-off        Routed, ECO timer    After the round,
-                                                                   ECO timer
-===================== ======================= ==================== ====================
-Setup SS              -213.1 ps, TNS -49.2 ns -213.1 ps, -46.6 ns  -102.7 ps, -14.1 ns
-Setup TT              -39.3 ps                not timed            not timed
-Setup FF              +39.4 ps                +43.0 ps             +123.6 ps
-Hold SS               -29.2 ps, TNS -0.79 ns  -33.0 ps, -1.0 ns    -8.5 ps, -0.06 ns
-Hold TT               -33.1 ps                not timed            not timed
-Hold FF               -41.1 ps, TNS -4.1 ns   -41.4 ps, -4.3 ns    -13.6 ps, -0.25 ns
-Slew pins over 320 ps 194                     195                  33
-Scan ports unbuffered 4                       4                    0
-Port skew SS          91 ps                   not timed            not timed
-DRC                   0                       not read             not routed
-===================== ======================= ==================== ====================
+The flow's final report on the routed result read ``worst slack max
+-199.93``, ``tns max -31884.82``, hold -28.64 ps at BC (``scan_en`` to
+``u_keys.q[30]``), 37 slew violations. The sign-off of the variant
+(``signoff run signoff/cee_part.toml -D variant=eco -j 6 --out
+/var/cache/ledbury/so_part_eco``, without ``--record``, since the
+configuration's name does not change with the variant and the recorded
+figures are the base's) ended::
 
-The ECO timer reads the flow's corners WC and BC on the sign-off's SPEF,
-and on the routed database it agrees with the sign-off's SS and FF within
-4 ps. TT, port skew and DRC are not known for the round.
+  SIGNOFF FAIL cee_part (not signed off): 22 passed; failed: routing, ir, record; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
-The round itself takes about two and a half minutes: useful skew 16 s,
-``repair_design`` 9 s, setup repair 88 s, hold repair 26 s, legalization
-and the net comparison about a minute. Incremental global routing then took
-14 minutes on 6 threads, and the first pass of detailed routing 17 minutes,
-with two other routing runs on 8 threads each on the same machine.
+======================= ========================= =========================
+Figure                  Base (aceeb84), sign-off  ECO (d41e564), sign-off
+======================= ========================= =========================
+Setup SS                -213.1 ps, 1,130 ends,    -199.9 ps, 800 ends,
+                        TNS -49.2 ns              TNS -33.3 ns
+Setup TT                -39.3 ps                  -36.3 ps, 7 ends
+Setup FF                +39.4 ps                  +45.0 ps
+Hold SS (func, shift)   -29.2 ps, -19.7 ps        -9.4 ps, -9.4 ps (1 end)
+Hold TT (func, shift)   -33.1 ps, -33.1 ps        -14.0 ps, -14.0 ps
+Hold FF (func, shift)   -41.1 ps, -41.1 ps        -15.8 ps (68 ends),
+                                                  -14.2 ps (48 ends)
+Slew pins SS, TT, FF    194, 70, 95               37, 18, 14
+Port buffers            4 ports without           pass
+Port skew SS, TT, FF    91, 81, 74 ps             102, 91, 85 ps
+IR drop VDD, VSS        0.79%, 0.76%              0.81%, 0.77% (0.8%)
+Power (TT, workload)    35.2 mW                   35.3 mW
+Cell area               5,395.7 um2 (recorded)    5,507.8 um2
+DRC, LVS                pass, pass                pass, pass
+Router markers          0                         4 (routing fails)
+======================= ========================= =========================
+
+* Setup at SS gained only 13 ps. The worst path is still bank 0's read data
+  to ``u_output.q[187]``. Its capture clock arrives 65 ps later through the
+  three skew buffers, but its data arrives 49 ps later than in the base:
+  the setup repair put ``rebuffer6669`` on it, and the OR4 behind
+  ``_38126_`` (fanout 6) now takes 127 ps against 91. The round judged
+  those edits on placement estimates, and they did not hold once the nets
+  were routed.
+* Hold improved in every corner and mode. The worst ends are
+  ``scan_in[0]`` to ``u_bitmap.g_select[0].u_position.q[0]/SI`` and, at FF,
+  ``scan_en`` to ``u_keys.q[30]/SE``. The round repairs only WC and BC, so
+  TT is not repaired.
+* The drop at VDD rose from 0.79% to 0.81% against 0.8%, at the same clock
+  buffer ``delaybuf_20_clk``.
+* ``record`` fails on cell area and hold slack, which moved from the base's
+  recorded figures, as the ECO variant must.
+
+``make part-eco-lef`` fails. The abstract of the ECO result differs from
+the partition's in the OBS rectangle of every layer, whose lower edge moves
+from y = 0.037 to 0.031 um, and nowhere else (pins and outline are the
+same). ``write_abstract_lef -bloat_occupied_layers`` takes that rectangle
+from the block's shapes, and the new route put an M2 wire of net
+``_08193_`` on the track at y = 0.045 um, in the margin below the core,
+where the base route's lowest wire point lies at y = 0.081 um. The top was
+routed on the base abstract, and we have not checked whether it has wires
+in that 6 nm strip.
+
+Databases are in ``build/cee_part/results/asap7/cee_part/eco``:
+``5_1_grt.odb`` (round and global routing, wires removed),
+``5_2_route.odb`` (routed), ``6_1_fill.odb``, ``6_final.odb``,
+``6_final.gds``, ``6_final.v``, ``6_final.spef`` and ``6_final.sdc``.
 
 What is left
 ------------
 
-* Detailed routing of the round. Its passes read::
-
-    [INFO DRT-0199]   Number of violations = 24058.
-    [INFO DRT-0199]   Number of violations = 5902.
-
-  so it was converging when we stopped it. The first pass leaves more
-  violations than the 19,369 from which the whole first route started,
-  among about 2,300 rerouted nets. Fewer new cells (the hold repair adds
-  about 820 buffers) would shorten it.
-* The bitmap read to ``u_output`` path stays at about -100 ps before
-  routing. The skew on ``u_output`` is at its limit against the port skew,
-  so the rest needs the word select or the reply's phase logic retimed, or
-  the SRAMs' read data registered.
-* The port skew (91 ps at SS against 42 ps) is the tree's and is not
-  addressed here. The three skew stages keep ``u_output`` earlier than the
-  latest register, but its registers now lie over the limit too.
-* DRT-1231 stopped the router on a pin of a flop that the round left in
-  place, in two runs. A retry that read the pin from the log and cleared its
-  cell's nets did not catch the error in the run that carried it, so the
-  committed round clears that flop's nets by name (``PART_ECO_CLEAR_CELLS``)
-  before routing. Another pin did stop the next run: ``make part-eco`` on six
-  threads at 98cb0b5 repeated the first two passes exactly (24,058 and 5,902
-  violations) and stopped in the third with::
-
-    [ERROR DRT-1231] Pin u_scan.due_octet\[5\]$_SDFF_PN0_/SI does not have access point
-
-  on a flop that the round left in place too. Clearing cells by name one
-  failure at a time costs a whole run each; the round needs to find the pins
-  without access itself before routing.
-* The sign-off of the ECO variant (``signoff run signoff/cee_part.toml
-  -D variant=eco -j 6 --out build/signoff/cee_part_eco``) and the LEF check
-  (``make part-eco-lef``) wait for a routed result.
+* The four router markers at the SRAM pin edges. Any further routing on the
+  routed database must first remove the wires that end on pin bars away
+  from access points, and with all such nets that is as long as a whole
+  route. Keeping new cells away from the SRAM pin edges in the round, or
+  routing blockages there, would avoid the markers in the whole route.
+* The abstract LEF check. Routing blockages on M1 to M5 in the die margin
+  below the core would keep the OBS rectangle where it was; so would
+  writing that rectangle from the outline, for every variant, once the top
+  is checked against it.
+* Setup at SS (-199.9 ps) and TT, hold in every corner (at most 15.8 ps),
+  37 slew pins, port skew (102 ps against 42 ps) and the drop at VDD
+  (0.81% against 0.8%). The ECO has no sign-off configuration of its own
+  yet (same limits, a ``[frozen]`` table and its own targets); it runs as
+  the variant ``eco`` of ``signoff/cee_part.toml``.
+* The bitmap read to ``u_output`` path needs the word select or the reply's
+  phase logic retimed, or the SRAMs' read data registered. Repair on
+  estimated parasitics does not hold on this path.

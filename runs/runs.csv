@@ -51,3 +51,5 @@ cee_top,60 um spine and hub corridor: twin run with the decoder region at 40% (2
 cee_top,60 um spine and hub corridor: twin run with the decoder region at 40% (290fdbd),grt,-54.8,-116.5,,0,,,cee_top_spine.rst
 cee_top,60 um spine and hub corridor (438307e),route,,,,0,0,,cee_top_spine.rst
 cee_top,60 um spine and hub corridor (438307e),signoff,-33.9,-1208.1,-26.5,,22207,6338.3,cee_top_spine.rst
+cee_part,ECO round with every wire routed again (d41e564),route,-199.9,-31884.8,-28.6,,4,,cee_part_eco.rst
+cee_part,ECO round with every wire routed again (d41e564),signoff,-199.9,-33340,-15.8,,4,5507.8,cee_part_eco.rst
