@@ -104,8 +104,11 @@ minutes::
   SRAMs' M4 supply bars, 96 nm tall at a pitch of 0.384 um. The kit's SRAMs
   have no layout, and the partition's sign-off takes them as their LEF pins,
   while the top's reads the partition's GDS, where those cells are empty and
-  the pads stand alone. The merge copy now draws each empty SRAM's LEF pins
-  under a name of its own.
+  the pads stand alone. A merge copy that drew each empty SRAM's LEF pins
+  under a name of its own was judged by ``signoff run --only drc,lvs``: both
+  failed ``gds/cells`` (``cee_part is not drawn as in its library``) and the
+  deck showed 228 M4.S.2 markers, so the copy was withdrawn (b3fa35f) and the
+  1,728 markers stand in ``signoff/pending``.
 * equiv and rtl failed on the 80 partition scan inputs behind the new
   registers, which the synthesized netlist drives from the ports. The
   configuration now holds those inputs with ``scan_en`` under
@@ -119,3 +122,25 @@ minutes::
   FIFO scan input.
 * Clocks: five egress port register clock pins over 60 ps at TT, worst
   71.1 ps.
+
+ECO round
+---------
+
+``make top-eco`` (``flow/cee_top/eco.tcl``) reads the routed top with the
+sign-off's SS, FF and TT extractions. Its timer matched the sign-off at the
+start (hold -8.5, -33.0 and -24.1 ps, 142 slew pins) and read, after
+``repair_design``, setup repair and 236 hold buffers::
+
+  eco: WC setup wns 1.0 tns 0.0, hold wns 13.5 tns 0.0
+  eco: BC setup wns 174.1 tns 0.0, hold wns 8.0 tns 0.0
+  eco: TC setup wns 128.6 tns 0.0, hold wns 10.2 tns 0.0
+  eco: slew violations 0
+
+Routing the 2,933 touched nets with the other signal nets of their cells
+(10,180 wires) stopped after two passes (24,158 and 2,032 violations)::
+
+  [ERROR DRT-1231] Pin u_config.g_entry\[0\].word\[148\]$_DFF_P_/D does not have access point
+
+The round now removes every signal and clock wire and routes the whole top on
+its guides (d8985ae). That run stood at one violation when we landed, so the
+round has no routed database and no sign-off.
