@@ -36,6 +36,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
 include flow/cee_part/part.mk
 include flow/cee_top/top.mk
 include flow/flat.mk
+include flow/release.mk
 include tests/xstate/xstate.mk
 include tests/scan/scan.mk
 include tests/formal/formal.mk

@@ -91,7 +91,7 @@ export SETUP_SLACK_MARGIN     = 0
 # ROUTING
 # Global routing repairs slew and setup on its own estimates. Without that
 # repair the routed partition kept 1,219 pins over the slew limit and missed
-# setup by 516 ps. Hold is left to the tree's repair (route.tcl).
+# setup by 516 ps. Hold gets a capped pass there too (route.tcl).
 export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_GLOBAL_ROUTE_TCL = $(PART_SRC)/flow/cee_part/route.tcl
 export GLOBAL_ROUTE_ARGS    = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose

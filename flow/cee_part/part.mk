@@ -69,10 +69,10 @@ $(PART_RESULTS)/2_floorplan.odb: $(PART_RESULTS)/1_synth.odb $(S)/floorplan.mk $
 	$(part_orfs) do-floorplan
 
 $(PART_RESULTS)/3_place.odb: $(PART_RESULTS)/2_floorplan.odb $(S)/placement.mk $(F)/lib/scan_stitch.tcl \
-    $(F)/cee_part/place.tcl $(F)/cee_part/placed.tcl
+    $(F)/lib/port_buffers.tcl $(F)/cee_part/place.tcl $(F)/cee_part/placed.tcl
 	$(part_orfs) do-place
 
-$(PART_RESULTS)/4_cts.odb: $(PART_RESULTS)/3_place.odb $(S)/clock.mk $(F)/lib/sram_clock.tcl \
+$(PART_RESULTS)/4_cts.odb: $(PART_RESULTS)/3_place.odb $(S)/clock.mk $(F)/lib/sram_clock.tcl $(F)/lib/port_buffers.tcl \
     $(F)/cee_part/clock.tcl $(F)/cee_part/post_cts.tcl $(PART_SRC)/constraints/cee_part.shift.sdc
 	$(part_orfs) do-cts
 
@@ -102,7 +102,8 @@ part-eco-diagnose: $(PART_RESULTS)/6_final.odb $(F)/lib/eco_diagnose.tcl
 # parasitics, then detailed routing of every net on the kept and updated
 # guides. The flow's final report and GDS then run on the result as the
 # variant eco.
-$(PART_ECO)/6_1_fill.odb: $(PART_RESULTS)/5_route.odb $(PART_ECO_SPEF) $(S)/finishing.mk $(F)/lib/eco.tcl
+$(PART_ECO)/6_1_fill.odb: $(PART_RESULTS)/5_route.odb $(PART_ECO_SPEF) $(S)/finishing.mk $(F)/lib/eco.tcl \
+    $(F)/lib/port_buffers.tcl
 	$(call part_run,$(F)/lib/eco.tcl,5_4_eco,ECO_RESULTS=$(PART_ECO) ECO_SPEF=$(PART_ECO_SPEF) \
 	  ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=10)
 

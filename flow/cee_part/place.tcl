@@ -13,3 +13,6 @@ foreach pair {0 1} {
 # SCAN CHAINS
 source $::env(FLOW_LIB)/scan_stitch.tcl
 estimate_parasitics -placement
+source $::env(FLOW_LIB)/port_buffers.tcl
+port_buffers_insert BUFx4_ASAP7_75t_L
+estimate_parasitics -placement

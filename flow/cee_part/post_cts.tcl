@@ -41,6 +41,14 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_buffer_removal 
 detailed_placement
 check_placement -verbose
 read_sdc $::env(PART_FUNC_SDC)
+
+# PORT BUFFERS
+# None is expected here: the placement step gave every port its buffer.
+estimate_parasitics -placement
+source $::env(FLOW_LIB)/port_buffers.tcl
+if {[port_buffers_insert BUFx4_ASAP7_75t_L]} {
+  detailed_placement
+}
 estimate_parasitics -placement
 report_worst_slack -min
 report_worst_slack -max

@@ -9,10 +9,15 @@ set_global_routing_layer_adjustment M3 0.10
 set_global_routing_layer_adjustment M4 0.10
 set_global_routing_layer_adjustment M5 0.10
 
-# HOLD AT GLOBAL ROUTING
-# Hold repair against the global router's estimates added about four buffers
-# a minute for 587 endpoints, so the repair here is setup only, and hold
-# keeps the tree step's repair.
+# REPAIR AT GLOBAL ROUTING
+# Setup first with 20 ps of margin: the routed partition read setup 27 ps
+# worse than its global routing, at the SRAMs' write data, whose pins all lie
+# on one crowded edge. Then hold with the tree step's margin: the routed
+# partition of the last rebuild missed hold by 28.5 ps at FF on 49 paths into
+# the wheel SRAM's write data that this stage had not repaired. Hold repair
+# on the global router's estimates added about four buffers a minute for 587
+# endpoints, so its pass is capped.
 proc ::repair_timing_helper {args} {
-  log_cmd repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -verbose
+  log_cmd repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_buffer_removal -verbose
+  log_cmd repair_timing -hold -hold_margin 6 -max_buffer_percent 2 -skip_buffer_removal -verbose
 }

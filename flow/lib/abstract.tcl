@@ -9,10 +9,41 @@ source_env_var_if_exists PLATFORM_TCL
 set database $::env(ABSTRACT_ODB)
 set parasitics [file rootname $database].spef
 
+# The tool's blockage on each layer ends at the bounding box of that layer's
+# shapes, which grows as the partition is routed: the top routed on the global
+# routing view put wires into the margin that the routed partition's wires
+# reach, two LVS shorts. Each blockage is widened to the whole outline, so that
+# every stage gives the same LEF.
 if {[info exists ::env(ABSTRACT_LEF)]} {
   read_db $database
-  write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_LEF)
-  puts "abstract: $::env(ABSTRACT_LEF) from $database"
+  set raw $::env(ABSTRACT_LEF).raw
+  write_abstract_lef -bloat_occupied_layers $raw
+  set die [[ord::get_db_block] getDieArea]
+  set outline [format "RECT %.3f %.3f %.3f %.3f ;" \
+    [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] \
+    [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+  set source [open $raw]
+  set target [open $::env(ABSTRACT_LEF) w]
+  set blockage 0
+  foreach line [split [string trimright [read $source] "\n"] "\n"] {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set blockage 1
+    } elseif {$blockage && [regexp {^\s*END\s*$} $line]} {
+      set blockage 0
+    } elseif {$blockage && [regexp {^(\s*)RECT } $line -> indent]} {
+      if {$last_rect} continue
+      set line "$indent$outline"
+      set last_rect 1
+      puts $target $line
+      continue
+    }
+    set last_rect 0
+    puts $target $line
+  }
+  close $source
+  close $target
+  file delete $raw
+  puts "abstract: $::env(ABSTRACT_LEF) from $database, blockages widened to $outline"
 }
 
 if {[info exists ::env(ABSTRACT_LIB)]} {

@@ -78,38 +78,9 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-# SCAN PORT BUFFERS
-# The placement's setup repair removed the buffers of four scan ports, so
-# their flops meet the port's wire directly. Every port but the clock gets a
-# buffer of its own next to its pin where it has none.
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$net getSigType] ne "SIGNAL" || [$bterm getName] eq "clk"} continue
-  set others [lmap iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[string match BUF* [$master getName]]} continue
-    set iterm
-  }]
-  if {![llength $others]} continue
-
-  set box [$bterm getBBox]
-  set core [$block getCoreArea]
-  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + 1000), [$core xMax] - 1000)}]
-  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + 1000), [$core yMax] - 1000)}]
-  set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-  set port_net [get_nets [$net getName]]
-  if {[$bterm getIoType] eq "INPUT"} {
-    set loads [get_pins -of_objects $port_net -filter "direction == input"]
-  } else {
-    set loads [get_ports [$bterm getName]]
-  }
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $port_net -load_pins $loads -location $location \
-    -buffer_name port_buffer_$port_buffers -net_name port_buffer_$port_buffers
-  puts "eco: port buffer for [$bterm getName] at $location"
-  incr port_buffers
-}
-puts "eco: $port_buffers port buffers"
+# PORT BUFFERS
+source $::env(FLOW_LIB)/port_buffers.tcl
+port_buffers_insert BUFx4_ASAP7_75t_L
 
 # REPLY REGISTER CLOCK
 # The bitmap read reaches the reply register u_output up to 213 ps late at
