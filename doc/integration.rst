@@ -16,40 +16,47 @@ below comes from placement or from a trial.
 Views
 -----
 
-``make`` builds every view from the checkout into ``build/``. The partition's
-views are the inputs of the top's flow, and the top's are what the chip reads.
+``make handoff`` writes every view that integration takes into
+``build/handoff/``, from the builds and sign-off runs of ``make signoff``,
+which it runs first where their results are missing. It stops on the first
+view that is missing, and lists what it wrote in ``contents.txt``. Nothing it
+writes is committed.
 
-========= ====================================================== ====================================================== ===============
-View      cee_part                                               cee_top                                                Target
-========= ====================================================== ====================================================== ===============
-GDS       ``build/cee_part/results/asap7/cee_part/base/``        ``build/cee_top/results/asap7/cee_top/base/``          ``part-finish``,
-          ``6_final.gds``                                        ``6_final.gds``                                        ``top-finish``
-Netlist   ``6_final.v`` beside the GDS                           ``6_final.v`` beside the GDS                           the same
-SPEF      ``6_final.spef`` beside the GDS                        ``6_final.spef`` beside the GDS                        the same
-LEF       ``build/cee_part/abstract/cee_part.lef``               not built yet                                          ``part-abstract``
-Liberty   ``cee_part_WC.lib`` and ``cee_part_BC.lib`` beside     not built yet                                          ``part-abstract``
-          the LEF
-SDC       ``constraints/cee_part.func.sdc`` and                  ``constraints/cee_top.func.sdc`` and                   in the checkout
-          ``constraints/cee_part.shift.sdc``                     ``constraints/cee_top.shift.sdc``
-========= ====================================================== ====================================================== ===============
+=============================== ========================================== ==========================================
+Folder                          From                                       Contents
+=============================== ========================================== ==========================================
+``cee_part/``                   the partition's final database and views   ``6_final.gds``, ``cee_part.lef``,
+                                                                           ``cee_part_WC.lib``, ``cee_part_TC.lib``,
+                                                                           ``cee_part_BC.lib``, ``final.v``,
+                                                                           ``cee_part.func.sdc``, ``cee_part.shift.sdc``
+``cee_part/spef/``              the partition's sign-off extraction        ``SS.spef``, ``TT.spef``, ``FF.spef``
+``cee_part/ir/``                the partition's sign-off ir check          ``VDD.voltage.csv``, ``VSS.voltage.csv``
+``cee_top/``                    the top's final database                   ``6_final.gds`` (partitions merged),
+                                                                           ``6_final.odb`` (routed, four ``cee_part``
+                                                                           instances), ``final.v``,
+                                                                           ``cee_top.func.sdc``, ``cee_top.shift.sdc``
+``cee_top/spef/``               the top's sign-off extraction              ``SS.spef``, ``TT.spef``, ``FF.spef``
+``cee_top/ir/``                 the top's sign-off ir check                ``VDD.voltage.csv``, ``VSS.voltage.csv``
+``flat/``                       ``make flat-timing``                       ``flat_timing.rpt`` and the paths of
+                                                                           ``func`` and ``shift`` at SS and FF
+=============================== ========================================== ==========================================
 
-* The finish stage writes the netlist, and extracts the SPEF with the kit's
-  rules. It also writes ``6_final.sdc``, which is the functional mode only, so
-  the constraint files in the checkout are the SDC of each mode.
-* The top's netlist and SPEF hold the partitions as instances of
-  ``cee_part``, and the partition's own netlist and SPEF complete them for
-  flat timing.
-* The abstract is written from the stage named by ``PART_ABSTRACT_SOURCE``.
-  That is the floorplan until the partition is routed, so that the top can be
-  floorplanned around its outline and pins. For hand-off it is to be written
-  from the final database (``make part-abstract PART_ABSTRACT_SOURCE=6_final``),
-  which has not been done yet.
-* Each Liberty view is written in a session of its own corner, WC (slow) and
-  BC (fast). There is no typical view yet, which the top's sign-off
-  configuration also needs (run record *Top constraints, early sign-off run*).
-* The constraint files set their port delays from the mean clock arrival at
-  the port registers, with a helper that the installed sign-off command
-  provides.
+* The LEF blocks M1 to M5 and their cuts over the whole outline of the
+  partition, so a parent routes over it on M6 and above only. Every stage of
+  the partition gives the same LEF, so a parent can be floorplanned and
+  routed on an early abstract.
+* Each Liberty view is written in a session of its own corner (slow WC,
+  typical TC, fast BC) from the committed functional SDC without
+  ``set_driving_cell``. With several corners loaded the fast view gets the
+  slow clock-to-output, and a driving cell at the clock port is counted into
+  every arc.
+* The netlists and SPEF are the sign-off's: the netlist it writes from the
+  final database and its own extraction at each corner. The top's netlist and
+  SPEF hold the partitions as instances of ``cee_part``, which the partition's
+  netlist and SPEF complete for flat timing.
+* The constraint files in the checkout are the SDC of each mode. They set
+  their port delays from the mean clock arrival at the registers, with a
+  helper that the installed sign-off command provides.
 * The kit's SRAM macros have LEF and a typical Liberty view only. They have no
   layout, so their cells stay empty in either GDS, and every timing figure that
   rests on them is an estimate. The constraints derate their arcs by 10% either
