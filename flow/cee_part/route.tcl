@@ -1,13 +1,17 @@
 # ROUTING RESOURCES
 # The SRAMs block M1 to M4 below the band of logic north of them, so every
-# east-west wire of the partition runs in that band on M2 and M4. The last
-# global routes kept about 1% of overflow there with the platform's 25%
-# reduction on those layers, so they keep more of their tracks. The bank
-# pairs' words leave each channel upward on M3 and M5.
-set_global_routing_layer_adjustment M2 0.15
-set_global_routing_layer_adjustment M3 0.10
-set_global_routing_layer_adjustment M4 0.10
-set_global_routing_layer_adjustment M5 0.10
+# east-west wire of the partition runs in that band on M2 and M4, and the
+# bank pairs' words leave each channel upward on M3 and M5. The platform's 25%
+# reduction left about 1% of overflow in the band. With 15% on M2 and 10% on
+# M3 to M5, the partition of the merged grid still read about 13,500 of
+# overflow after 100 extra iterations and ended at 8 after 24 minutes, nearly
+# all where 165 nets from the east channel cross the bank 3 SRAM to the
+# scanner above the timer wheel. At 8% on M2 and M4 and 5% on M3 and M5, the
+# same placement routed without overflow after 17 iterations in a minute.
+set_global_routing_layer_adjustment M2 0.08
+set_global_routing_layer_adjustment M3 0.05
+set_global_routing_layer_adjustment M4 0.08
+set_global_routing_layer_adjustment M5 0.05
 
 # REPAIR AT GLOBAL ROUTING
 # Setup first with 20 ps of margin: the routed partition read setup 27 ps
