@@ -14,14 +14,17 @@ set_global_routing_layer_adjustment M4 0.08
 set_global_routing_layer_adjustment M5 0.05
 
 # REPAIR AT GLOBAL ROUTING
-# Setup first with 20 ps of margin: the routed partition read setup 27 ps
-# worse than its global routing, at the SRAMs' write data, whose pins all lie
-# on one crowded edge. Then hold with the tree step's margin: the routed
-# partition of the last rebuild missed hold by 28.5 ps at FF on 49 paths into
-# the wheel SRAM's write data that this stage had not repaired. Hold repair
-# on the global router's estimates added about four buffers a minute for 587
-# endpoints, so its pass is capped.
+# Setup first, then hold with the tree step's margin: the routed partition of
+# the last rebuild missed hold by 28.5 ps at FF on 49 paths that this stage had
+# not repaired. A setup margin of 20 ps took 17 minutes over 422 endpoints and
+# left the worst, a bitmap read into the scanner's timeout count, where it was.
+# On the global router's parasitics the scanner's gated registers see their
+# clock later than on the tree step's, and 452 endpoints missed hold by up to
+# 82 ps. The hold pass is capped at 4% of the cells, and the cap ends the
+# pass, not the stage.
 proc ::repair_timing_helper {args} {
-  log_cmd repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_buffer_removal -verbose
-  log_cmd repair_timing -hold -hold_margin 6 -max_buffer_percent 2 -skip_buffer_removal -verbose
+  log_cmd repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -verbose
+  if {[catch {log_cmd repair_timing -hold -hold_margin 6 -max_buffer_percent 4 -skip_buffer_removal -verbose} message]} {
+    puts "route: hold repair stopped: $message"
+  }
 }
