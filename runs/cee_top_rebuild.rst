@@ -34,3 +34,37 @@ Not run yet: the finishing stage and the GDS merge, which need the rebuilt
 partition's GDS, and the top's sign-off. The sign-off will time the top
 against the partition's final views, not the global-routing views it was
 built on.
+
+Tree on the merged-grid partition's views
+-----------------------------------------
+
+The partition was built again on the merged grid (record *Partition on the
+merged grid*), with an abstract whose blockages cover the whole outline at
+every stage. We placed the top on that partition's placement views and ran
+its tree step on the views of its tree (three and six threads)::
+
+   make top-place TOP_PART_VIEWS=/var/cache/ledbury/part_views TOP_CORES=6
+   make top-ir-sources TOP_PART_VIEWS=/var/cache/ledbury/part_views
+   make top-grt TOP_PART_VIEWS=/var/cache/ledbury/part_views TOP_CORES=6
+
+Placement met setup (+0.96 ps after the repair). The tree step stopped in
+detailed placement (DPL-0036, 17 cells in the hub left unplaced) after the
+hold repair had inserted 3,626 buffers for 1,560 endpoints, against 2,587 on
+the last rebuild. Its tree report, before repair:
+
+* The top's registers see the clock from 239.9 to 536.3 ps at SS, with two
+  delay buffers at the root of the top's tree to meet the partitions'
+  registers (491.2 against 481.5 ps).
+* The 256 receive port registers (``u_classifier.port_data``) see it at
+  523.4 ps, 73.7 ps after the reference register of the input budgets
+  (449.7 ps), and miss hold by up to 66.0 ps. They are also port registers
+  for the port skew check, whose limit is 30 ps.
+* The other misses are side A of the four partitions (476), the statistics
+  and profile SRAMs' write data (134), the egress FIFO (48) and the stations
+  (62).
+
+The partition's view publishes 272.8 ps of insertion delay at SS, the same
+figure from its tree and from its global routing. We did not run the tree
+step again: the receive port registers' clock, not the repair's capacity, is
+the cause, and it needs a change to the tree (their leaves nearer the root,
+or the rest of the tree balanced to them) that this round did not reach.

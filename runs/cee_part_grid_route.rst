@@ -1,0 +1,106 @@
+Partition on the merged grid
+============================
+
+The partition of record *Partition rebuild of the third review* was routed
+on the old grid, and its sign-off left six scan ports without a buffer, hold
+misses that no stage after the tree repaired, and a VSS drop of 0.92%. We
+built it again from synthesis with the merged grid (record *Partition grid*)
+and these flow changes, on eight threads to global routing and twelve for
+detailed routing::
+
+   make part-grt
+   make part-abstract PART_ABSTRACT_SOURCE=base/5_1_grt
+   make part-route NUM_CORES=12
+
+Changes
+-------
+
+* Port buffers (d221273). The flow buffers the ports before global
+  placement, when the scan inputs feed nothing and the scan outputs hang on a
+  tie cell, and the stitch then joined the chains to the pins directly.
+  ``flow/lib/port_buffers.tcl`` now gives each port without one a BUFx4 beside
+  its pin right after the stitch: 40 of the 40 scan ports needed one. The same
+  procedure runs after the tree's repairs and found none missing, and the ECO
+  round uses it too.
+* Abstract (d221273). ``write_abstract_lef -bloat_occupied_layers`` ends each
+  layer's blockage at the bounding box of that layer's shapes, which grows as
+  the partition is routed; the top routed on the global-routing abstract put
+  wires in the margin that the routed partition's wires reach (the two LVS
+  shorts of the last top sign-off). ``flow/lib/abstract.tcl`` widens every
+  blockage to the whole outline. The LEFs written from placement, the tree
+  and global routing are now the same file (``diff``).
+* Global routing (b09f679, 4d9549b): a hold pass after the setup repair,
+  capped at 4% of the cells, and lower layer adjustments (below).
+
+Stages
+------
+
+================= ============================================================================
+Stage             Result (SS setup, FF hold, on the flow's own estimates)
+================= ============================================================================
+Synthesis         28,280 cells, 6,736 flops
+Placement         53.0% of 9,153 um2 free core (``make part-check-floorplan``); setup
+                  +8.2 ps after the repair; 40 scan port buffers
+Clock tree        setup -0.8 ps, hold +4.8 ps after 1,119 hold buffers; the shift hold pass
+                  found no violation and no port lacked its buffer
+Global routing    0 overflow; setup -78.9 ps on 4 endpoints (next worst -1.3 ps), hold
+                  +15.3 ps at SS and -4.1 ps at BC on one endpoint, after 874 hold buffers
+Detailed routing  see below
+================= ============================================================================
+
+Global routing
+--------------
+
+With the adjustments of the last rebuild (15% on M2, 10% on M3 to M5) the
+global router had not removed its overflow after three rounds of 30 extra
+iterations. Its congestion reports summed to about 13,500 of overflow, nearly
+all in cells of no horizontal capacity over bank 3 and the timer wheel. On
+the tree's database 165 nets joined a pin in the east SRAM channel (x 67 to
+80 um, below the band) to one east of bank 3 (x above 97 um), most of them
+the bitmap logic feeding the scanner's registers above the wheel
+(``u_scan.u_next``). Those nets must climb the channel to the band and come
+down again, and the channel's vertical tracks also carry the bank pair's
+words. The first round ended with 8 overflowed edges after 24 minutes, and
+the incremental route after the slew repair had not ended 50 minutes later,
+so we stopped it.
+
+We then ran the global router alone on the same tree database (no pin
+access, three threads) to judge the cause before the next flow run:
+
+=============================================== =================== =====================
+Case                                            Extra iterations    Result
+=============================================== =================== =====================
+15% M2, 10% M3 to M5, grid as built             over 105            overflow left
+The same without the channels' new M3 pairs     over 105            overflow left
+The same without those and the new M4 pair      over 105            overflow left
+8% on M2 and M4, 5% on M3 and M5                17 (69 s)           0 overflow
+No adjustment                                   11 (26 s)           0 overflow
+=============================================== =================== =====================
+
+The merged grid's straps are not the cause; the capacity the adjustments
+hold back is. The flow now sets 8% and 5% (``route.tcl``, the router's own
+hint was 8%), and its global routing ended without overflow in 175 s.
+
+A setup margin of 20 ps at this stage took 17 minutes over 422 endpoints and
+left the worst path where it was, and the hold pass then stopped the flow at
+its cap of 2% (RSZ-0060). The stage now repairs setup without margin and
+caps hold at 4% with the cap ending the pass, not the stage. On the global
+router's parasitics the scanner's gated registers see their clock later than
+on the tree's, and 449 endpoints missed hold by up to 82 ps
+(``u_scan.u_current``); 874 buffers met them all.
+
+The four setup misses left all start at bitmap bank 0's read data, at the
+partition's west edge, and end in the scanner's byte timeouts above the timer
+wheel at its east edge (``make part-paths PART_PATHS_STAGE=5_1_grt``):
+
+========= ====================================================== ===========================================
+Slack     Start                                                  End
+========= ====================================================== ===========================================
+-78.9 ps  ``u_bitmap.g_bank[0].u_sram.u_macro/rd_out[51]``       ``u_scan.u_byte_timeouts.q[13]``
+-78.2 ps  the same                                               ``u_scan.u_byte_timeouts.q[14]``
+-56.8 ps  the same                                               ``u_scan.u_byte_timeouts.q[15]``
+-26.5 ps  the same                                               ``u_scan.mask_bytes[3]``
+========= ====================================================== ===========================================
+
+The paths into the SRAMs' write data, which bound the last sign-off at
+-64.1 ps, read +7.8 ps and more here.
