@@ -63,8 +63,14 @@ the last rebuild. Its tree report, before repair:
   and profile SRAMs' write data (134), the egress FIFO (48) and the stations
   (62).
 
-The partition's view publishes 272.8 ps of insertion delay at SS, the same
-figure from its tree and from its global routing. We did not run the tree
-step again: the receive port registers' clock, not the repair's capacity, is
-the cause, and it needs a change to the tree (their leaves nearer the root,
-or the rest of the tree balanced to them) that this round did not reach.
+The receive port registers hang on the classifier's port clock gate
+(``u_classifier.u_port_gate``). On the tree's database with placement
+parasitics, the gate's clock input comes from a leaf of the top's tree at
+385 ps, and four levels of buffers below the gate put its registers at 557 ps,
+while an ungated station register on a leaf of the same depth gets its clock
+at 456 ps; the tree builder does not balance a gated branch against the free
+ones. The partition's view publishes 272.8 ps of insertion delay at SS, the
+same figure from its tree and from its global routing. We did not run the
+tree step again: the fix is to feed that gate (and the other gates whose
+branches are deep) from an earlier level of the tree, so that their registers
+meet the mean, which this round did not reach.
