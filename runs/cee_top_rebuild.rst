@@ -70,7 +70,33 @@ parasitics, the gate's clock input comes from a leaf of the top's tree at
 while an ungated station register on a leaf of the same depth gets its clock
 at 456 ps; the tree builder does not balance a gated branch against the free
 ones. The partition's view publishes 272.8 ps of insertion delay at SS, the
-same figure from its tree and from its global routing. We did not run the
-tree step again: the fix is to feed that gate (and the other gates whose
-branches are deep) from an earlier level of the tree, so that their registers
-meet the mean, which this round did not reach.
+same figure from its tree and from its global routing. The fix is to feed
+that gate, and the other gates whose branches are deep, from an earlier
+level of the tree, so that their registers meet the mean.
+
+Two attempts at the gated branches, withdrawn (each the tree step on the
+same placement, three threads, figures from the tree report before repair).
+In the first, each gate whose registers' mean lay more than 20 ps from the
+mean moved one net up the tree a round, four rounds (137 moves, 5 delay
+buffers). In the second, each such gate moved at once to the net up its
+branch whose arrival best met the mean, three rounds (72 moves, 1 delay
+buffer).
+
+=============== ================== ============== ============
+Post-tree step  Registers, SS (ps) Worst hold     Hold ends
+=============== ================== ============== ============
+None (above)    239.9 to 536.3     -66.0 ps       1,560
+First attempt   246.8 to 562.2     -97.1 ps       1,466
+Second attempt  224.1 to 562.2     -103.2 ps      958
+=============== ================== ============== ============
+
+The repair of the first attempt was not read, since the second run wrote
+over its log; we stopped the second during its repair.
+
+In the second, the classifier's port gate landed on ``clkbuf_1_0_1_clk``,
+which then drove 31 pins and 95.9 fF, and the gate's output came 137 ps after
+its input, so the receive port registers moved later, not earlier. A gate
+moved up the tree needs a buffer of its own on the higher net beside it,
+whose delay the choice of net must count. The flow keeps the tree step as it
+was; the change for the gated branches is open (``signoff/pending``,
+``cee_top:clocks``).
