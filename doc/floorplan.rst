@@ -106,10 +106,11 @@ passed.
 Partition
 ---------
 
-The partition is 129.600 x 142.560 um with its core 2.16 um in from every
-edge. In its own frame the spine is to the north and east. The figures are read
-from its floorplan database
-(``build/cee_part/results/asap7/cee_part/base/2_floorplan.odb``).
+The partition is 127.440 x 142.560 um (18,168 um2) with its core 2.16 um in
+from every edge. In its own frame the spine is to the north and east. The
+figures are read from its tree database
+(``build/cee_part/results/asap7/cee_part/base/4_cts.odb``) and its abstract,
+in the build of record *Partition on the merged grid*.
 
 ================ =============== =========== ======================== ==================================
 Macro            Master          Orientation Lower-left corner (um)   Pins face
@@ -127,13 +128,22 @@ separates the pairs and the wheel. The SRAMs sit at a height whose pins lie on
 M4 tracks. During global placement each channel is a fence that holds the
 cells serving its pair alone and keeps every other cell out. The band north of
 the macros, from y 86.16 um to the core's top at 140.4 um, carries every
-east-west wire of the partition. The floorplan has 2,867 tap cells.
+east-west wire of the partition. The floorplan has 2,769 tap cells.
 
-Side A runs along the north edge on M5 from x 71.0 to 126.6 um, and side B
-along the east edge on M4 from y 85.3 to 139.5 um, so both buses end 3 um from
-the north-east corner, which is the inner corner in every placement. Signals
-route on M2 to M5 and the clock on M4 and M5, and the supply pins are the M5
-straps.
+The layout has one route that crosses a macro's width: the scanner's
+registers sit above the timer wheel, east of bank 3, and read the bitmap
+logic of both channels. On the tree's database 165 nets join the east
+channel to that region, and each climbs the channel to the band and comes
+down again. Global routing holds back only 8% of M2 and M4 and 5% of M3 and
+M5 for them (record *Partition on the merged grid*), and the partition's
+worst setup paths, from bank 0's read data at the west edge into the
+scanner's byte timeouts, cross the whole partition.
+
+Side A runs along the north edge on M5 from x 68.9 um (the scan inputs) to
+124.4 um (the clock), and side B along the east edge on M4 from y 85.3 um (the
+scan outputs) to 139.6 um, so both buses end 3 um from the north-east corner,
+which is the inner corner in every placement. Signals route on M2 to M5 and
+the clock on M4 and M5, and the supply pins are the M5 straps.
 
 Reply latency per partition
 ---------------------------

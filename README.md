@@ -11,29 +11,38 @@ partition `cee_part` and 23 SRAM macros.
 ![Routed top](runs/cee_top_routed.png)
 
 The design is **not signed off**. The last whole sign-off of the top is that
-of b831c12, and of the partition that of the rebuilt partition at f7df0f7;
-each row of the table below names its run. A third
-review of those routed levels (`doc/design_review.rst`, Third review) found
-nine cases, and this round rebuilt both levels for them:
+of b831c12, with the first figures of its rebuild at 20eb832, and of the
+partition that of the rebuilt partition at f7df0f7; each row of the table
+below names its run. A third review of those routed levels
+(`doc/design_review.rst`, Third review) found nine cases; the last round
+rebuilt both levels for them, and this round took the partition on to the
+merged grid:
 
 - The partition's RTL changed after freeze, each change for a report line
   (`doc/specification.rst`, RTL freeze): the reply is laid over the quiet
   outcome a cycle after the phase is read, the reset is registered at the
   partition's pin, the holding queue is 4 deep, and the initialization sweep
   writes zeros. The bench passes with the reply latency at 28 at every
-  partition, and CI passed on a clean clone of 89aff55 (10 of 10 jobs, about 15 minutes).
-- The rebuilt partition (127.44 x 142.56 um, 18,168 um2) placed at +2.6 ps,
-  routed with two router markers left, and its whole sign-off passes 23
-  checks: setup is -64.1 ps at SS (was -213 ps), hold -28.5 ps at FF, port
-  skew 73.9 ps with 2 of 555 port registers over, VSS drop 0.92%
-  (`runs/cee_part_rebuild.rst`).
-- The top was rebuilt on that partition's global-routing views with the egress
-  fixes and a grid of its own over each partition: detailed routing ended with
-  no violation and the GDS is merged (`runs/cee_top_rebuild.rst`); its
-  sign-off had not ended when we landed.
-- The partition's grid now joins the SRAM supply bars with legal pads and is
-  stronger where the drop was worst (`runs/cee_part_grid.rst`); no routed
-  partition has it yet.
+  partition. CI passed on a clean clone of a33a0c2 (10 of 10 jobs).
+- The rebuilt partition of f7df0f7 (127.44 x 142.56 um, 18,168 um2) passes
+  23 sign-off checks; setup is -64.1 ps at SS (was -213 ps), hold -28.5 ps at
+  FF, port skew 73.9 ps, VSS drop 0.92% (`runs/cee_part_rebuild.rst`).
+- Its six scan ports without a buffer came from the scan stitch, which joins
+  the chains to the pins after the flow has buffered the ports; every port
+  now gets its buffer at the stitch (40 of 40 needed one). The top's two LVS
+  shorts came from an abstract whose blockages grew as the partition was
+  routed; the abstract now blocks the whole outline, and every stage writes
+  the same LEF.
+- The partition on the merged grid (legal SRAM supply joints, the stronger
+  band) routed globally without overflow once the router held back less of
+  each layer, with hold met and setup -78.9 ps on four paths from bank 0's
+  read data into the scanner (`runs/cee_part_grid_route.rst`).
+- The top's tree on that partition's views stopped in detailed placement
+  after 3,626 hold buffers: the tree builder leaves the gated branches
+  deeper than the free ones, and the receive port registers 73.7 ps late
+  (`runs/cee_top_rebuild.rst`). The top was not rebuilt this round.
+- `make signoff` and `make handoff` are written and have not yet run from a
+  clean checkout.
 
 The top's power check passes since the locked limits changed (168.5 mW); its
 ir check now runs and reads 2.95% on the top of fcbcfd5, against 1.7%. A
@@ -56,9 +65,9 @@ straps under the bumps.
 | Mutants | 85% of 30 and 70% of 20 caught | 100% and 100% at the top; partition survivors 12 and 29 proved equivalent in mode func | the top's whole sign-off on b831c12; the partition's at b2673d9; `make mutant-proofs` |
 | Partition sign-off | SIGNOFF PASS | FAIL: 23 checks pass, DRC, LVS, equivalence, RTL match, gate-level bench, coverage, mutants, power and the die-area goal among them; routing and ir fail, slack, clocks and electrical open | `signoff run signoff/cee_part.toml --record` at f7df0f7 on the rebuilt partition (flow of 7e33319), `runs/cee_part_rebuild.rst` |
 | Clock, partition, routed | 840 ps at SS and FF, setup and hold | setup -64.1 ps at SS (73 endpoints, compare stage to SRAM write data); hold -16.9 ps at SS, -28.5 ps at FF (49 endpoints); before the rebuild -213 ps and -41 ps | same run |
-| Clock, partition, placed | within about 5% (-42 ps) at SS | +2.6 ps after the placement repair (-62.7 ps before it, hash lane); before the rebuild -15.4 ps | `make part-place` at 7e33319, `runs/cee_part_rebuild.rst` |
-| Clock, partition, tree | 840 ps at SS | -0.7 ps setup, +5.1 ps hold (1,286 hold buffers); before the rebuild -80.7 ps | same record |
-| Partition global routing | no overflow | 0 on 127.44 x 142.56 um (-36.8 ps setup, -40.6 ps hold at FF); 2,486 overflowed edges on 129.6 x 140.4 um | same record |
+| Clock, partition, placed | within about 5% (-42 ps) at SS | merged grid: +8.2 ps after the placement repair; rebuild of 7e33319: +2.6 ps (-62.7 ps before it); before the rebuild -15.4 ps | `make part-place` at d221273, `runs/cee_part_grid_route.rst`; `runs/cee_part_rebuild.rst` |
+| Clock, partition, tree | 840 ps at SS | merged grid: -0.8 ps setup, +4.8 ps hold (1,119 hold buffers); rebuild of 7e33319: -0.7 ps, +5.1 ps; before the rebuild -80.7 ps | same records |
+| Partition global routing | no overflow | merged grid: 0 at 8% and 5% layer adjustments, setup -78.9 ps on 4 endpoints, hold met after 874 buffers; rebuild of 7e33319: 0 (-36.8 ps setup, -40.6 ps hold at FF); 2,486 overflowed edges on 129.6 x 140.4 um | `make part-grt` at 4d9549b, `runs/cee_part_grid_route.rst`; `runs/cee_part_rebuild.rst` |
 | Partition utilization | 54% | rebuilt: 52.9% placed (4,842 um2 of 9,153); before: 52.1% placed, 57.1% routed | `make part-check-floorplan` at 7e33319; partition sign-off at b2673d9 |
 | Static IR drop, partition | at most 0.8% | 0.78% VDD, 0.92% VSS at a clock buffer on the east channel edge (the merged grid, not yet routed, adds a strap there) | same run |
 | Clock skew at the partition ports | at most 42 ps | 73.9 ps at SS, 2 of 555 port registers over (before: 91 ps, 903 of 6,729) | same run |
@@ -99,6 +108,8 @@ Python 3 with pytest, and the ASAP7 kit of the flow.
 | `make depth`, `make part-unit` | The top-level bench at holding-queue depths 4 to 7; every partition testbench scenario |
 | `make part-sram-grid-drc` | The kit's deck on the grid around one bitmap SRAM drawn empty, failing on any M4.W.3 marker |
 | `make top-egress-report` | Timing, slew and clock slew of the egress FIFO and transmit port on a top database |
+| `make signoff` | Both levels from RTL to GDS with the partition's views, the top's feed points, each level's `signoff run` and every own script (flat timing, IR sum, scan flush of both levels, four-state reset, targets); `build/release.rpt` lists each step |
+| `make handoff` | The hand-off views of both levels into `build/handoff/` from the results of `make signoff` (`doc/integration.rst`, Views) |
 | `make flat-timing`, `make ir-sum`, `make targets` | Flat timing of both levels, the IR sum of both levels, and the targets that `signoff` does not measure, from the sign-off runs' outputs |
 | `python3 -m pytest tests` | The reference model and its HalfSipHash vectors |
 
@@ -113,26 +124,20 @@ integration notes in `doc/integration.rst`. Run records are in `runs/`.
 
 ## Open work
 
-- The rebuilt partition: setup -64.1 ps into the SRAMs' write data, hold
-  -28.5 ps at FF (no stage after the tree repairs hold), port skew 73.9 ps,
-  126 slew pins, six scan ports without a buffer, two router markers at an
-  SRAM edge and 0.92% on VSS (`signoff/pending`).
-- The partition grid with legal SRAM joints and the stronger band
-  (`runs/cee_part_grid.rst`) is merged but in no routed partition yet, so the
-  next partition build differs from the one above in its grid.
-- The rebuilt top's sign-off against the final views (at 20eb832, its DRC
-  still running when we landed): setup -40.0 ps on `tx_ready`, hold -2.3 ps at
-  FF, 15 slew pins, port skew 59.2 ps, and two LVS shorts into one partition,
-  because the top was routed on the partition's global-routing abstract,
-  whose blockages began 2.16 um inside its edge where the routed partition's
-  wires do not. The top must be rebuilt on the final abstract, and the IR feed
-  points written again for the narrower die. Flat timing in both modes at SS
-  and FF, the IR sum and `make targets` follow. Three port register clock pins read 65.4 ps
-  at TT against 60 ps at global routing.
-- The top stays 1.29:1 (`signoff/pending`, `top_aspect`).
+- The partition on the merged grid: detailed routing, its sign-off, and the
+  four setup paths from bank 0's read data into the scanner's byte timeouts
+  (-78.9 ps at global routing), which cross the whole partition
+  (`runs/cee_part_grid_route.rst`).
+- The top's tree: each gated branch must meet the mean of the free ones. A
+  gate moved up the tree needs its own buffer on the higher net
+  (`runs/cee_top_rebuild.rst`). Then the top is rebuilt on the partition's
+  final views, its sign-off runs with the new feed points, and flat timing
+  in both modes at SS and FF, the IR sum and `make targets` follow.
 - The side B hold budget comes from the top of fcbcfd5; the floorplan note's
   table of each placement's slack against the budgets needs flat timing of
   the rebuilt levels.
-- The hand-off views and notes and release 1.0 are not started.
+- The top stays 1.29:1 (`signoff/pending`, `top_aspect`).
+- `make signoff` and `make handoff` from a clean checkout, the hand-off notes'
+  figures and release 1.0.
 
 Open items with their figures are listed in `signoff/pending`.
