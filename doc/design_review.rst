@@ -92,9 +92,13 @@ C-2   high     Port skew 91 ps against 42 ps: scan_en is    The func SDC holds s
                registers from the pin, 6,729 port           partition registers rst_n at its pin and the cee_part:clocks).
                registers.                                   top's branch loses its second stage.
 C-3   medium   Hold misses at scan_en and scan_in[19]; 194  Hold goes with C-2; every repair keeps port  Sign-off: hold -16.9 ps at SS on scan_in[2];
-               slew pins; four scan ports without their     buffers (-skip_buffer_removal).              126 slew pins; six scan ports still without
-               buffers.                                                                                  a buffer, so removal was not the cause
-                                                                                                         (pending cee_part:electrical).
+               slew pins; four scan ports without their     buffers (-skip_buffer_removal). The stitch   126 slew pins; six scan ports still without
+               buffers.                                     joins the chains to the pins after the flow  a buffer, so removal was not the cause
+                                                            has buffered the ports, so each port now     (pending cee_part:electrical). Merged-grid
+                                                            gets its buffer at the stitch (d221273);     build: 40 of 40 scan ports buffered at the
+                                                            global routing repairs hold (4d9549b).       stitch, hold met at global routing
+                                                                                                         (runs/cee_part_grid_route.rst); not routed
+                                                                                                         and signed off yet.
 C-4   high     Flat timing misses hold at side B by up to   Side B hold budget of 20 ps from the top's   Measured on the top of fcbcfd5 (make flat-
                20.5 ps at SS, which the partition's view    return stations measured at all four         timing). Flat timing of the rebuilt levels
                hides behind -min 0.                         placements; flat timing reports each copy's  not run yet.
