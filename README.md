@@ -23,7 +23,7 @@ merged grid:
   outcome a cycle after the phase is read, the reset is registered at the
   partition's pin, the holding queue is 4 deep, and the initialization sweep
   writes zeros. The bench passes with the reply latency at 28 at every
-  partition. CI passed on a clean clone of a33a0c2 (10 of 10 jobs).
+  partition. CI passed on a clean clone of e890993 (10 of 10 jobs).
 - The rebuilt partition of f7df0f7 (127.44 x 142.56 um, 18,168 um2) passes
   23 sign-off checks; setup is -64.1 ps at SS (was -213 ps), hold -28.5 ps at
   FF, port skew 73.9 ps, VSS drop 0.92% (`runs/cee_part_rebuild.rst`).
@@ -36,7 +36,9 @@ merged grid:
 - The partition on the merged grid (legal SRAM supply joints, the stronger
   band) routed globally without overflow once the router held back less of
   each layer, with hold met and setup -78.9 ps on four paths from bank 0's
-  read data into the scanner (`runs/cee_part_grid_route.rst`).
+  read data into the scanner (`runs/cee_part_grid_route.rst`). Its detailed
+  routing was at 53 markers after twelve passes when we landed, so it has no
+  sign-off yet.
 - The top's tree on that partition's views stopped in detailed placement
   after 3,626 hold buffers: the tree builder leaves the gated branches
   deeper than the free ones, and the receive port registers 73.7 ps late
