@@ -45,9 +45,10 @@ Clock tree        setup -0.8 ps, hold +4.8 ps after 1,119 hold buffers; the shif
                   found no violation and no port lacked its buffer
 Global routing    0 overflow; setup -78.9 ps on 4 endpoints (next worst -1.3 ps), hold
                   +15.3 ps at SS and -4.1 ps at BC on one endpoint, after 874 hold buffers
-Detailed routing  running at the landing on twelve threads: 19,171, 4,815, 4,111, 792,
-                  433, 341, 259, 210, 185, 147, 105, 53 markers after the first twelve passes
-                  (2 h 13 min from the start of the stage)
+Detailed routing  still running when we stopped on twelve threads: 19,171, 4,815, 4,111,
+                  792, 433, 341, 259, 210, 185, 147, 105, 53, 42, 42, 20, 15, 15, 33, 16,
+                  16, 16, 12 markers after 22 passes (3 h 11 min from the start of the
+                  stage), the last ones in the router's stubborn-tile passes
 ================= ============================================================================
 
 Global routing

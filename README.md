@@ -37,7 +37,7 @@ merged grid:
   band) routed globally without overflow once the router held back less of
   each layer, with hold met and setup -78.9 ps on four paths from bank 0's
   read data into the scanner (`runs/cee_part_grid_route.rst`). Its detailed
-  routing was at 53 markers after twelve passes when we landed, so it has no
+  routing was at 12 markers after 22 passes when we stopped, so it has no
   sign-off yet.
 - The top's tree on that partition's views stopped in detailed placement
   after 3,626 hold buffers: the tree builder leaves the gated branches
