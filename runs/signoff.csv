@@ -13,18 +13,18 @@ cee_part,bench_rx_segments,2400
 cee_part,bench_rx_window_cycles,4800
 cee_part,bench_tx_segments,3424
 cee_part,bench_tx_window_cycles,6848
-cee_part,cell_area_um2,5285.99
+cee_part,cell_area_um2,5331.82
 cee_part,core_area_um2,17020.1
 cee_part,die_area_um2,18167.8
 cee_part,excepted_endpoints,0
 cee_part,exceptions,2
-cee_part,hold_slack_ns,-0.028494
+cee_part,hold_slack_ns,0.004209
 cee_part,period_ns,0.84
-cee_part,power_mw,35.1512
-cee_part,setup_slack_ns,-0.064096
+cee_part,power_mw,35.1984
+cee_part,setup_slack_ns,-0.112241
 cee_part,synth_cells,28280
 cee_part,timed_endpoints,28884
-cee_part,wire_length_um,335914
+cee_part,wire_length_um,335890
 cee_top,bench_reply_latency_max,28
 cee_top,bench_reply_latency_min,28
 cee_top,bench_reply_latency_ne_max,28
@@ -39,17 +39,18 @@ cee_top,bench_rx_segments,2400
 cee_top,bench_rx_window_cycles,4800
 cee_top,bench_tx_segments,3424
 cee_top,bench_tx_window_cycles,6848
-cee_top,cell_area_um2,6387.92
-cee_top,core_area_um2,93576.1
-cee_top,die_area_um2,93576.1
+cee_top,cell_area_um2,6494.98
+cee_top,core_area_um2,92085.5
+cee_top,die_area_um2,92085.5
 cee_top,excepted_endpoints,0
 cee_top,exceptions,2
-cee_top,hold_slack_ns,-0.033013
+cee_top,hold_slack_ns,-0.001619
 cee_top,period_ns,0.84
+cee_top,power_mw,169.462
 cee_top,reply_latency_spread,0
 cee_top,rx_mpps,595.238
-cee_top,setup_slack_ns,-0.025651
-cee_top,synth_cells,26113
-cee_top,timed_endpoints,49460
+cee_top,setup_slack_ns,-0.037391
+cee_top,synth_cells,26128
+cee_top,timed_endpoints,49444
 cee_top,tx_mpps,595.238
-cee_top,wire_length_um,548902
+cee_top,wire_length_um,569579
