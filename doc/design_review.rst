@@ -83,47 +83,56 @@ run that shows it; a case whose fix has no run yet says so.
 Case  Severity Failing case                                 Fix                                          Shown by
 ===== ======== ============================================ ============================================ ============================================
 C-1   high     The reply register reads the phase from the  The c23 cycle only takes the reply flags and Bench 15 of 15, L 28 at every partition.
-               bitmap SRAM and builds the reply in the same event code from the phase; the reply is laid Rebuilt partition's sign-off: setup -64.1 ps
-               cycle: setup -213 ps at SS over 1,130        over the quiet outcome in c25 from           at SS, on the compare stage to the SRAMs'
-               endpoints.                                   registers. L stays 28.                       write data; the SRAM-to-reply path no longer
-                                                                                                         binds (runs/cee_part_rebuild.rst).
-C-2   high     Port skew 91 ps against 42 ps: scan_en is    The func SDC holds scan_en at 0 and shift    Sign-off: 555 port registers, 2 over, port
-               free in func and rst_n reaches most          paths get a hold pass of their own; the      skew 73.9 ps at SS; still a miss (pending
-               registers from the pin, 6,729 port           partition registers rst_n at its pin and the cee_part:clocks).
-               registers.                                   top's branch loses its second stage.
-C-3   medium   Hold misses at scan_en and scan_in[19]; 194  Hold goes with C-2; every repair keeps port  Sign-off: hold -16.9 ps at SS on scan_in[2];
-               slew pins; four scan ports without their     buffers (-skip_buffer_removal). The stitch   126 slew pins; six scan ports still without
-               buffers.                                     joins the chains to the pins after the flow  a buffer, so removal was not the cause
-                                                            has buffered the ports, so each port now     (pending cee_part:electrical). Merged-grid
-                                                            gets its buffer at the stitch (d221273);     build: 40 of 40 scan ports buffered at the
-                                                            global routing repairs hold (4d9549b).       stitch, hold met at global routing
-                                                                                                         (runs/cee_part_grid_route.rst); not routed
-                                                                                                         and signed off yet.
-C-4   high     Flat timing misses hold at side B by up to   Side B hold budget of 20 ps from the top's   Measured on the top of fcbcfd5 (make flat-
-               20.5 ps at SS, which the partition's view    return stations measured at all four         timing). Flat timing of the rebuilt levels
-               hides behind -min 0.                         placements; flat timing reports each copy's  not run yet.
-                                                            mean arrival and the stations'.
-C-5   medium   The partition misses its 54% outline (18,476 127.44 x 142.56 um (18,168 um2), holding-    52.9% placed, global routing without
-               um2), and the queue depth is 6.              queue depth 4.                               overflow, sign-off goal passes; 129.6 x
-                                                                                                         140.4 um overflowed
-                                                                                                         (runs/cee_part_rebuild.rst).
+               bitmap SRAM and builds the reply in the same event code from the phase; the reply is laid Sign-off of the merged-grid partition at
+               cycle: setup -213 ps at SS over 1,130        over the quiet outcome in c25 from           53a31e3: the SRAM-to-reply path no longer
+               endpoints.                                   registers. L stays 28.                       binds; setup -112.2 ps at SS on bank 0's
+                                                                                                         read data into the scanner's byte timeouts,
+                                                                                                         a new path with its own cause (pending
+                                                                                                         cee_part:slack).
+C-2   high     Port skew 91 ps against 42 ps: scan_en is    The func SDC holds scan_en at 0 and shift    Sign-off at 53a31e3: port skew 66.4 ps at
+               free in func and rst_n reaches most          paths get a hold pass of their own; the      SS, 49.7 ps at TT and 41.1 ps at FF, 12 of
+               registers from the pin, 6,729 port           partition registers rst_n at its pin and the 555 port registers over at SS (was 91 ps
+               registers.                                   top's branch loses its second stage.         over 6,729); still a miss (pending
+                                                                                                         cee_part:clocks).
+C-3   medium   Hold misses at scan_en and scan_in[19]; 194  Hold goes with C-2; every repair keeps port  Sign-off at 53a31e3: hold met at every
+               slew pins; four scan ports without their     buffers (-skip_buffer_removal). The stitch   corner (+4.2 ps at FF), 40 of 40 scan ports
+               buffers.                                     joins the chains to the pins after the flow  buffered at the stitch; 153 slew pins at SS,
+                                                            has buffered the ports, so each port now     worst 0.387 ns, still a miss (pending
+                                                            gets its buffer at the stitch (d221273);     cee_part:electrical).
+                                                            global routing repairs hold (4d9549b).
+C-4   high     Flat timing misses hold at side B by up to   Side B hold budget of 20 ps from the top's   make flat-timing at 53a31e3: hold -8.6 ps at
+               20.5 ps at SS, which the partition's view    return stations measured at all four         SS on 4 side B endpoints into the top's
+               hides behind -min 0.                         placements; flat timing reports each copy's  return station g_outbound[0] and -1.6 ps at
+                                                            mean arrival and the stations'.              FF (was -20.5 and -41.0 ps); still a miss
+                                                                                                         (pending flat_timing). The per-placement
+                                                                                                         slack table of the floorplan note is not
+                                                                                                         written.
+C-5   medium   The partition misses its 54% outline (18,476 127.44 x 142.56 um (18,168 um2), holding-    Sign-off at 53a31e3: die area 18,168 um2
+               um2), and the queue depth is 6.              queue depth 4.                               passes its goal; 52.9% placed and 58.3%
+                                                                                                         routed (make targets), so routed utilization
+                                                                                                         misses 54% within 3 points (pending
+                                                                                                         targets).
 C-6   high     1,728 M4.W.3 markers inside the partitions   Each SRAM supply joint is the kit's VIA45    make part-sram-grid-drc on the floorplan
                at the top, at 96 nm tall grid pads on the   alone, whose M4 pad is 24 nm tall.           grid: 6,356 to 0 (runs/cee_part_grid.rst).
-               bitmap SRAMs' supply bars.                                                                Not yet in a routed partition.
-C-7   medium   Top setup -25.7 ps, hold -33.0 ps at FF, 142 Port registers beside their pins through     Rebuilt top at global routing: +1.2 ps
-               slew pins and 71.1 ps clock slew, in the     placement, scan chains joined at the nearer  setup, +4.5 ps hold, no slew pin; three port
-               egress FIFO and transmit port.               end, 60 ps clock slew target, capped hold    register clock pins at 65.4 ps at TT
-                                                            repair at global routing.                    (runs/cee_top_egress.rst,
-                                                                                                         runs/cee_top_rebuild.rst). Its sign-off had
-                                                                                                         not ended at the landing.
+               bitmap SRAMs' supply bars.                                                                The top's sign-off at 53a31e3 with the
+                                                                                                         routed partition's GDS: drc passes, no
+                                                                                                         M4.W.3 marker.
+C-7   medium   Top setup -25.7 ps, hold -33.0 ps at FF, 142 Port registers beside their pins through     Top sign-off at 53a31e3: port skew passes
+               slew pins and 71.1 ps clock slew, in the     placement, scan chains joined at the nearer  (24.4 ps); setup -37.4 ps at SS from
+               egress FIFO and transmit port.               end, 60 ps clock slew target, capped hold    tx_ready, hold -1.6 ps at FF in egress FIFO
+                                                            repair at global routing.                    entry 8, 16 slew pins, clock slew 102 ps at
+                                                                                                         5 pins of entry 12; still misses, the
+                                                                                                         scripted ECO not run on this top (pending
+                                                                                                         cee_top:slack, cee_top:clocks).
 C-8   medium   The top is 1.27:1, not near square.          One near-square die within 93,000 um2,       It overflowed 193 edges and missed setup by
                                                             319.734 x 290.790 um, built to global        51.5 ps after the tree, so the top keeps its
                                                             routing.                                     shape (runs/cee_top_square.rst; pending
                                                                                                          top_aspect).
-C-9   medium   The partition drops 0.79% against 0.8%.      One more M4 pair above the SRAM halo and one Own estimate 0.58% (runs/cee_part_grid.rst).
-                                                            more M3 pair in each SRAM channel, where the The rebuilt partition, still on the old
-                                                            sign-off's map is worst.                     grid, drops 0.92% on VSS at the spot the new
-                                                                                                         M3 pair covers.
+C-9   medium   The partition drops 0.79% against 0.8%.      One more M4 pair above the SRAM halo and one Sign-off of the merged-grid partition at
+                                                            more M3 pair in each SRAM channel, where the 53a31e3: 0.658% on VDD and 0.601% on VSS,
+                                                            sign-off's map is worst.                     worst at delaybuf_13_clk (99.7, 84.5); the
+                                                                                                         IR sum with the top is 2.26% against 2.5%
+                                                                                                         (make ir-sum).
 ===== ======== ============================================ ============================================ ============================================
 
 Before the RTL of C-1 and C-2 was written, one reader with only the

@@ -157,12 +157,14 @@ Reply latency per partition
 
 The reply latency is set by the registers on the route, and every route has
 the same stations, so placement does not change it. We measured it with the
-bench's latency run in the top's whole sign-off run on the routed top of
-438307e (and earlier in the partition's run on 3ba94f2, which runs the top's
-bench through the partitions), and ``make targets`` reads the same figures. The run draws its segments
-from six connections in each partition, fails on any reply that leaves at
-another latency than the specification's, and prints the minimum and maximum
-for each partition (``bench_reply_latency_nw_min`` and so on).
+bench's latency run in the top's whole sign-off run at 53a31e3, on the RTL
+(the bench) and on the final netlists of both levels (the gate-level run,
+``gatesim/final``, seeds 1 to 3 and all ones), and ``make targets`` reads the
+same figures. The run draws its segments from six connections in each
+partition, fails on any reply that leaves at another latency than the
+specification's, and prints the minimum and maximum for each partition
+(``reply_latency_nw_min`` and so on). The RTL and the final netlists give the
+same figures.
 
 ============== ========= ========== ================================
 Instance       Partition Corner     Reply latency, cycles (min, max)
@@ -189,32 +191,32 @@ bus centres in x plus y on the floorplan database, side A lies 62.6 um and
 side B 61.4 um from the centre, equal within 0.03 um at all four.
 
 The slack that each placement leaves comes from flat timing of both levels
-with extracted parasitics (``make flat-timing`` on the sign-off outputs of the
-top of 438307e and the partition of b2673d9, both netlists linked and each
-partition copy given the partition's SPEF under its instance path). For each
-copy the run reports the worst path through its side A inputs
-(``seg_in_valid``, ``seg_in_data``), its side B outputs (``seg_out_req``,
-``seg_out_valid``, ``seg_out_data``) and ``rst_n``, in ps, in the functional
-mode:
+with extracted parasitics (``make flat-timing`` at 53a31e3 on the sign-off
+outputs of the finished top and the partition after 26 routing passes, both
+netlists linked and each partition copy given the partition's SPEF under its
+instance path). For each copy the run reports the worst path through its side
+A inputs (``seg_in_valid``, ``seg_in_data``), its side B outputs
+(``seg_out_req``, ``seg_out_valid``, ``seg_out_data``) and ``rst_n``, in ps,
+in the functional mode:
 
 ============== ============== ============== ============== ============== ============== ==============
 Instance       Side A setup   Side A hold    Side B setup   Side B hold    Reset setup    Reset hold
                SS             FF             SS             SS, FF         SS             FF
 ============== ============== ============== ============== ============== ============== ==============
-``u_part_nw``  +328.3         +11.4          +362.5         -5.8, +7.2     +103.1         +26.9
-``u_part_ne``  +273.2         +50.0          +321.6         +10.7, +15.5   -2.2           +72.0
-``u_part_sw``  +320.3         +36.3          +343.2         -16.9, -0.9    +35.8          +59.4
-``u_part_se``  +125.1         +21.9          +343.5         -22.7, -8.7    +103.6         +34.1
+``u_part_nw``  +266.3         +37.7          +408.9         -8.6, -0.4     +437.4         +70.4
+``u_part_ne``  +165.1         +57.1          +377.5         +5.8, +9.3     +447.2         +62.4
+``u_part_sw``  +266.8         +45.5          +368.1         +7.6, +9.1     +362.9         +104.5
+``u_part_se``  +235.5         +37.9          +364.3         +1.8, +4.2     +483.2         +52.1
 ============== ============== ============== ============== ============== ============== ==============
 
-The data buses leave every placement at least 125 ps of setup. Hold at side
-B is short at three copies, by up to 22.7 ps at SS, on the paths from the
-partition's output registers to the top's stations: the top's own sign-off
-reads its worst hold at SS as -2.0 ps with the partition's timing view in
-place of its netlist, most likely because the view's clock-to-output is
-longer than the flat one. The reset reaches
-the north-east copy 2.2 ps late at SS. These are the flat timing's own
-figures and no sign-off.
+Every data bus and the reset leave at least 165 ps of setup and 37 ps of hold
+at side A. Side B hold is short only at the north-west copy, by 8.6 ps at SS
+and 0.4 ps at FF, from the partition's station into the top's return station
+``g_outbound[0]``, whose clock arrives 88 ps after the partition's station
+register (was -22.7 ps at the south-east copy on the levels of 438307e and
+b2673d9). The same run gives each copy's mean clock arrival at SS: 510.1,
+510.0, 502.4 and 503.7 ps for the north-west, north-east, south-west and
+south-east copies. These are the flat timing's own figures and no sign-off.
 
 Utilization
 -----------

@@ -197,3 +197,54 @@ before routing again. That run began the router's passes over the whole
 block again: 665 markers after its third pass and 84 after its fourth, about
 70 minutes in. It was still running when we stopped, so the merged-grid
 partition has no finished route, GDS or sign-off in this round.
+
+Finishing and sign-off after the passes
+---------------------------------------
+
+A session stop ended that repair run. We then filled and finished the
+26-pass database as it stood, with its 12 markers (fill 20 s, final report
+and GDS 4 minutes, twelve threads), and wrote the abstract from
+``6_final``: its LEF is the same file as the global-routing one that the top
+was routed on (``diff``), and each Liberty view came from a session of its
+own corner.
+
+``signoff run signoff/cee_part.toml -j 10 --record`` at 53a31e3 (14
+minutes) says SIGNOFF FAIL: 22 checks pass, lvs fails, routing, slack,
+clocks and electrical are open, and the pending row of ir fails because
+nothing under it fails any more.
+
+=================== =============================================================
+Check               Result
+=================== =============================================================
+ir                  0.658% on VDD and 0.601% on VSS (limit 0.8%), worst at
+                    ``delaybuf_13_clk`` (99.7, 84.5); the old worst spot on the
+                    east channel edge is gone
+slack               setup -112.2 ps at SS on 87 of 14,164 endpoints, bank 0's
+                    ``rd_out[51]`` into ``u_scan.u_byte_timeouts`` (-78.9 ps at
+                    global routing); TT +46.3 ps, FF +127.0 ps; hold met at every
+                    corner, +4.2 ps at FF
+clocks              port skew 66.4 ps at SS, 49.7 ps at TT, 41.1 ps at FF
+                    (limit 42 ps), 12 of 555 port registers over at SS; clock slew
+                    44.6 ps at TT
+electrical          153 slew pins over 320 ps at SS, worst 0.387 ns
+routing             the 12 router markers (8 shorts, 4 spacings to the SRAM)
+lvs                 5 shorts, the same nets
+drc                 passes on 39 of 195 windows; no M4.W.3 marker
+power, goals        35.2 mW at TT; die area 18,168 um2 (goal 18,200)
+=================== =============================================================
+
+Marker repair in single steps
+-----------------------------
+
+The repair that took the marker nets' wires out made the router route the
+whole block again in its first pass (1,036 markers after 22 minutes). We
+rewrote ``routed.tcl`` to keep every wire: the router runs in single steps
+(``detailed_route -single_step_dr``, ``drt::step_dr``), first one
+incremental step over the whole block that routes only nets without wires
+and finds the markers, then steps of a clip of 15 and 21 gcells that rip up
+the nets near each marker, with higher marker costs and without following
+the guides. On the 26-pass database, five threads, the router again stopped
+with DRT-1231 on the scan enable pin of
+``u_lane.g_stage[16].u_register.q[0]`` before its first step: it finds no
+access point on that pin among the kept wires. With that cell's five nets
+cleared first, the incremental step went on.

@@ -3,77 +3,61 @@
 # merged grid its last markers (12 after 21 passes, three hours on twelve
 # threads) stayed at one place, the north-east corner of bitmap bank 2 where
 # the bank pair's words leave their channel, and each further pass took
-# seven to nine minutes without removing one. This stage takes the wires of
-# every net that a remaining marker names out of the routed database and
-# routes those nets again on their guides, with the others' wires fixed
-# around them, two rounds at most.
+# seven to nine minutes without removing one. Taking the marker nets' wires
+# out and routing again made the router start its passes over the whole
+# block (1,036 markers after the first), so this stage keeps every wire and
+# works on the markers alone.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 set block [ord::get_db_block]
 set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
-set route_args [list -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze.log \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
 
-# Markers and the nets they name, from the router's report. The report
-# escapes brackets in names, so its lines are split as text, not read as
-# Tcl lists.
+# Markers in the router's report, counted as text lines.
 proc report_markers {path} {
   set markers 0
-  set names {}
   set report [open $path]
   foreach line [split [read $report] \n] {
     if {[string match "violation type:*" $line]} {
       incr markers
-    } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-      foreach source [regexp -all -inline {\S+} $sources] {
-        if {[string match net:* $source]} {
-          lappend names [string range $source 4 end]
-        }
-      }
     }
   }
   close $report
-  return [list $markers [lsort -unique $names]]
+  return $markers
 }
 
-proc find_net {name} {
-  set block [ord::get_db_block]
-  foreach candidate [list $name [string map {\\ {}} $name]] {
-    set net [$block findNet $candidate]
-    if {$net ne "NULL"} {
-      return $net
-    }
-  }
-  return NULL
+# The router's own passes ran with its stock clip sizes and followed the
+# guides. Here it runs in single steps: a first incremental step over the
+# whole block keeps every routed net and only finds the markers, then steps
+# of a wider clip rip up every net near a marker and may leave its guides.
+# Size, offset, maze iterations, DRC, marker and fixed-shape costs, decay,
+# rip-up mode (2 near markers, 3 incremental) and guide following.
+set repair_steps {
+  {15  0 16 32  64 256 0.95 2 0}
+  {15 -5 16 32  64 256 0.95 2 0}
+  {21 -7 16 64 128 512 0.95 2 0}
+  {21 -3 16 64 128 512 0.95 2 0}
 }
-
-lassign [report_markers $drc_report] markers names
+set markers [report_markers $drc_report]
 puts "routed: $markers markers after the passes"
-set round 0
-while {$markers > 0 && $round < 2} {
-  if {[llength $names] == 0} {
-    error "routed: $markers markers, but $drc_report names no net"
-  }
-  set cleared 0
-  foreach name $names {
-    set net [find_net $name]
-    if {$net eq "NULL"} {
-      error "routed: marker net $name not in the database"
-    }
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
-      continue
-    }
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
-  }
-  puts "routed: round $round, wires of $cleared nets taken out"
-  file copy -force $drc_report $::env(REPORTS_DIR)/5_route_drc_round$round.rpt
-  # The router can stop with DRT-1231 on a pin of an untouched cell whose
-  # kept wires end where it now finds no access point; that cell's nets lose
-  # their wires too, and the round runs again. The error's text names the
-  # message alone, so the pin is read from this stage's log.
+if {$markers > 0} {
+  # The router can stop with DRT-1231 on a pin of a cell whose kept wires
+  # end where it now finds no access point; that cell's nets lose their
+  # wires, and the steps start again. The error's text names the message
+  # alone, so the pin is read from this stage's log.
   set tries 0
-  while {[catch {detailed_route {*}$route_args} message]} {
+  while {[catch {
+    detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze.log \
+      -verbose 1 -single_step_dr
+    drt::step_dr 7 0 3 8 0 8 0.95 3 1
+    puts "routed: [drt::detailed_route_num_drvs] markers found by the incremental step"
+    foreach step $repair_steps {
+      drt::step_dr {*}$step
+      puts "routed: [drt::detailed_route_num_drvs] markers after a step of clip [lindex $step 0]"
+      if {[drt::detailed_route_num_drvs] == 0} break
+    }
+    set ::repair_markers [drt::detailed_route_num_drvs]
+    drt::step_end
+  } message]} {
     set text $message
     if {[file exists $::env(ROUTE_LOG)]} {
       set log [open $::env(ROUTE_LOG)]
@@ -105,12 +89,11 @@ while {$markers > 0 && $round < 2} {
         }
       }
     }
-    puts "routed: DRT-1231, nets of [llength $cells] cells cleared as well"
+    puts "routed: DRT-1231, nets of [llength $cells] cells cleared"
   }
-  lassign [report_markers $drc_report] markers names
-  incr round
+  set markers $::repair_markers
 }
-puts "routed: $markers markers after $round repair rounds"
+puts "routed: $markers markers after the repair steps"
 if {![design_is_routed]} {
   error "routed: the design has unrouted nets"
 }

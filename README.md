@@ -8,94 +8,78 @@ own from a timer wheel, at one segment every two cycles each way. It is built in
 ASAP7 at 840 ps as a top level `cee_top` with four copies of one hardened
 partition `cee_part` and 23 SRAM macros.
 
-![Routed top](runs/cee_top_routed.png)
+![Finished top](runs/cee_top_routed.png)
 
-The design is **not signed off**. The last whole sign-off of the top is that
-of b831c12, with the first figures of its rebuild at 20eb832, and of the
-partition that of the rebuilt partition at f7df0f7; each row of the table
-below names its run. A third review of those routed levels
-(`doc/design_review.rst`, Third review) found nine cases; the last round
-rebuilt both levels for them, and this round took the partition on to the
-merged grid:
+The picture is the finished top: the partitions' cells in grey and their
+SRAMs in orange, drawn in their four orientations, the spine's cells in dark
+grey, the partitions' outlines in green and the keep-out in red
+(`make top-picture TOP_PICTURE_STAGE=6_final` at 53a31e3).
 
-- The partition's RTL changed after freeze, each change for a report line
-  (`doc/specification.rst`, RTL freeze): the reply is laid over the quiet
-  outcome a cycle after the phase is read, the reset is registered at the
-  partition's pin, the holding queue is 4 deep, and the initialization sweep
-  writes zeros. The bench passes with the reply latency at 28 at every
-  partition. CI passed on a clean clone of e890993 (10 of 10 jobs).
-- The rebuilt partition of f7df0f7 (127.44 x 142.56 um, 18,168 um2) passes
-  23 sign-off checks; setup is -64.1 ps at SS (was -213 ps), hold -28.5 ps at
-  FF, port skew 73.9 ps, VSS drop 0.92% (`runs/cee_part_rebuild.rst`).
-- Its six scan ports without a buffer came from the scan stitch, which joins
-  the chains to the pins after the flow has buffered the ports; every port
-  now gets its buffer at the stitch (40 of 40 needed one). The top's two LVS
-  shorts came from an abstract whose blockages grew as the partition was
-  routed; the abstract now blocks the whole outline, and every stage writes
-  the same LEF.
-- The partition on the merged grid (legal SRAM supply joints, the stronger
-  band) routed globally without overflow, with hold met and setup -78.9 ps on
-  four paths. Their cause: a NOR that joins both bank pairs' words stands in
-  the second SRAM channel, since the global placer keeps fenced cells in but
-  other cells not out, and its input net runs about 170 um round the SRAMs.
-  Two placement fixes were tried and withdrawn (`runs/cee_part_grid_route.rst`).
-- Its detailed routing, capped at 26 passes (3 h 34 min on twelve threads),
-  kept 12 markers at bitmap bank 2's north-east corner. The marker repair,
-  now a step of its own, was still rerouting the block when we stopped, so
-  the merged-grid partition has no GDS or sign-off yet.
-- The top, rebuilt on that partition's global-routing views, passes its tree
-  step (2,968 hold buffers), routes globally without overflow (+1.5 ps) and
-  in detail with no violation after 8 passes (`runs/cee_top_rebuild.rst`).
-  Its GDS and sign-off wait for the partition's. A third attempt at the gated
-  branches was withdrawn.
-- `make signoff` and `make handoff` are written and have not yet run from a
-  clean checkout; the integration notes now give the partition's budgets per
-  port group and the rules for placing it.
+**Release 1.0 (tag `v1.0`) is not signed off.** Both levels are routed and
+finished, and each has a whole sign-off run at 53a31e3, but neither says
+SIGNOFF PASS, and `make signoff` has not run from a clean checkout (both
+levels from RTL take over ten hours here). The release comes from the best
+routed databases (`runs/release_1_0.rst`):
 
-The top's power check passes since the locked limits changed (168.5 mW); its
-ir check now runs and reads 2.95% on the top of fcbcfd5, against 1.7%. A
-near-square top was tried and lost (`runs/cee_top_square.rst`). The misses are
-listed in `signoff/pending` and at the end.
+- `cee_part` (the merged grid, detailed routing capped at 26 passes): SIGNOFF
+  FAIL. IR drop, hold, DRC, power, the bench on the final netlist, coverage,
+  mutants and the die-area goal pass. Open: 12 router markers at bitmap bank
+  2's north-east corner, 5 of them shorts that fail lvs; setup -112.2 ps at SS
+  on four paths from bank 0's read data into the scanner's byte timeouts, whose
+  NOR stands in an SRAM channel; port skew 66.4 ps; 153 slew pins.
+- `cee_top` (routed on the partition's global-routing views, whose LEF equals
+  the final one): SIGNOFF FAIL, only on the partition's verdict (levels).
+  DRC, LVS, IR drop (1.60%), port skew and power pass. Open: setup -37.4 ps at
+  SS from `tx_ready` into the transmit port registers, hold -1.6 ps at FF on
+  three egress FIFO shift paths, 16 slew pins, 102 ps of clock slew at five
+  egress FIFO clock pins.
+- The IR sum passes (2.26%); flat timing fails on the partition's setup paths
+  and on 8.6 ps of side B hold at SS; `make targets` fails on those and on the
+  partition's routed utilization (58.3%).
 
-The picture is the routed top of fcbcfd5 before fill: the partitions' outlines in green,
-the spine's cells in grey, the SRAMs in orange, the keep-out in red and the M9
-straps under the bumps.
+Each miss has a row in `signoff/pending` and is listed at the end.
 
 ## Targets and results
 
+Figures from 53a31e3 come from `signoff run signoff/NAME.toml --record` on the
+finished levels (the partition after 26 routing passes, the top routed on its
+views), `make flat-timing`, `make ir-sum` and `make targets` on the same
+databases.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Receive rate | at least 595.2 Mpps | 595.2 Mpps (2,400 segments in 4,800 cycles) | bench `+test=workload`, `signoff run signoff/cee_top.toml --only bench` |
+| Receive rate | at least 595.2 Mpps | 595.2 Mpps (2,400 segments in 4,800 cycles) | top sign-off at 53a31e3, bench `+test=workload` |
 | Transmit rate | at least 595.2 Mpps | 595.2 Mpps (3,424 segments in 6,848 cycles) | same run |
-| Reply latency | at most 29 cycles, equal for every partition | 28 cycles at each of the four partitions (min = max) | bench `+test=latency`, figures `bench_reply_latency_*` |
+| Reply latency | at most 29 cycles, equal for every partition | 28 cycles at each of the four partitions (min = max) | same run, `+test=latency`; `make targets` |
 | Send rate of one partition alone | 595.2 Mpps at queue depths 4 to 7 | 2,048 sends in 2,048 slots at each depth; at the top, `send_alone` 2,048 sends in 4,096 cycles at depths 4 to 7 | `tests/unit/part/part_check.py --scenario rate`; `tests/run_depth.sh` at bbc3e3d |
-| Coverage | 90% of lines and branches | 99.9% of lines, 99.4% of branches | the top's whole sign-off on 438307e |
-| Mutants | 85% of 30 and 70% of 20 caught | 100% and 100% at the top; partition survivors 12 and 29 proved equivalent in mode func | the top's whole sign-off on b831c12; the partition's at b2673d9; `make mutant-proofs` |
-| Partition sign-off | SIGNOFF PASS | FAIL: 23 checks pass, DRC, LVS, equivalence, RTL match, gate-level bench, coverage, mutants, power and the die-area goal among them; routing and ir fail, slack, clocks and electrical open | `signoff run signoff/cee_part.toml --record` at f7df0f7 on the rebuilt partition (flow of 7e33319), `runs/cee_part_rebuild.rst` |
-| Clock, partition, routed | 840 ps at SS and FF, setup and hold | setup -64.1 ps at SS (73 endpoints, compare stage to SRAM write data); hold -16.9 ps at SS, -28.5 ps at FF (49 endpoints); before the rebuild -213 ps and -41 ps | same run |
-| Clock, partition, placed | within about 5% (-42 ps) at SS | merged grid: +8.2 ps after the placement repair; rebuild of 7e33319: +2.6 ps (-62.7 ps before it); before the rebuild -15.4 ps | `make part-place` at d221273, `runs/cee_part_grid_route.rst`; `runs/cee_part_rebuild.rst` |
-| Clock, partition, tree | 840 ps at SS | merged grid: -0.8 ps setup, +4.8 ps hold (1,119 hold buffers); rebuild of 7e33319: -0.7 ps, +5.1 ps; before the rebuild -80.7 ps | same records |
-| Partition global routing | no overflow | merged grid: 0 at 8% and 5% layer adjustments, setup -78.9 ps on 4 endpoints, hold met after 874 buffers; rebuild of 7e33319: 0 (-36.8 ps setup, -40.6 ps hold at FF); 2,486 overflowed edges on 129.6 x 140.4 um | `make part-grt` at 4d9549b, `runs/cee_part_grid_route.rst`; `runs/cee_part_rebuild.rst` |
-| Partition utilization | 54% | rebuilt: 52.9% placed (4,842 um2 of 9,153); before: 52.1% placed, 57.1% routed | `make part-check-floorplan` at 7e33319; partition sign-off at b2673d9 |
-| Static IR drop, partition | at most 0.8% | 0.78% VDD, 0.92% VSS at a clock buffer on the east channel edge (the merged grid, not yet routed, adds a strap there) | same run |
-| Clock skew at the partition ports | at most 42 ps | 73.9 ps at SS, 2 of 555 port registers over (before: 91 ps, 903 of 6,729) | same run |
-| Slew | at most 320 ps | 126 pins over at SS, worst 0.50 ns; six scan ports without a buffer | same run |
-| Top sign-off | SIGNOFF PASS | FAIL: 19 checks pass; power and ir stopped by a tool error; slack, clocks, electrical, drc and levels open; equiv and rtl failed on the partition chain registers and pass with the partitions' scan inputs held (`--only equiv,rtl` at 8027ff5); lvs failed only on its stale pending row | `signoff run signoff/cee_top.toml` at b831c12 on the top routed with the flow of fcbcfd5, `runs/cee_top_scan_boundary.rst` |
-| Clock, top, routed | 840 ps at SS and FF, setup and hold | setup -25.7 ps at SS (egress port register and `tx_ready`, 154 endpoints); hold -8.5 ps SS, -24.1 ps TT, -33.0 ps FF (612 endpoints, egress FIFO shift paths) | same run |
-| Top detailed routing | no violations | rebuilt top: 0 after 1 h 15 min on six threads; before: 0 after 1 h 05 min on eight | `make top-route` at aac99ff, `runs/cee_top_rebuild.rst`; `make top-finish` at fcbcfd5 |
-| Top DRC and LVS | clean | LVS clean; no marker in the spine; 1,728 M4.W.3 markers inside the partitions at the grid's pads on the bitmap SRAMs' supply bars, which the top's check reads without the SRAMs' LEF pins (deck's 196 sampled windows) | top sign-off at b831c12 |
-| Static IR drop, top and sum | at most 1.7% at the top, 2.5% in all | top 2.95% on VDD and 2.59% on VSS at the partitions' nodes; sum with the partition 3.74%; own estimate with the new partition grids 0.97% on the placed top | `signoff run signoff/cee_top.toml --only power,ir` at cd79839 on the top of fcbcfd5; `runs/cee_top_ir.rst` |
-| Flat timing, both levels | no negative slack at SS and FF in both modes | func SS setup -205.7 ps (inside the partitions, bitmap SRAM to reply register), hold -20.5 ps SS and -41.0 ps FF | `make flat-timing` on the top of fcbcfd5 and the partition of b2673d9 |
-| Slew, top | at most 320 ps | 142 pins over at SS, worst 0.42 ns; five clock pins over 60 ps at TT, worst 71.1 ps | top sign-off at b831c12 |
-| Plain channels | at most 12 um | 11.976 um, no cells | `make targets` on the routed top |
-| Keep-out | 20 x 20 um with a 2 um halo, no cells, no M1 to M4 | no cells and no M1 to M4 shapes on the routed top | `make targets` |
-| SLVT share | at most 32% of cells | 11.4% in the routed partition, 5.8% in the routed top | `make targets` |
-| Scan chains | at most 500 flops | partition 20 chains of 326 to 337; at the top 28 own chains up to 402 and partition chains of 328 to 339 with their two registers; all 108 flushed through the placed netlists of both levels | `make top-scan-flush SCAN_STAGE=3_place` at fcbcfd5 |
+| Coverage | 90% of lines and branches | top 99.9% of lines, 99.4% of branches; partition 99.8% and 98.9% | both sign-offs at 53a31e3 |
+| Mutants | 85% of 30 and 70% of 20 caught | top 100% and 100%; partition 93.3% and 100%, survivors 12 and 29 proved equivalent in mode func | both sign-offs at 53a31e3; `make mutant-proofs` |
+| Partition sign-off | SIGNOFF PASS | FAIL: 22 checks pass; lvs fails (5 shorts); routing, slack, clocks and electrical open | partition sign-off at 53a31e3 |
+| Clock, partition, routed | 840 ps at SS and FF, setup and hold | setup -112.2 ps at SS (87 endpoints), +46.3 ps at TT, +127.0 ps at FF; hold met, +4.2 ps at FF | same run |
+| Clock, partition, placed | within about 5% (-42 ps) at SS | +8.2 ps after the placement repair | `make part-place` at d221273, `runs/cee_part_grid_route.rst` |
+| Clock, partition, tree | 840 ps at SS | -0.8 ps setup, +4.8 ps hold (1,119 hold buffers) | same record |
+| Partition global routing | no overflow | 0 at 8% and 5% layer adjustments, setup -78.9 ps on 4 endpoints, hold met after 874 buffers | `make part-grt` at 4d9549b, `runs/cee_part_grid_route.rst` |
+| Partition detailed routing | no violations | 12 markers after 26 passes (3 h 34 min on twelve threads) | `make part-route` at 72946e9, same record |
+| Partition utilization | 54% | 52.9% placed, 58.3% routed | `make part-check-floorplan` at 7e33319; `make targets` at 53a31e3 |
+| Static IR drop, partition | at most 0.8% | 0.658% VDD, 0.601% VSS | partition sign-off at 53a31e3 |
+| Clock skew at the partition ports | at most 42 ps | 66.4 ps at SS, 49.7 ps at TT, 41.1 ps at FF; 12 of 555 port registers over at SS | same run |
+| Slew, partition | at most 320 ps | 153 pins over at SS, worst 0.387 ns; clock slew 44.6 ps at TT | same run |
+| Top sign-off | SIGNOFF PASS | FAIL: 21 checks pass; levels fails on the partition's verdict; slack, clocks and electrical open | top sign-off at 53a31e3 |
+| Clock, top, routed | 840 ps at SS and FF, setup and hold | setup -37.4 ps at SS (170 endpoints, `tx_ready` into the transmit port registers); hold -1.6 ps at FF (3 endpoints) | same run |
+| Top detailed routing | no violations | 0 after 8 passes, 2 h 58 min on six threads | `make top-route`, `runs/cee_top_rebuild.rst` |
+| Top DRC and LVS | clean | DRC passes (189 of 945 windows drawn), no M4.W.3 marker in the partitions; LVS passes, partitions traced to their pins | top sign-off at 53a31e3 |
+| Static IR drop, top and sum | at most 1.7% at the top, 2.5% in all | top 1.60% VDD, 1.33% VSS; sum 2.26% VDD, 1.93% VSS | top sign-off and `make ir-sum` at 53a31e3 |
+| Power | reported | top 169.5 mW, partition 35.2 mW, at TT on the workload run | both sign-offs at 53a31e3 |
+| Flat timing, both levels | no negative slack at SS and FF in both modes | func SS setup -104.9 ps (inside the partitions, the scanner paths); hold -8.6 ps at SS (side B into g_outbound[0]) and -1.6 ps at FF | `make flat-timing` at 53a31e3 |
+| Slew and clock slew, top | at most 320 ps; 60 ps at TT | 16 pins over at SS, worst 0.361 ns; clock slew 102.0 ps at 5 pins | top sign-off at 53a31e3 |
+| Port skew, top | at most 42 ps | 24.4 ps at SS, 0 of 754 port registers over | same run |
+| Plain channels | at most 12 um | 11.976 um, no cells | `make targets` at 53a31e3 |
+| Keep-out | 20 x 20 um with a 2 um halo, no cells, no M1 to M4 | no cells and no M1 to M4 shapes on the finished top | same run |
+| SLVT share | at most 32% of cells | 10.7% in the partition, 4.6% in the top | same run |
+| Scan chains | at most 500 flops | partition 20 chains of 333 to 337 (6,736 flops); top 28 chains, longest 402, every flop on a chain; the chains of both levels flushed through their placed netlists at fcbcfd5 | `scan_chains.rpt` of `make part-place` at d221273; `make targets` at 53a31e3; `make top-scan-flush SCAN_STAGE=3_place` at fcbcfd5 |
 | Four-state reset | no control output unknown after reset | known from cycle 1 at the top ports and cycle 4 at the partition ports | `make xstate` |
-| Cells | about 25,000 a partition, 15,000 top | partition synthesis 28,280 at depth 4 (29,011 at depth 6 before); top 26,113 in synthesis | `synth_cells.rpt` at 7e33319; sign-off figure `synth_cells` |
-| Top utilization | spine sized for 54% | rebuilt top: 56.0% placed, 62.5% routed; before: 54.6% and 60.4% | `make top-utilization` on the rebuilt top; at fcbcfd5 |
-| Clock, top, placed | within about 5% (-42 ps) at SS | rebuilt top +1.8 ps after the placement repair (-192.8 ps before it); before +2.0 ps | `runs/cee_top_rebuild.rst`; `runs/cee_top_scan_boundary.rst` |
-| Die area | partition at most 18,200 um2, top at most 93,000 um2 | partition 127.44 x 142.56 um, 18,168 um2; top 266.868 x 345.060 um, 92,086 um2, 1.29:1 (a 1.10 die lost at global routing) | `runs/cee_part_rebuild.rst`, `runs/cee_top_rebuild.rst`, `runs/cee_top_square.rst` |
+| Cells | about 25,000 a partition, 15,000 top | partition synthesis 28,280 at depth 4; top 26,113 in synthesis | sign-off figure `synth_cells` |
+| Die area | partition at most 18,200 um2, top at most 93,000 um2 | partition 127.44 x 142.56 um, 18,168 um2; top 266.868 x 345.060 um, 92,085 um2, 1.29:1 (a 1.10 die lost at global routing) | both sign-offs at 53a31e3 (goals); `runs/cee_top_square.rst` |
 
 ## Using the repository
 
@@ -132,16 +116,23 @@ integration notes in `doc/integration.rst`. Run records are in `runs/`.
 
 ## Open work
 
-- The partition on the merged grid: the marker repair and its finishing, its
-  sign-off, and the four setup paths from bank 0's read data into the
-  scanner's byte timeouts (-78.9 ps at global routing), whose cause is a cell
-  of no fence left in an SRAM channel by global placement
-  (`runs/cee_part_grid_route.rst`).
+- The partition's 12 router markers and 5 shorts at bitmap bank 2's
+  north-east corner. Any rerouting of the saved database makes the router
+  report hundreds of markers in its first pass; a repair in single steps that
+  keeps every wire is written (`flow/cee_part/routed.tcl`) and its outcome is
+  in `runs/cee_part_grid_route.rst`.
+- The partition's four setup paths (-112.2 ps at SS), whose NOR stands in the
+  second SRAM channel, since global placement keeps fenced cells in but other
+  cells not out; two placement fixes were withdrawn. With them go the 153 slew
+  pins and the port skew (66.4 ps).
 - The partition's detailed routing takes over three hours on twelve threads
   at the low layer adjustments that its global routing needs.
-- The top's finishing, GDS merge and sign-off on the routed partition, then
-  flat timing in both modes at SS and FF, the IR sum and `make targets`; the
-  floorplan note's table of each placement's slack needs that flat timing.
+- The top's setup from `tx_ready` (-37.4 ps), its clock slew at egress FIFO
+  entry 12 and its 16 slew pins. The scripted ECO (`make top-eco`) has not run
+  on this top, since its detailed routing took about three hours.
+- Flat timing: side B hold at u_part_nw's return station (-8.6 ps at SS).
+  The floorplan note's table of each placement's slack at side A, side B and
+  the reset against the budgets is not written.
 - The receive port registers sit behind the classifier's port gate about
   35 ps after the mean of the top's registers; three attempts at the gated
   branches were withdrawn (`runs/cee_top_rebuild.rst`).
@@ -149,7 +140,7 @@ integration notes in `doc/integration.rst`. Run records are in `runs/`.
   builder ignores as obsolete (CTS-0132), and their comment says gated
   branches are balanced; both go with the partition's next rebuild.
 - The top stays 1.29:1 (`signoff/pending`, `top_aspect`).
-- `make signoff` and `make handoff` from a clean checkout, the hand-off notes'
-  figures and release 1.0.
+- `make signoff` from a clean checkout has not run; `make handoff` ran on this
+  build's results, not from a clean checkout.
 
 Open items with their figures are listed in `signoff/pending`.
