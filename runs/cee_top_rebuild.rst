@@ -149,3 +149,44 @@ with no violation after 8 passes (21,096, 3,849, 3,011, 213, 36, 3, 3, 0) in
 2 h 58 min (a first start on three threads was stopped after its first pass
 to give it six). The top is routed, not finished: its GDS merge waits for the
 partition's GDS, and its sign-off for both.
+
+Finishing and sign-off
+----------------------
+
+Once the partition had a GDS (after its 26 routing passes, 12 markers left),
+``make top-finish`` filled, finished and merged the top in 4 minutes on four
+threads. The partition's LEF from its final database is the same file as the
+global-routing one the top was routed on, so the top's routing stands; the
+sign-off reads the partition's final Liberty views, each written in a session
+of its own corner.
+
+``signoff run signoff/cee_top.toml -j 9 --record`` at 53a31e3 (38 minutes)
+says SIGNOFF FAIL: 21 checks pass, levels fails on the partition's verdict,
+and slack, clocks and electrical are open. The rows of macros, lvs, ir and
+drc failed only because nothing under them fails any more, and are removed.
+
+=================== =============================================================
+Check               Result
+=================== =============================================================
+slack               setup -37.4 ps at SS on 170 endpoints, ``tx_ready`` into the
+                    transmit port registers: the worst path's OR3x1 drives 26 fF
+                    at 336 ps of slew (154 ps); TT and FF setup pass; hold -1.6
+                    ps at FF on 3 shift paths in egress FIFO entry 8
+clocks              port skew 24.4 ps at SS, 0 of 754 port registers over; clock
+                    slew 102.0 ps at TT on 5 pins of egress FIFO entry 12
+electrical          16 slew pins at SS, worst ``input325/A`` at 0.361 ns; 13 at FF
+drc                 passes on 189 of 945 windows; no M4.W.3 marker inside the
+                    partitions
+lvs                 passes; the partitions are traced to their pins
+ir, power           1.601% on VDD and 1.327% on VSS against 1.7%; 169.5 mW at TT
+goals               die area 92,085 um2, rates 595.24 Mpps each way, reply latency
+                    28 at every partition
+=================== =============================================================
+
+``make flat-timing`` at 53a31e3 misses setup by 104.9 ps at SS inside the
+partitions (the scanner paths of the partition's own sign-off) and hold by
+8.6 ps at SS and 1.6 ps at FF; ``make ir-sum`` gives 2.26% on VDD and 1.93%
+on VSS and passes; ``make targets`` fails 7 rows (the partition's routed
+utilization of 58.3% and flat timing). The top's scripted ECO did not run on
+this top: its detailed routing of the whole block would take about three
+hours.

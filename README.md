@@ -76,7 +76,7 @@ databases.
 | Plain channels | at most 12 um | 11.976 um, no cells | `make targets` at 53a31e3 |
 | Keep-out | 20 x 20 um with a 2 um halo, no cells, no M1 to M4 | no cells and no M1 to M4 shapes on the finished top | same run |
 | SLVT share | at most 32% of cells | 10.7% in the partition, 4.6% in the top | same run |
-| Scan chains | at most 500 flops | partition 20 chains of 333 to 337 (6,736 flops); top 28 chains, longest 402, every flop on a chain; the chains of both levels flushed through their placed netlists at fcbcfd5 | `scan_chains.rpt` of `make part-place` at d221273; `make targets` at 53a31e3; `make top-scan-flush SCAN_STAGE=3_place` at fcbcfd5 |
+| Scan chains | at most 500 flops | partition 20 chains of 333 to 337 (6,736 flops); top 28 chains, longest 402, every flop on a chain; all 108 chains of both levels flushed through the final netlists (502 cycles) | `scan_chains.rpt` of `make part-place` at d221273; `make targets` at 53a31e3; `make top-scan-flush SCAN_STAGE=6_final` at 961599a |
 | Four-state reset | no control output unknown after reset | known from cycle 1 at the top ports and cycle 4 at the partition ports | `make xstate` |
 | Cells | about 25,000 a partition, 15,000 top | partition synthesis 28,280 at depth 4; top 26,113 in synthesis | sign-off figure `synth_cells` |
 | Die area | partition at most 18,200 um2, top at most 93,000 um2 | partition 127.44 x 142.56 um, 18,168 um2; top 266.868 x 345.060 um, 92,085 um2, 1.29:1 (a 1.10 die lost at global routing) | both sign-offs at 53a31e3 (goals); `runs/cee_top_square.rst` |
