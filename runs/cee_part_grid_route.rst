@@ -245,6 +245,30 @@ and finds the markers, then steps of a clip of 15 and 21 gcells that rip up
 the nets near each marker, with higher marker costs and without following
 the guides. On the 26-pass database, five threads, the router again stopped
 with DRT-1231 on the scan enable pin of
-``u_lane.g_stage[16].u_register.q[0]`` before its first step: it finds no
+``u_lane.g_stage[16].u_register.q[0]`` in its first step: it finds no
 access point on that pin among the kept wires. With that cell's five nets
 cleared first, the incremental step went on.
+
+The trial ran the steps of ``routed.tcl`` from a scratch script on the
+26-pass database, five threads, after the router had stopped on that pin once
+(pin access and track assignment took about 6 minutes each time):
+
+================================= ============ ==========
+Step                              Time         Markers
+================================= ============ ==========
+Incremental, whole block          33 min       716
+Near markers, clip 15, offset 0   37 min       41
+Near markers, clip 15, offset -5  20 min       21
+Near markers, clip 21, offset -7  15 min       20
+================================= ============ ==========
+
+The incremental step, which routed only the five cleared nets, ended at 716
+markers over the whole block, where the last pass had ended at 12. Most
+likely the saved routing does not read back exactly as the router left it;
+we have not traced it. The first wide step took them to 41, the next two to
+21 and 20. We stopped the trial there, about 1 h 50 min after the router's
+setup, to land the round; its database was not written, so the 26-pass
+database stays the released one. The steps lower the count, but they start
+from 716 and stood at 20 after three, more than the 12 that the passes left,
+so this repair is no quicker than more passes would be, and the markers stay
+open.

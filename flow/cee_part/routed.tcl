@@ -6,7 +6,7 @@
 # seven to nine minutes without removing one. Taking the marker nets' wires
 # out and routing again made the router start its passes over the whole
 # block (1,036 markers after the first), so this stage keeps every wire and
-# works on the markers alone.
+# rips up only the nets near the markers.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 set block [ord::get_db_block]
