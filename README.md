@@ -119,8 +119,8 @@ integration notes in `doc/integration.rst`. Run records are in `runs/`.
 - The partition's 12 router markers and 5 shorts at bitmap bank 2's
   north-east corner. Any rerouting of the saved database makes the router
   report hundreds of markers in its first pass; a repair in single steps that
-  keeps every wire is written (`flow/cee_part/routed.tcl`) and its outcome is
-  in `runs/cee_part_grid_route.rst`.
+  keeps every wire (`flow/cee_part/routed.tcl`) went from 716 to 20 markers in
+  1 h 50 min and was stopped (`runs/cee_part_grid_route.rst`).
 - The partition's four setup paths (-112.2 ps at SS), whose NOR stands in the
   second SRAM channel, since global placement keeps fenced cells in but other
   cells not out; two placement fixes were withdrawn. With them go the 153 slew
