@@ -45,7 +45,9 @@ Run                                             Verdict and figures
 ``signoff run signoff/cee_part.toml --release`` SIGNOFF FAIL: 24 checks pass (ir and record among them); routing,
                                                 lvs, slack, clocks and electrical fail, with the recorded run's
                                                 figures
-``signoff run signoff/cee_top.toml --release``  RELEASE_TOP
+``signoff run signoff/cee_top.toml --release``  SIGNOFF FAIL: 26 checks pass (drc, lvs, ir and record among them);
+                                                slack, clocks, electrical and levels fail, with the recorded run's
+                                                figures
 =============================================== =================================================================
 
 The release runs wrote to ``build/signoff_release/``, so that the recorded
