@@ -82,7 +82,6 @@ of 10 jobs, in 24 minutes.
 Against the README
 ------------------
 
-Every figure in the README's target table that names 53a31e3 comes from the
-runs above, and we compared them line by line with the runs' reports. The
-release runs judge the same databases, so their figures are the recorded
-runs'.
+Every figure in the README's target table that names 53a31e3 was taken from
+the reports of the runs above. The release runs judged the same databases,
+and their figure lines equal the recorded runs' at both levels.
