@@ -479,7 +479,14 @@ The initialization sweep writes zeros,  partition testbench, scenario ``reset_fi
 not the compare stage's data            bitmap rows 77, 200 and 255 and wheel slot 200 not cleared
 (``cee_bitmap_ctrl.sv``,                after a descriptor taken in the first cycle after reset
 ``cee_timer_scan.sv``)
+Timeout flags registered as they are    ``slack``, ``timing/func/SS/setup.rpt`` of the routed partition
+read and counted a cycle later          of 53a31e3: -0.11224 slack into ``u_scan.u_byte_timeouts.q[14]``
+(``cee_timer_scan.sv``)                 from ``u_bitmap.g_bank[0].u_sram.u_macro``
 ======================================= ==============================================================
+
+The last change keeps the visit's four cycles: the flags load in the read
+cycle, where the byte counts loaded before, and the whole count is made in
+the next, where the counts were added. It adds 32 registers.
 
 At freeze the partition's standard cells take 4,924 um2 placed and 5,293 um2
 routed, with the tree and hold buffers (``make part-check-floorplan`` on the

@@ -77,7 +77,7 @@ export POST_DETAIL_PLACE_TCL = $(PART_SRC)/flow/cee_part/placed.tcl
 # channels and the second got its clock 200 ps after the first. Clusters of
 # gates now stay within 20 um, and gated branches are balanced with the free
 # ones.
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -balance_levels \
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -macro_clustering_max_diameter 20 -macro_clustering_size 4 \
                                 -buf_list BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL            = $(PART_SRC)/flow/cee_part/clock.tcl

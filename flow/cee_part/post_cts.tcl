@@ -11,6 +11,12 @@ estimate_parasitics -placement
 # SRAM USEFUL SKEW
 # Nets within 30 um, four tries each, slew at the pin under 80 ps.
 sram_clock_skew 30.0 4 80.0
+
+# PORT REGISTER CLOCKS
+# Within 20 ps of the mean here, which leaves the rest of the specification's
+# port skew to the routed wires. Nets within 30 um, four tries each.
+source $::env(FLOW_LIB)/port_clock.tcl
+port_clock_balance 20.0 30.0 4 80.0
 report_clock_skew
 report_clock_latency -include_internal_latency
 

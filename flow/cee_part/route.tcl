@@ -13,7 +13,42 @@ set_global_routing_layer_adjustment M3 0.05
 set_global_routing_layer_adjustment M4 0.08
 set_global_routing_layer_adjustment M5 0.05
 
+# CHANNEL MOUTH CORNERS
+# The routed partition kept its last 12 markers within 1 um of bitmap bank
+# 2's north-east corner, where the second channel's words leave upward and
+# turn west along the SRAM's top edge beside its upper pins. Global routing
+# gave that corner full capacity on M2 and M3 although the SRAM's blockage
+# covers part of each edge gcell. Each bitmap SRAM's corners on its channel
+# side get half the capacity on M2 and M3 in a box of 6 x 4 um, so that
+# fewer wires are planned through them.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+  set box [$inst getBBox]
+  set top [ord::dbu_to_microns [$box yMax]]
+  if {[string match *F* [$inst getOrient]]} {
+    set corner [ord::dbu_to_microns [$box xMax]]
+  } else {
+    set corner [ord::dbu_to_microns [$box xMin]]
+  }
+  set region [list [expr {$corner - 3.0}] [expr {$top - 1.0}] [expr {$corner + 3.0}] [expr {$top + 3.0}]]
+  foreach layer {M2 M3} {
+    set_global_routing_region_adjustment $region -layer $layer -adjustment 0.5
+  }
+  puts "route: [$inst getName] channel corner at $corner $top, region $region"
+}
+
 # REPAIR AT GLOBAL ROUTING
+# Slew and load are repaired with a fifth of margin, as after the tree, since
+# the routed partition kept 153 pins over the slew limit at SS. Mode func
+# holds scan_en at 0, so the scan enables show no slew there: they get a
+# pass of their own with the case taken off.
+proc ::repair_design_helper {args} {
+  log_cmd repair_design -slew_margin 20 -cap_margin 20 -verbose
+  unset_case_analysis [get_ports scan_en]
+  log_cmd repair_design -slew_margin 20 -cap_margin 20 -verbose
+  set_case_analysis 0 [get_ports scan_en]
+}
+
 # Setup first, then hold with the tree step's margin: the routed partition of
 # the last rebuild missed hold by 28.5 ps at FF on 49 paths that this stage had
 # not repaired. A setup margin of 20 ps took 17 minutes over 422 endpoints and

@@ -50,7 +50,7 @@ foreach {side scene} {max WC min BC max TC min TC} {
 
 # The two paths of the finding: tx_ready to the port register, and the port
 # register to its pins.
-set registers [get_cells u_crossbar.u_egress.tx_*]
+set registers [get_cells {u_crossbar.u_egress.tx_valid* u_crossbar.u_egress.u_port/q*}]
 foreach {label from to} [list "tx_ready to the port register" [get_ports tx_ready] [get_pins -of_objects $registers -filter "name == D"] \
   "the port register to its pins" [get_pins -of_objects $registers -filter "name == CLK"] [get_ports {tx_valid tx_data[*]}]] {
   set path [lindex [find_timing_paths -path_delay max -scenes WC -from $from -to $to] 0]

@@ -286,36 +286,32 @@ module cee_timer_scan #(
   end
 
   // TIMEOUT COUNT
-  // The timeouts are counted per byte of the word as it is read, and the
-  // eight counts are added in the next cycle.
-  logic [3:0] byte_count [8];
-  logic [3:0] byte_timeouts [8];
-  logic [4:0] pair_sum [4];
-  logic [5:0] half_sum [2];
-  logic [6:0] timeout_count;
+  // The timeout flags are registered as they are read and counted in the
+  // next cycle. Counted behind the SRAM's read data and the merge of both
+  // pairs' words, the byte counts missed setup at the slow corner.
+  logic [63:0] read_timeouts;
+  logic [3:0]  byte_count [8];
+  logic [4:0]  pair_sum [4];
+  logic [5:0]  half_sum [2];
+  logic [6:0]  timeout_count;
+
+  cee_gated_register #(.WIDTH(64)) u_read_timeouts (
+    .clk    (clk),
+    .scan_en(scan_en),
+    .enable (visit_read),
+    .d      (timed_out),
+    .q      (read_timeouts)
+  );
 
   always_comb begin
     for (int index = 0; index < 8; index++) begin
       byte_count[index] = '0;
       for (int position = 0; position < 8; position++) begin
-        byte_count[index] = byte_count[index] + 4'(timed_out[8*index+position]);
+        byte_count[index] = byte_count[index] + 4'(read_timeouts[8*index+position]);
       end
     end
-  end
-
-  cee_gated_register #(.WIDTH(32)) u_byte_timeouts (
-    .clk    (clk),
-    .scan_en(scan_en),
-    .enable (visit_read),
-    .d      ({byte_count[7], byte_count[6], byte_count[5], byte_count[4],
-              byte_count[3], byte_count[2], byte_count[1], byte_count[0]}),
-    .q      ({byte_timeouts[7], byte_timeouts[6], byte_timeouts[5], byte_timeouts[4],
-              byte_timeouts[3], byte_timeouts[2], byte_timeouts[1], byte_timeouts[0]})
-  );
-
-  always_comb begin
     for (int index = 0; index < 4; index++) begin
-      pair_sum[index] = 5'(byte_timeouts[2*index]) + 5'(byte_timeouts[2*index+1]);
+      pair_sum[index] = 5'(byte_count[2*index]) + 5'(byte_count[2*index+1]);
     end
     for (int index = 0; index < 2; index++) begin
       half_sum[index] = 6'(pair_sum[2*index]) + 6'(pair_sum[2*index+1]);

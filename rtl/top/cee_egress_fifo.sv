@@ -94,10 +94,11 @@ module cee_egress_fifo #(
   // The port register takes its enable as a data select rather than through a
   // clock gate. A gate's enable is checked against the gate's own early clock,
   // which left tx_ready 23 ps short of its setup after the top's clock tree.
-  always_ff @(posedge clk) begin
-    if (read) begin
-      tx_data <= head;
-    end
-  end
+  cee_port_register #(.WIDTH(WIDTH)) u_port (
+    .clk (clk),
+    .load(read),
+    .d   (head),
+    .q   (tx_data)
+  );
 
 endmodule
