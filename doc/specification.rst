@@ -482,11 +482,17 @@ not the compare stage's data            bitmap rows 77, 200 and 255 and wheel sl
 Timeout flags registered as they are    ``slack``, ``timing/func/SS/setup.rpt`` of the routed partition
 read and counted a cycle later          of 53a31e3: -0.11224 slack into ``u_scan.u_byte_timeouts.q[14]``
 (``cee_timer_scan.sv``)                 from ``u_bitmap.g_bank[0].u_sram.u_macro``
+Transmit port register and its load     ``slack``, ``timing/func/SS/setup.rpt`` of the routed top of
+select in a module kept through         53a31e3: -0.0374 slack into ``u_crossbar.u_egress.tx_data[217]``
+synthesis (``cee_egress_fifo.sv``,      from ``tx_ready``, through an OR3x1 of the FIFO's head tree
+``cee_port_register.sv``)               driving 26 fF
 ======================================= ==============================================================
 
-The last change keeps the visit's four cycles: the flags load in the read
+The timeout change keeps the visit's four cycles: the flags load in the read
 cycle, where the byte counts loaded before, and the whole count is made in
-the next, where the counts were added. It adds 32 registers.
+the next, where the counts were added. It adds 32 registers. The port
+register change leaves its function as it was; its registers are now named
+``u_crossbar.u_egress.u_port/q``.
 
 At freeze the partition's standard cells take 4,924 um2 placed and 5,293 um2
 routed, with the tree and hold buffers (``make part-check-floorplan`` on the
