@@ -72,7 +72,7 @@ $(PART_RESULTS)/3_place.odb: $(PART_RESULTS)/2_floorplan.odb $(S)/placement.mk $
     $(F)/lib/port_buffers.tcl $(F)/cee_part/place.tcl $(F)/cee_part/placed.tcl
 	$(part_orfs) do-place
 
-$(PART_RESULTS)/4_cts.odb: $(PART_RESULTS)/3_place.odb $(S)/clock.mk $(F)/lib/sram_clock.tcl $(F)/lib/port_buffers.tcl \
+$(PART_RESULTS)/4_cts.odb: $(PART_RESULTS)/3_place.odb $(S)/clock.mk $(F)/lib/sram_clock.tcl $(F)/lib/port_clock.tcl $(F)/lib/port_buffers.tcl \
     $(F)/cee_part/clock.tcl $(F)/cee_part/post_cts.tcl $(PART_SRC)/constraints/cee_part.shift.sdc
 	$(part_orfs) do-cts
 
