@@ -14,9 +14,10 @@ sram_clock_skew 30.0 4 80.0
 
 # PORT REGISTER CLOCKS
 # Within 20 ps of the mean here, which leaves the rest of the specification's
-# port skew to the routed wires. Nets within 30 um, four tries each.
+# port skew to the routed wires. Nets within 40 um, for a gain of 5 ps and a
+# slew under 80 ps at the pin.
 source $::env(FLOW_LIB)/port_clock.tcl
-port_clock_balance 20.0 30.0 4 80.0
+port_clock_balance 20.0 40.0 5.0 80.0
 report_clock_skew
 report_clock_latency -include_internal_latency
 

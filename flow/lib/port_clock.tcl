@@ -45,7 +45,7 @@ proc port_clock_root {net} {
   return port
 }
 
-proc port_clock_balance {limit reach tries slew_limit} {
+proc port_clock_balance {limit reach gain slew_limit} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set registers [port_registers]
@@ -67,46 +67,67 @@ proc port_clock_balance {limit reach tries slew_limit} {
     lappend nets [list $net [port_clock_root $net] $x $y $arrival]
   }
 
-  set moved 0
-  set kept 0
+  # A register keeps the wire delay that it has behind its present driver,
+  # so that a candidate is judged by its driver's arrival alone, and moves
+  # only for the given gain.
+  set moved {}
   foreach inst $registers {
     set name [$inst getName]
-    set clock_pin [get_pins $name/CLK]
-    set arrival [get_property $clock_pin arrival_max_rise]
+    set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
     if {abs($arrival - $mean) <= $limit} continue
     set iterm [$inst findITerm CLK]
     set original [$iterm getNet]
     set root [port_clock_root $original]
+    set driver [[$original getFirstOutput] getInst]
+    set wire [expr {$arrival - [get_property [get_pins [$driver getName]/Y] arrival_max_rise]}]
     lassign [$inst getLocation] ix iy
-    set candidates {}
+    set best $original
+    set best_error [expr {abs($arrival - $mean)}]
     foreach entry $nets {
       lassign $entry net net_root x y net_arrival
       if {$net eq $original || $net_root ne $root} continue
       if {abs($x - $ix) + abs($y - $iy) > $reach * $dbu} continue
-      lappend candidates [list $net [expr {abs($net_arrival - $mean)}]]
-    }
-    set candidates [lrange [lsort -real -index 1 $candidates] 0 [expr {$tries - 1}]]
-    set best [list $original [expr {abs($arrival - $mean)}] $arrival]
-    foreach entry $candidates {
-      set net [lindex $entry 0]
-      $iterm disconnect
-      $iterm connect $net
-      estimate_parasitics -placement
-      set pin_arrival [get_property $clock_pin arrival_max_rise]
-      set pin_slew [get_property $clock_pin slew_max_rise]
-      if {$pin_slew < $slew_limit && abs($pin_arrival - $mean) < [lindex $best 1]} {
-        set best [list $net [expr {abs($pin_arrival - $mean)}] $pin_arrival]
+      set error [expr {abs($net_arrival + $wire - $mean)}]
+      if {$error < $best_error - $gain} {
+        set best $net
+        set best_error $error
       }
     }
-    $iterm disconnect
-    $iterm connect [lindex $best 0]
-    if {[lindex $best 0] ne $original} {
-      incr moved
-    } else {
-      incr kept
+    if {$best ne $original} {
+      $iterm disconnect
+      $iterm connect $best
+      lappend moved [list $inst $original]
+      puts [format "port clock: %s from %.1f to about %.1f on %s" $name $arrival \
+        [expr {$arrival > $mean ? $mean + $best_error : $mean - $best_error}] [$best getName]]
     }
-    puts [format "port clock: %s from %.1f to %.1f on %s" $name $arrival [lindex $best 2] [[lindex $best 0] getName]]
   }
+
+  # A register whose clock pin now sees too slow a slew goes back.
   estimate_parasitics -placement
-  puts "port clock: $moved port registers moved, $kept kept where they were"
+  set returned 0
+  foreach entry $moved {
+    lassign $entry inst original
+    if {[get_property [get_pins [$inst getName]/CLK] slew_max_rise] > $slew_limit} {
+      set iterm [$inst findITerm CLK]
+      $iterm disconnect
+      $iterm connect $original
+      incr returned
+    }
+  }
+  if {$returned} {
+    estimate_parasitics -placement
+  }
+
+  # Result on the new connections.
+  set over 0
+  set worst 0.0
+  foreach inst $registers {
+    set deviation [expr {abs([get_property [get_pins [$inst getName]/CLK] arrival_max_rise] - $mean)}]
+    set worst [expr {max($worst, $deviation)}]
+    if {$deviation > $limit} {
+      incr over
+    }
+  }
+  puts [format "port clock: %d port registers moved, %d of them back for slew, %d still over %.1f, worst %.1f from the mean" \
+    [llength $moved] $returned $over $limit $worst]
 }
