@@ -21,20 +21,36 @@ set_global_routing_layer_adjustment M5 0.05
 # covers part of each edge gcell. Each bitmap SRAM's corners on its channel
 # side get half the capacity on M2 and M3 in a box of 6 x 4 um, so that
 # fewer wires are planned through them.
+# The channel side is the one whose neighbouring bitmap SRAM stands a
+# channel's width away, 8 to 20 um.
+set banks {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+    lappend banks $inst
+  }
+}
+foreach inst $banks {
   set box [$inst getBBox]
   set top [ord::dbu_to_microns [$box yMax]]
-  if {[string match *F* [$inst getOrient]]} {
-    set corner [ord::dbu_to_microns [$box xMax]]
-  } else {
-    set corner [ord::dbu_to_microns [$box xMin]]
+  foreach other $banks {
+    set other_box [$other getBBox]
+    set corners {}
+    set east_gap [ord::dbu_to_microns [expr {[$other_box xMin] - [$box xMax]}]]
+    set west_gap [ord::dbu_to_microns [expr {[$box xMin] - [$other_box xMax]}]]
+    if {$east_gap >= 8.0 && $east_gap <= 20.0} {
+      lappend corners [ord::dbu_to_microns [$box xMax]]
+    }
+    if {$west_gap >= 8.0 && $west_gap <= 20.0} {
+      lappend corners [ord::dbu_to_microns [$box xMin]]
+    }
+    foreach corner $corners {
+      set region [list [expr {$corner - 3.0}] [expr {$top - 1.0}] [expr {$corner + 3.0}] [expr {$top + 3.0}]]
+      foreach layer {M2 M3} {
+        set_global_routing_region_adjustment $region -layer $layer -adjustment 0.5
+      }
+      puts "route: [$inst getName] channel corner at $corner $top, region $region"
+    }
   }
-  set region [list [expr {$corner - 3.0}] [expr {$top - 1.0}] [expr {$corner + 3.0}] [expr {$top + 3.0}]]
-  foreach layer {M2 M3} {
-    set_global_routing_region_adjustment $region -layer $layer -adjustment 0.5
-  }
-  puts "route: [$inst getName] channel corner at $corner $top, region $region"
 }
 
 # REPAIR AT GLOBAL ROUTING
