@@ -19,8 +19,10 @@ set_global_routing_layer_adjustment M5 0.05
 # turn west along the SRAM's top edge beside its upper pins. Global routing
 # gave that corner full capacity on M2 and M3 although the SRAM's blockage
 # covers part of each edge gcell. Each bitmap SRAM's corners on its channel
-# side get half the capacity on M2 and M3 in a box of 6 x 4 um, so that
-# fewer wires are planned through them.
+# side get half the capacity on M2 and M3 in a box of 6 x 3 um above it, so
+# that fewer wires are planned through them. The box starts 1 um above the
+# SRAM: over the SRAM, where a layer has no capacity, the adjustment wraps
+# round (GRT-0113) and gave M2 4.6 times its resources.
 # The channel side is the one whose neighbouring bitmap SRAM stands a
 # channel's width away, 8 to 20 um.
 set banks {}
@@ -44,7 +46,7 @@ foreach inst $banks {
       lappend corners [ord::dbu_to_microns [$box xMin]]
     }
     foreach corner $corners {
-      set region [list [expr {$corner - 3.0}] [expr {$top - 1.0}] [expr {$corner + 3.0}] [expr {$top + 3.0}]]
+      set region [list [expr {$corner - 3.0}] [expr {$top + 1.0}] [expr {$corner + 3.0}] [expr {$top + 4.0}]]
       foreach layer {M2 M3} {
         set_global_routing_region_adjustment $region -layer $layer -adjustment 0.5
       }
