@@ -479,8 +479,8 @@ The initialization sweep writes zeros,  partition testbench, scenario ``reset_fi
 not the compare stage's data            bitmap rows 77, 200 and 255 and wheel slot 200 not cleared
 (``cee_bitmap_ctrl.sv``,                after a descriptor taken in the first cycle after reset
 ``cee_timer_scan.sv``)
-Timeout flags registered as they are    ``slack``, ``timing/func/SS/setup.rpt`` of the routed partition
-read and counted a cycle later          of 53a31e3: -0.11224 slack into ``u_scan.u_byte_timeouts.q[14]``
+Timeouts counted by fours as they are   ``slack``, ``timing/func/SS/setup.rpt`` of the routed partition
+read, the counts added a cycle later    of 53a31e3: -0.11224 slack into ``u_scan.u_byte_timeouts.q[14]``
 (``cee_timer_scan.sv``)                 from ``u_bitmap.g_bank[0].u_sram.u_macro``
 Transmit port register and its load     ``slack``, ``timing/func/SS/setup.rpt`` of the routed top of
 select in a module kept through         53a31e3: -0.0374 slack into ``u_crossbar.u_egress.tx_data[217]``
@@ -488,9 +488,13 @@ synthesis (``cee_egress_fifo.sv``,      from ``tx_ready``, through an OR3x1 of t
 ``cee_port_register.sv``)               driving 26 fF
 ======================================= ==============================================================
 
-The timeout change keeps the visit's four cycles: the flags load in the read
-cycle, where the byte counts loaded before, and the whole count is made in
-the next, where the counts were added. It adds 32 registers. The port
+The timeout change keeps the visit's four cycles: sixteen counts of four
+flags load in the read cycle, where eight byte counts loaded before, and are
+added in the next, as the byte counts were. It adds 16 registers. A first
+form that registered the 64 flags and counted them all in the next cycle
+missed setup by 63.3 ps at global routing (``make part-paths
+PART_PATHS_STAGE=5_1_grt`` at 52fb285, ``u_scan.u_read_timeouts`` into
+``u_scan.report_timeouts``). The port
 register change leaves its function as it was; its registers are now named
 ``u_crossbar.u_egress.u_port/q``.
 

@@ -1,0 +1,44 @@
+Top: transmit port register kept whole
+======================================
+
+The routed top of 53a31e3 missed setup by 37.4 ps at SS from ``tx_ready``
+into the transmit port register: an OR3x1 of the egress FIFO's head tree,
+into which ABC had merged the register's load select, drove 26 fF at 336 ps
+of slew to its register. At a7056db the port register and its select stand
+in a module of their own, ``cee_port_register``, kept through synthesis, so
+that ``tx_ready``'s tree ends in a select beside each register.
+
+We built the top of that commit from synthesis in a scratch build folder on
+the partition's global-routing views, three threads, and compared both tops
+after the tree with ``flow/cee_top/report_egress.tcl`` (the base top with
+the script of 94cbbbc, whose register names it matches).
+
+Result after the tree
+---------------------
+
+=========================================== ============== ==============
+Figure at the tree step                     Base (53a31e3) Trial (a7056db)
+=========================================== ============== ==============
+Top setup WNS at WC                         +3.9 ps        +0.4 ps
+Top hold WNS at BC                          +6.0 ps        +5.7 ps
+``tx_ready`` to the port register at WC     +9.2 ps        +0.4 ps
+Port register to its pins at WC             +173.5 ps      +200.5 ps
+Load of the gate before each port register  up to 26 fF    0.8 fF
+Pins over 256 ps of slew at WC              207            166
+Transmit port registers' clock spread, WC   +23.7 ps       +9.0 ps
+Register clock pins over 60 ps at TC        0              1 (65.3 ps)
+=========================================== ============== ==============
+
+* The select now sits at each register (NOR2x1 and AO21x2 on 0.8 fF), as
+  intended, and the transmit port registers' clock spread fell to 9 ps.
+* ``tx_ready`` itself lost 9 ps: its input buffer ``input369`` stood away
+  from the pin after placement, so the pin drove 19 fF at 123 ps of slew
+  (74.5 ps), where the base buffer sat at the pin (8.9 ps). That is a
+  placement of the port buffer, not of the register, and the next top build
+  needs the buffer held at its pin.
+* Global routing did not finish: after its hold repair (583 buffers) the
+  detailed placer could not place ``u_classifier.port_data[3]``
+  (DPL-0036). Setup at global routing had been repaired to +5.5 ps.
+
+The top was not rebuilt in the build of record, so its sign-off figures
+stay those of 53a31e3.
