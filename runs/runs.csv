@@ -73,3 +73,7 @@ cee_top,rebuild on the rebuilt partition (aac99ff),place,1.8,0.0,,,,5854,cee_top
 cee_top,rebuild on the rebuilt partition (aac99ff),cts,5.0,0.0,5.5,,,,cee_top_rebuild.rst
 cee_top,rebuild on the rebuilt partition (aac99ff),grt,1.2,0.0,4.5,0,,,cee_top_rebuild.rst
 cee_top,rebuild on the rebuilt partition (aac99ff),route,,,,,0,6535,cee_top_rebuild.rst
+cee_part,timeouts counted after the read (52fb285),cts,-20.3,-44.6,5.7,,,,cee_part_closure.rst
+cee_part,timeouts counted after the read (52fb285),grt,-60.5,-474.8,6.0,0,,,cee_part_closure.rst
+cee_part,timeouts counted by fours (6b542e2),cts,-5.3,-5.3,5.6,,,,cee_part_closure.rst
+cee_top,kept transmit port register (a7056db),cts,0.4,0.0,5.7,,,,cee_top_port_register.rst

@@ -1,0 +1,98 @@
+Partition: closure round on the release's misses
+=================================================
+
+The partition of release 1.0 (53a31e3) fails sign-off on 12 router markers
+at bitmap bank 2's north-east corner (5 of them shorts, lvs), setup
+-112.2 ps at SS into the scanner's byte timeouts, port skew 66.4 ps at SS
+against 42 ps, and 153 slew pins at SS. This round puts one fix at the cause
+of each into the flow and the RTL and rebuilds the partition from synthesis.
+The outline, the pins and so the abstract LEF stay as they were.
+
+Changes
+-------
+
+======================= ================================================ ==========================
+Miss                    Change                                           Where
+======================= ================================================ ==========================
+Setup into the byte     The timeouts are counted by fours in the read    ``cee_timer_scan.sv``
+timeouts                cycle and the sixteen counts added in the next,
+                        so that the SRAM's read data and the merge of
+                        both pairs' words meet three levels of logic
+                        before a register, not a whole byte count
+Port skew               After the tree, each port register more than     ``flow/lib/port_clock.tcl``,
+                        20 ps from the mean arrival moves to the clock   ``post_cts.tcl``
+                        net of its own gating domain within 40 um whose
+                        driver comes closest to the mean, for a gain of
+                        at least 5 ps and under 80 ps of slew at its pin
+Markers at the channel  Half the M2 and M3 capacity in a box of 6 x 3 um ``route.tcl``
+corner                  above each bitmap SRAM's channel-side corner
+Slew                    Slew and load repaired at global routing with    ``route.tcl``
+                        20% margin, and a second pass with ``scan_en``'s
+                        case taken off, since mode func hides the scan
+                        enables' slew
+Obsolete option         ``-balance_levels`` dropped from ``CTS_ARGS``    ``config.mk``
+======================= ================================================ ==========================
+
+Two first forms were withdrawn within the round:
+
+* The port clock step first timed every candidate net with a new parasitic
+  estimate, four tries a register. It had reached 54 of about 150 registers
+  after 20 minutes in the tree step and was stopped; candidates are now
+  judged by their driver's arrival and the register's present wire delay,
+  which takes 15 s.
+* The corner boxes first reached 1 um into the SRAM. Where a layer has no
+  capacity over the SRAM, the router's region adjustment wraps round
+  (GRT-0113, 57 warnings) and reported M2 at 2,250,375 derated resources
+  against 401,391; the run was stopped at its 22nd overflow iteration. The
+  boxes now start 1 um above the SRAM, and the resources read 350,426 on M2.
+
+Rebuild at 52fb285 (64 flags counted in the cycle after the read)
+-----------------------------------------------------------------
+
+``make part-grt NUM_CORES=12``, then ``make part-route NUM_CORES=12``, in
+the build of record. Slack is the flow's own at WC.
+
+=============================== ===================== =====================
+Figure                          Release (53a31e3)     52fb285
+=============================== ===================== =====================
+Tree: setup WNS after repair    -0.8 ps               -20.3 ps
+Tree: hold WNS                  +4.8 ps               +5.7 ps
+Tree: port registers' worst     not measured          27.1 ps from the mean
+distance from the mean
+Global routing overflow         0                     0
+Global routing: slew repairs    112 nets, 207 buffers 147 nets, 275 buffers,
+                                                      and 8 scan enable nets
+Global routing: setup WNS       -77.5 ps, 4 endpoints -60.5 ps, 18 endpoints
+after repair
+Global routing: hold buffers    874                   1,296
+=============================== ===================== =====================
+
+``make part-paths PART_PATHS_STAGE=5_1_grt`` on the same database, in a
+session of its own on the global router's parasitics, read three kinds of
+paths below -50 ps at WC:
+
+* -107.9 ps into bitmap bank 1's ``wd_in[50]`` from ``u_compare``: the
+  placement buffer ``place2848`` (BUFx2) drives 60.5 fF at 287 ps of slew,
+  and the AO222x2 behind it takes 470 ps. The flow's repair had reported
+  no slew miss left, so the load was added after it.
+* -63.3 ps from ``u_scan.u_read_timeouts`` into ``u_scan.report_timeouts``:
+  the count of all 64 flags takes 19 levels in one cycle. This is why the
+  RTL now counts by fours in the read cycle (6b542e2).
+* -61.2 ps in the hash lane, stage 7 into stage 8, a 20-level path whose
+  launch clock passes three of the tree builder's delay buffers ahead of
+  its gate; the release's lane paths were at -6.3 ps.
+
+Rebuild at 6b542e2 (counted by fours), in a scratch build folder
+----------------------------------------------------------------
+
+``make BUILD=... part-grt NUM_CORES=3``, run beside the routing above.
+
+=============================== =====================
+Figure                          6b542e2
+=============================== =====================
+Synthesis: cell area            10,480.7 um2 (10,451.9 at the release)
+Tree: setup WNS after repair    -5.3 ps
+Tree: hold WNS                  +5.6 ps
+Tree: port registers' worst     53.0 ps from the mean, 21 over 20 ps
+distance from the mean
+=============================== =====================

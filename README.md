@@ -39,6 +39,15 @@ routed databases (`runs/release_1_0.rst`):
 
 Each miss has a row in `signoff/pending` and is listed at the end.
 
+**After the release the RTL of both levels changed** (specification, RTL
+freeze): the partition counts its timeouts by fours as the word is read, and
+the top's transmit port register stands in a module kept through synthesis.
+The partition's flow gained a port clock step after the tree, corner boxes at
+the SRAM channels and slew repair with margin at global routing
+(`runs/cee_part_closure.rst`, `runs/cee_top_port_register.rst`). Neither
+level has been built to sign-off from this RTL yet, so every figure below is
+still that of 53a31e3 and its RTL.
+
 ## Targets and results
 
 Figures from 53a31e3 come from `signoff run signoff/NAME.toml --record` on the
@@ -116,29 +125,34 @@ integration notes in `doc/integration.rst`. Run records are in `runs/`.
 
 ## Open work
 
+- Both levels are to be rebuilt from this RTL and signed off. The partition
+  of 52fb285 (the timeouts counted in the cycle after the read) reached
+  global routing without overflow and was being routed when these notes were
+  written; the partition of 6b542e2 (counted by fours) reached global routing
+  in a scratch build with 22 edges of overflow (`runs/cee_part_closure.rst`).
 - The partition's 12 router markers and 5 shorts at bitmap bank 2's
-  north-east corner. Any rerouting of the saved database makes the router
-  report hundreds of markers in its first pass; a repair in single steps that
-  keeps every wire (`flow/cee_part/routed.tcl`) went from 716 to 20 markers in
-  1 h 50 min and was stopped (`runs/cee_part_grid_route.rst`).
-- The partition's four setup paths (-112.2 ps at SS), whose NOR stands in the
-  second SRAM channel, since global placement keeps fenced cells in but other
-  cells not out; two placement fixes were withdrawn. With them go the 153 slew
-  pins and the port skew (66.4 ps).
+  north-east corner, and the corner boxes meant for them. Any rerouting of the
+  saved database makes the router report hundreds of markers in its first
+  pass; a repair in single steps that keeps every wire
+  (`flow/cee_part/routed.tcl`) went from 716 to 20 markers in 1 h 50 min and
+  was stopped (`runs/cee_part_grid_route.rst`).
+- The partition's setup: the scanner's count (-112.2 ps at SS on the release),
+  and at global routing of 52fb285 an SRAM write path behind a 60 fF load
+  (-107.9 ps) and the hash lane's stage 7 to 8 (-61.2 ps). With them go the
+  153 slew pins and the port skew (66.4 ps at SS on the release, 27.1 ps from
+  the mean after the new port clock step).
 - The partition's detailed routing takes over three hours on twelve threads
   at the low layer adjustments that its global routing needs.
 - The top's setup from `tx_ready` (-37.4 ps), its clock slew at egress FIFO
-  entry 12 and its 16 slew pins. The scripted ECO (`make top-eco`) has not run
-  on this top, since its detailed routing took about three hours.
+  entry 12 and its 16 slew pins. The kept port register moves the select to
+  each register, but in its first build the input buffer of `tx_ready`
+  stood away from its pin and global routing stopped on one unplaceable flop
+  (DPL-0036, `runs/cee_top_port_register.rst`). The scripted ECO
+  (`make top-eco`) has not run on this top.
 - Flat timing: side B hold at u_part_nw's return station (-8.6 ps at SS).
-  The floorplan note's table of each placement's slack at side A, side B and
-  the reset against the budgets is not written.
 - The receive port registers sit behind the classifier's port gate about
   35 ps after the mean of the top's registers; three attempts at the gated
   branches were withdrawn (`runs/cee_top_rebuild.rst`).
-- The partition's `CTS_ARGS` still name `-balance_levels`, which the tree
-  builder ignores as obsolete (CTS-0132), and their comment says gated
-  branches are balanced; both go with the partition's next rebuild.
 - The top stays 1.29:1 (`signoff/pending`, `top_aspect`).
 - `make signoff` from a clean checkout has not run; `make handoff` ran on this
   build's results, not from a clean checkout.
