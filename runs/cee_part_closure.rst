@@ -95,4 +95,14 @@ Tree: setup WNS after repair    -5.3 ps
 Tree: hold WNS                  +5.6 ps
 Tree: port registers' worst     53.0 ps from the mean, 21 over 20 ps
 distance from the mean
+Global routing overflow         22 edges (M3 11, M5 8, M4 2, M2 1) after
+                                30 extra iterations, 21 minutes
+Global routing: slew repairs    187 nets, 355 buffers, and 7 scan enable
+                                nets, 8 buffers
 =============================== =====================
+
+We stopped this run in the incremental routing after the slew repair, which
+stood at the overflow for over 20 minutes, to free its threads. Its setup at
+global routing was therefore not measured. Where the overflow lies and why
+the same flow routed 52fb285's placement without overflow was not read; the
+two placements differ only by the scanner's count.
