@@ -103,6 +103,9 @@ Global routing: slew repairs    187 nets, 355 buffers, and 7 scan enable
 
 We stopped this run in the incremental routing after the slew repair, which
 stood at the overflow for over 20 minutes, to free its threads. Its setup at
-global routing was therefore not measured. Where the overflow lies and why
-the same flow routed 52fb285's placement without overflow was not read; the
+global routing was therefore not measured. Its congestion report puts all
+22 edges in the second SRAM channel's top two rows of gcells (x 66.7 to
+80.9 um, y 84.4 to 86.1 um), just below the corner boxes, which start at
+y 87.16 um. The boxes may push the channel's wires into its mouth; why the
+same flow routed 52fb285's placement without overflow was not read, and the
 two placements differ only by the scanner's count.
