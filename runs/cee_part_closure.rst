@@ -82,6 +82,31 @@ paths below -50 ps at WC:
   launch clock passes three of the tree builder's delay buffers ahead of
   its gate; the release's lane paths were at -6.3 ps.
 
+Detailed routing of 52fb285 started at 19:14 on twelve threads. When these
+notes were written it had run 16 passes (about three hours):
+
+====== =========== ========================================================
+Pass   Markers     Where (the router's reports at passes 10 and 15)
+====== =========== ========================================================
+0      19,721
+5      474
+10     21          shorts at (73 to 75, 95.4) um above the second channel's
+                   mouth and at (44, 103) um; none at bank 2's corner
+13     10
+15     5           no short: three spacings of
+                   ``clknet_0_u_lane.g_stage[14].u_register.gated_clk`` at
+                   (73.2, 95.7) um, one of ``clknet_0_u_scan.u_count.gated_clk``
+                   at (57.9, 114.1) um, and one wire to bank 2's blockage at
+                   (67.37, 85.74) um
+====== =========== ========================================================
+
+The release's routing had 42 markers after 12 passes and 12 from the 21st on,
+all at bank 2's corner, 8 of them shorts. Four of the five left here are on
+the root nets of two gated clock domains, which the port clock step gave
+registers of their own and which carry the tree's double-spacing rule; the
+step should take leaf nets only. The run goes on to its 26 passes, and its
+fill, views and sign-off were not run for these notes.
+
 Rebuild at 6b542e2 (counted by fours), in a scratch build folder
 ----------------------------------------------------------------
 
@@ -109,3 +134,8 @@ global routing was therefore not measured. Its congestion report puts all
 y 87.16 um. The boxes may push the channel's wires into its mouth; why the
 same flow routed 52fb285's placement without overflow was not read, and the
 two placements differ only by the scanner's count.
+
+A second global routing of the same database without the corner boxes (the
+scratch copy of ``route.tcl`` with the boxes taken out, three threads) ended
+with 14 edges of overflow (M5 9, M3 3, M4 2) after 30 extra iterations. The
+boxes add 8 edges there, but this placement overflows without them too.

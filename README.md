@@ -127,9 +127,11 @@ integration notes in `doc/integration.rst`. Run records are in `runs/`.
 
 - Both levels are to be rebuilt from this RTL and signed off. The partition
   of 52fb285 (the timeouts counted in the cycle after the read) reached
-  global routing without overflow and was being routed when these notes were
-  written; the partition of 6b542e2 (counted by fours) reached global routing
-  in a scratch build with 22 edges of overflow (`runs/cee_part_closure.rst`).
+  global routing without overflow, and its detailed routing stood at 5
+  markers and no short after 16 passes when these notes were written; the
+  partition of 6b542e2 (counted by fours) reached global routing in a scratch
+  build with 22 edges of overflow in the second channel's mouth
+  (`runs/cee_part_closure.rst`).
 - The partition's 12 router markers and 5 shorts at bitmap bank 2's
   north-east corner, and the corner boxes meant for them. Any rerouting of the
   saved database makes the router report hundreds of markers in its first
