@@ -82,8 +82,7 @@ paths below -50 ps at WC:
   launch clock passes three of the tree builder's delay buffers ahead of
   its gate; the release's lane paths were at -6.3 ps.
 
-Detailed routing of 52fb285 started at 19:14 on twelve threads. When these
-notes were written it had run 16 passes (about three hours):
+Detailed routing of 52fb285 started at 19:14 on twelve threads:
 
 ====== =========== ========================================================
 Pass   Markers     Where (the router's reports at passes 10 and 15)
@@ -98,14 +97,21 @@ Pass   Markers     Where (the router's reports at passes 10 and 15)
                    (73.2, 95.7) um, one of ``clknet_0_u_scan.u_count.gated_clk``
                    at (57.9, 114.1) um, and one wire to bank 2's blockage at
                    (67.37, 85.74) um
+20     3
+25     3           three spacings of the lane stage 14 root net at
+                   (73.2, 95.7) um on M3, nothing else
 ====== =========== ========================================================
 
 The release's routing had 42 markers after 12 passes and 12 from the 21st on,
 all at bank 2's corner, 8 of them shorts. Four of the five left here are on
 the root nets of two gated clock domains, which the port clock step gave
 registers of their own and which carry the tree's double-spacing rule; the
-step should take leaf nets only. The run goes on to its 26 passes, and its
-fill, views and sign-off were not run for these notes.
+step should take leaf nets only. The 26 passes ended with 3 markers, all
+spacings of ``clknet_0_u_lane.g_stage[14].u_register.gated_clk`` on M3, and
+no short (3 h 20 min on twelve threads, against 3 h 34 min for the
+release's). ``routed.tcl``'s marker repair then started on the saved
+database; its result, the fill, views and sign-off were not run for these
+notes.
 
 Rebuild at 6b542e2 (counted by fours), in a scratch build folder
 ----------------------------------------------------------------

@@ -127,8 +127,8 @@ integration notes in `doc/integration.rst`. Run records are in `runs/`.
 
 - Both levels are to be rebuilt from this RTL and signed off. The partition
   of 52fb285 (the timeouts counted in the cycle after the read) reached
-  global routing without overflow, and its detailed routing stood at 5
-  markers and no short after 16 passes when these notes were written; the
+  global routing without overflow, and its 26 detailed routing passes ended
+  with 3 markers, spacings of one gated clock root net, and no short; the
   partition of 6b542e2 (counted by fours) reached global routing in a scratch
   build with 22 edges of overflow in the second channel's mouth
   (`runs/cee_part_closure.rst`).
