@@ -145,3 +145,93 @@ A second global routing of the same database without the corner boxes (the
 scratch copy of ``route.tcl`` with the boxes taken out, three threads) ended
 with 14 edges of overflow (M5 9, M3 3, M4 2) after 30 extra iterations. The
 boxes add 8 edges there, but this placement overflows without them too.
+
+Sign-off of 52fb285's routed partition
+--------------------------------------
+
+The marker repair of ``routed.tcl`` was stopped with the session. We ran the
+fill and finishing stages on the 26-pass database with three threads of the
+flow's own make targets (``do-5_3_fillcell do-5_route do-finish do-gds``),
+and then ``signoff run signoff/cee_part.toml -j 4`` from a worktree at
+52fb285, whose RTL the layout was built from. The run was not recorded.
+
+============== ======================================================================
+Check          Result
+============== ======================================================================
+slack          open: setup -110.5 ps at SS, 253 of 14,228 endpoints; TT and FF pass;
+               hold met at every corner (+1.7 ps)
+electrical     open: 29 pins over the slew limit at SS, 3 at TT and FF, the worst
+               0.867 ns at ``_26002_/B2``
+clocks         pass at every corner (the pending row is now stale)
+routing        pass: the 3 markers are spacings of a root clock net with the tree's
+               double-spacing rule, which sign-off holds to the LEF's spacing
+lvs            pass (the 5 shorts of the release are gone)
+drc, ir, power pass
+mutants        pass, with survivors 12 and 30 (30 is the pending row's 29 in this
+               draw: the same visit-write condition in ``cee_bitmap_ctrl.sv``)
+record         fail: cell area 5,448.1 um2 against the recorded 5,331.8 (the run was
+               not recorded)
+Verdict        SIGNOFF FAIL, 23 passed; failed routing, lvs, clocks (stale pending
+               rows) and record; open slack and electrical
+============== ======================================================================
+
+The worst setup paths at SS:
+
+======== ================================================ ================================================
+Slack    Startpoint                                       Endpoint
+======== ================================================ ================================================
+-110.5   ``u_compare.q[104]``                             bank 1 ``wd_in[50]``
+-86.3    ``u_bitmap.initializing``                        bank 3 ``wd_in[50]``
+-60.1    ``u_lane.g_stage[7].u_register.q[35]``           ``u_lane.g_stage[8].u_register.q[63]``
+-58.9    bank 1 read data                                 ``u_output.q[265]``
+-54.9    ``u_lane.g_stage[7].u_register.q[35]``           ``u_lane.g_stage[8].u_register.q[62]``
+======== ================================================ ================================================
+
+The two worst paths and the two worst slew pins are one net. Synthesis
+shared one AND gate between the timer wheel's write data bit 50 and the
+bitmap write data multiplexers of banks 1 and 3 (both are the compare word
+gated by ``initializing``). The gate stands by the wheel at (116, 52) um, and
+its buffer ``place2848`` drives both multiplexers in the two channels, 70 um
+and 90 um away at y = 20 um: 66.5 fF, 0.44 ns of slew at the buffer and
+0.87 ns at the far pins. On the global routing database the same net read
+856 ps, so the repair at global routing had left it. One more
+``repair_design -slew_margin 20 -cap_margin 20`` on that database took its
+far pins to 68 and 40 ps (seven buffers in five nets in all), so global
+routing now repairs slew once more after its timing passes. The scanner's count, which read -63.3 ps at global
+routing, is not among the five worst here.
+
+Rebuild at HEAD's RTL with wider channels, in a scratch build folder
+--------------------------------------------------------------------
+
+``make BUILD=... part-grt NUM_CORES=8`` on the RTL of 6b542e2 (counted by
+fours), with four changes to the flow:
+
+* ``CHANNEL_WIDTH`` 14 um in place of 13 um. Banks 1 to 3 and the wheel move
+  east (bank 3 at 82.350 um, the wheel at 101.088 um).
+* The port clock step moves registers only onto clock nets without a
+  non-default rule, so that no register hangs on a root net with the tree's
+  double spacing.
+* Global routing keeps all of M5's tracks (no 5% reduction). A first global
+  routing of the 14 um placement with 5% on M5 still overflowed the second
+  channel's top gcell row (y 85.5 to 86.07 um) by one track in 13 columns
+  after 25 extra iterations, like the 13 um build; we stopped it there.
+* One more slew repair after the timing repairs at global routing (above).
+
+=============================== =====================
+Figure                          HEAD RTL, 14 um channels
+=============================== =====================
+Tree: setup WNS after repair    +0.1 ps
+Tree: hold WNS                  +5.5 ps
+Tree: port registers            35 moved, worst 38.2 ps from the mean,
+                                265 over 20 ps (placement parasitics)
+Global routing overflow         none, after 11 extra iterations
+Global routing: setup WNS       +0.07 ps, no negative slack
+Global routing: hold WNS        +6.0 ps, 223 hold buffers
+Slew repairs                    165 nets (299 buffers), 4 scan enable nets,
+                                and 7 nets after the timing passes
+Cell area (standard cells)      5,402 um2 at global routing
+=============================== =====================
+
+This is the first build of the partition that reaches global routing with
+neither overflow nor negative slack. Detailed routing was started from it
+with twelve threads.

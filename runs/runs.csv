@@ -79,3 +79,4 @@ cee_part,timeouts counted by fours (6b542e2),cts,-5.3,-5.3,5.6,,,,cee_part_closu
 cee_top,kept transmit port register (a7056db),cts,0.4,0.0,5.7,,,,cee_top_port_register.rst
 cee_part,timeouts counted after the read (52fb285),route (16 of 26 passes),,,,,5,,cee_part_closure.rst
 cee_part,timeouts counted after the read (52fb285),route (26 passes),,,,,3,,cee_part_closure.rst
+cee_part,HEAD RTL with 14 um channels (6b542e2 RTL),grt,0.1,0.0,6.0,0,,5402,cee_part_closure.rst

@@ -139,8 +139,11 @@ foreach corridor [list [list [expr {$arm_west - 8.0}] $center_y $corridor_east $
 # TOP SRAMS
 # The profile SRAM stands in the west arm by the receive pins, its pins turned east toward the classifier.
 # The two statistics SRAMs face each other across one channel in the east arm that holds their update logic.
+# The strip between each edge and its SRAM holds that side's 256 port registers and their port buffers. At
+# 8 um the west strip filled so that hold repair left a receive register unplaceable (DPL-0036), and the
+# east strip pushed tx_ready's port buffer away from its pin.
 set spine_center [expr {($spine_bottom + $spine_top) / 2.0}]
-set port_strip 8.0
+set port_strip 10.0
 set counter_channel 14.0
 
 set profile [instances_of fakeram7_64x256]
