@@ -42,3 +42,45 @@ Register clock pins over 60 ps at TC        0              1 (65.3 ps)
 
 The top was not rebuilt in the build of record, so its sign-off figures
 stay those of 53a31e3.
+
+Port strips of 10 um
+--------------------
+
+The strip between each east or west edge and its SRAM holds that side's 256
+port registers and their port buffers. At 8 um the west strip stood at 70%
+cell area after the tree, and hold repair at global routing left
+``u_classifier.port_data[3]`` with no legal site. Both strips are now 10 um
+(the profile SRAM at x = 10 um, the transmit statistics SRAM 10 um from the
+east edge). We built the top of bccc8fb from its synthesis to global routing
+in a scratch build folder on the same partition views, three threads, and
+read it with ``make top-egress-report TOP_EGRESS_STAGE=5_1_grt``.
+
+=========================================== ==============
+Figure at global routing                    bccc8fb
+=========================================== ==============
+Overflow                                    none
+Hold buffers                                549
+Detailed placement after hold repair        all placed
+Top setup WNS at WC                         -7.5 ps (2 endpoints, neither
+                                            from ``tx_ready``)
+Top hold WNS at BC                          -2.6 ps (``scan_in`` to
+                                            ``scan_in_register_104``)
+``tx_ready`` to the port register at WC     +22.0 ps
+Port register to its pins at WC             +189.8 ps
+Transmit port registers' clock spread, WC   +14.3 ps
+Pins over the slew limit at WC              0 (93 over 256 ps)
+Register clock pins over 60 ps at TC        2: egress entry 6 (83.5 ps)
+                                            and ``u_reset.pin_reset_n``
+                                            (73.2 ps)
+=========================================== ==============
+
+* The west strip holds 70% cell area over 10 x 55 um now, against 70% over
+  8 x 55 um before, with 660 more cells after hold repair, and every cell has
+  a site.
+* ``tx_ready``'s input buffer still stands in the hub, 96 um from its pin,
+  which drives 17.7 fF; the path passes with 22 ps to spare, so we left it.
+* The clock slew at egress entry 6 and the reset register is the class of
+  the release's clock miss at entry 12 and stays open.
+
+Detailed routing of this top was started on the same views with three
+threads.
