@@ -74,9 +74,9 @@ Register clock pins over 60 ps at TC        2: egress entry 6 (83.5 ps)
                                             (73.2 ps)
 =========================================== ==============
 
-* The west strip holds 70% cell area over 10 x 55 um now, against 70% over
-  8 x 55 um before, with 660 more cells after hold repair, and every cell has
-  a site.
+* Between y = 145 and 200 um the west strip holds 3,620 cells at 70% cell
+  area after global routing (10 um wide). The 8 um strip held 2,960 cells
+  at 71% after the tree, before the hold repair that overfilled it.
 * ``tx_ready``'s input buffer still stands in the hub, 96 um from its pin,
   which drives 17.7 fF; the path passes with 22 ps to spare, so we left it.
 * The clock slew at egress entry 6 and the reset register is the class of
