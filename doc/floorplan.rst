@@ -44,14 +44,19 @@ TOP_UTILIZATION_STAGE=5_2_route``). The earlier spine of 54.792 um held them at
 61.2% already at placement. Rows outside it are removed, so
 the arms hold no cell.
 
+The top's SRAMs stand 10 um from the east and west edges, so that each strip
+holds its side's port registers and buffers after hold repair (8 um until
+bccc8fb; record *Top: transmit port register kept whole*, section *Port
+strips of 10 um*).
+
 =========================== =============== =========== ========================== ======================================
 Macro                       Master          Orientation Lower-left corner (um)     Placement
 =========================== =============== =========== ========================== ======================================
-Profile SRAM                fakeram7_64x256 MY          8.000, 149.136             West arm of the spine, pins east
+Profile SRAM                fakeram7_64x256 MY          10.000, 149.136            West arm of the spine, pins east
                                                                                    toward the classifier
-Receive statistics SRAM     fakeram_256x64  MY          211.428, 151.536           East arm, pins east into the channel
-Transmit statistics SRAM    fakeram_256x64  R0          242.148, 151.536           East arm, pins west into the channel,
-                                                                                   8 um from the east edge
+Receive statistics SRAM     fakeram_256x64  MY          209.428, 151.536          East arm, pins east into the channel
+Transmit statistics SRAM    fakeram_256x64  R0          240.148, 151.536          East arm, pins west into the channel,
+                                                                                   10 um from the east edge
 =========================== =============== =========== ========================== ======================================
 
 The two statistics SRAMs face each other across a 14 um channel that holds
@@ -113,20 +118,22 @@ The partition is 127.440 x 142.560 um (18,168 um2) with its core 2.16 um in
 from every edge. In its own frame the spine is to the north and east. The
 figures are read from its tree database
 (``build/cee_part/results/asap7/cee_part/base/4_cts.odb``) and its abstract,
-in the build of record *Partition on the merged grid*.
+in the build of record *Partition on the merged grid*, except the macro
+corners, which are those of the 14 um channels at bccc8fb (run record
+*Partition closure*, section *Rebuild at HEAD's RTL with wider channels*).
 
 ================ =============== =========== ======================== ==================================
 Macro            Master          Orientation Lower-left corner (um)   Pins face
 ================ =============== =========== ======================== ==================================
 Bitmap bank 0    fakeram_256x128 MY          2.160, 2.160             east, into the first channel
-Bitmap bank 1    fakeram_256x128 R0          31.914, 2.160            west, into the first channel
-Bitmap bank 2    fakeram_256x128 MY          50.652, 2.160            east, into the second channel
-Bitmap bank 3    fakeram_256x128 R0          80.406, 2.160            west, into the second channel
-Timer wheel      fakeram_256x64  MY          99.144, 2.160            east, toward the open core
+Bitmap bank 1    fakeram_256x128 R0          32.886, 2.160            west, into the first channel
+Bitmap bank 2    fakeram_256x128 MY          51.624, 2.160            east, into the second channel
+Bitmap bank 3    fakeram_256x128 R0          82.350, 2.160            west, into the second channel
+Timer wheel      fakeram_256x64  MY          101.088, 2.160           east, toward the open core
 ================ =============== =========== ======================== ==================================
 
 The bitmap SRAMs stand on the core's south edge as two facing pairs. Each pair
-shares a 13.034 um channel for its read-modify-write logic, and 2.018 um
+shares a 14.006 um channel for its read-modify-write logic, and 2.018 um
 separates the pairs and the wheel. The SRAMs sit at a height whose pins lie on
 M4 tracks. During global placement each channel is a fence that holds the
 cells serving its pair alone. The fence does not keep other cells out: after

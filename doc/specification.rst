@@ -409,7 +409,9 @@ SRAMs block M1 to M4 over most of the core's width in its lower 86 um and M5
 runs north and south, so every east-west wire runs in the band north of the
 macros, which was 36 um tall there (run record *Partition reply station, local
 bank logic and a taller outline*). The outline is therefore 129.600 x
-142.560 um, taller than wide, with a 52 um band and 13 um channels. Both sides
+142.560 um, taller than wide, with a 52 um band and 14 um channels (13 um
+until the timeouts were counted by fours, when the second channel's mouth
+overflowed at global routing). Both sides
 lie on the site and row grid and are multiples of the M4 and M5 pitch, and the
 core keeps a 2.16 um margin on every side, so the SRAM pins sit on M4 tracks.
 The free core is 9,451 um2, and the RTL of 9a1df95 placed there at 52.1%
