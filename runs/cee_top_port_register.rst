@@ -84,3 +84,11 @@ Register clock pins over 60 ps at TC        2: egress entry 6 (83.5 ps)
 
 Detailed routing of this top was started on the same views with three
 threads.
+
+Detailed routing of this top (``make BUILD=... top-route NUM_CORES=3``) ended
+with no violation after 8 passes in 2 h 55 min (20,427, 3,648, 2,700, 151,
+15, 1, 1, 0). We finished it with the GDS of 52fb285's routed partition
+(``make top-finish``, ``TOP_PART_GDS`` set to that partition's
+``6_final.gds``) and wrote that partition's views from its final database,
+one corner a session; their LEF equals the global-routing one on which the
+top was built.
