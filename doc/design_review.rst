@@ -135,6 +135,19 @@ C-9   medium   The partition drops 0.79% against 0.8%.      One more M4 pair abo
                                                                                                          (make ir-sum).
 ===== ======== ============================================ ============================================ ============================================
 
+Runs after 53a31e3, none of them recorded as a sign-off of record:
+
+* C-2 and C-3. On 52fb285's routed partition (signed off from a worktree at
+  that commit) clocks passes at every corner, after the port clock step
+  that follows the tree, and hold passes (+1.7 ps); 29 slew pins remain at
+  SS, the worst on one write data net that synthesis shares between the
+  timer wheel and two bitmap banks (runs/cee_part_closure.rst).
+* C-7. The top of bccc8fb, with 10 um port strips and the kept transmit
+  port register, has 22.0 ps of slack from ``tx_ready`` at global routing,
+  routed clean, and on the views of 52fb285's partition reads 86.5 ps of
+  clock slew at 2 pins of egress FIFO entry 6 (102 ps at 5 pins before) and
+  14 slew pins at SS (runs/cee_top_port_register.rst).
+
 Before the RTL of C-1 and C-2 was written, one reader with only the
 requirements and the changed sections of the specification (Pipeline,
 Holding-queue depth, Clocking and modes, Reset and initialization) reviewed

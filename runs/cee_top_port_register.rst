@@ -92,3 +92,43 @@ with no violation after 8 passes in 2 h 55 min (20,427, 3,648, 2,700, 151,
 ``6_final.gds``) and wrote that partition's views from its final database,
 one corner a session; their LEF equals the global-routing one on which the
 top was built.
+
+Sign-off of this top on 52fb285's partition
+-------------------------------------------
+
+We moved the finished top into the build of record's folder, put the views
+of 52fb285's routed partition beside its GDS there, and started
+``signoff run signoff/cee_top.toml -j 3`` (not recorded). Its drc and
+mutant checks were still running when these notes were written (97 of 189
+DRC windows after 80 minutes), so the run has no verdict here. The checks
+that had reported:
+
+============== ======================================================================
+Check          Result
+============== ======================================================================
+slack          open: setup -28.6 ps at SS on 217 of 24,357 endpoints, from
+               ``u_crossbar.merge_select[3]`` into egress FIFO entry words (a BUFx2
+               on 12 loads takes 181 ps); hold -12.4 ps at SS, -4.1 ps at TT and
+               -4.6 ps at FF, side B from ``u_part_sw`` into the return station
+               ``g_outbound[2]``; FF and TT setup pass
+electrical     open: 14 pins over the slew limit at SS (worst ``wire2913/A``
+               0.363 ns), 1 at TT, none at FF
+clocks         open: clock slew 86.5 ps at TT at 2 pins, egress FIFO entry 6 the
+               worst; port skew passes
+lvs, routing   pass
+ir, power      pass
+equiv, rtl,    pass
+bench,
+gatesim,
+coverage
+============== ======================================================================
+
+* ``tx_ready`` is no longer on the worst paths, against -37.4 ps at the
+  release.
+* The side B hold miss comes from the partition's final views, whose
+  clock-to-output at SS (358 ps to ``seg_out_data[31]``) is shorter than
+  that of the global-routing views the top was built and repaired on. The
+  top has to be rebuilt, or its ECO run, on the final views of the partition
+  that it will be signed off with.
+* The partition under this top is 52fb285's, not HEAD's, so this is not a
+  sign-off of one design.

@@ -42,11 +42,29 @@ Each miss has a row in `signoff/pending` and is listed at the end.
 **After the release the RTL of both levels changed** (specification, RTL
 freeze): the partition counts its timeouts by fours as the word is read, and
 the top's transmit port register stands in a module kept through synthesis.
-The partition's flow gained a port clock step after the tree, corner boxes at
-the SRAM channels and slew repair with margin at global routing
+The flows changed with them: a port clock step after the partition's tree,
+corner boxes at the SRAM channels, 14 um channels, full M5 and slew repair
+with margin (and once more after the timing passes) at the partition's
+global routing, and 10 um port strips at the top
 (`runs/cee_part_closure.rst`, `runs/cee_top_port_register.rst`). Neither
-level has been built to sign-off from this RTL yet, so every figure below is
-still that of 53a31e3 and its RTL.
+level has a recorded sign-off from this RTL, so every figure in the table
+below is still that of 53a31e3 and its RTL. Since then:
+
+- The routed partition of 52fb285, whose RTL counted the timeouts in the
+  cycle after the read, was signed off from a worktree at that commit (not
+  recorded): routing, lvs, clocks, DRC, IR drop and power pass; setup misses
+  by 110.5 ps at SS on one write data net that synthesis shares between the
+  timer wheel and two bitmap banks, and 29 pins miss the slew limit.
+- The partition at HEAD's RTL reached global routing with no overflow, setup
+  +0.07 ps and hold +6.0 ps; its detailed routing had not ended when these
+  notes were written.
+- The top of bccc8fb, built on the partition's global-routing views, routed
+  clean in 8 passes and was signed off on the views and GDS of 52fb285's
+  routed partition (not recorded). Its DRC had not ended when these notes
+  were written. Setup misses by 28.6 ps at SS into the egress FIFO's entry
+  words, side B hold by 12.4 ps at SS, 14 pins miss the slew limit and egress
+  FIFO entry 6 has 86.5 ps of clock slew; lvs, routing, IR drop and power
+  pass.
 
 ## Targets and results
 
@@ -125,38 +143,30 @@ integration notes in `doc/integration.rst`. Run records are in `runs/`.
 
 ## Open work
 
-- Both levels are to be rebuilt from this RTL and signed off. The partition
-  of 52fb285 (the timeouts counted in the cycle after the read) reached
-  global routing without overflow, and its 26 detailed routing passes ended
-  with 3 markers, spacings of one gated clock root net, and no short; the
-  partition of 6b542e2 (counted by fours) reached global routing in a scratch
-  build with 22 edges of overflow in the second channel's mouth
-  (`runs/cee_part_closure.rst`).
-- The partition's 12 router markers and 5 shorts at bitmap bank 2's
-  north-east corner, and the corner boxes meant for them. Any rerouting of the
-  saved database makes the router report hundreds of markers in its first
-  pass; a repair in single steps that keeps every wire
-  (`flow/cee_part/routed.tcl`) went from 716 to 20 markers in 1 h 50 min and
-  was stopped (`runs/cee_part_grid_route.rst`).
-- The partition's setup: the scanner's count (-112.2 ps at SS on the release),
-  and at global routing of 52fb285 an SRAM write path behind a 60 fF load
-  (-107.9 ps) and the hash lane's stage 7 to 8 (-61.2 ps). With them go the
-  153 slew pins and the port skew (66.4 ps at SS on the release, 27.1 ps from
-  the mean after the new port clock step).
-- The partition's detailed routing takes over three hours on twelve threads
-  at the low layer adjustments that its global routing needs.
-- The top's setup from `tx_ready` (-37.4 ps), its clock slew at egress FIFO
-  entry 12 and its 16 slew pins. The kept port register moves the select to
-  each register, but in its first build the input buffer of `tx_ready`
-  stood away from its pin and global routing stopped on one unplaceable flop
-  (DPL-0036, `runs/cee_top_port_register.rst`). The scripted ECO
+- Both levels are to be built from this RTL to a recorded sign-off. The
+  partition at HEAD's RTL was in its detailed routing passes when these notes
+  were written (230 markers after 11 of 26 passes, 4 h on twelve threads);
+  its fill, views and sign-off follow, and the top is then to be rebuilt on
+  its final views.
+- The partition's setup: the shared write data net of 52fb285 (now repaired
+  again at global routing), the hash lane's stage 7 to 8 (-60.1 ps at SS on
+  52fb285) and bank 1's read data into `u_output` (-58.9 ps).
+- The partition's detailed routing takes three to four hours on twelve
+  threads at the low layer adjustments that its global routing needs, and
+  the marker repair of `flow/cee_part/routed.tcl` reroutes the whole block
+  in its first step; the last builds skipped it.
+- The top's setup into the egress FIFO's entry words from
+  `u_crossbar.merge_select` (-28.6 ps at SS on the views of 52fb285), side B
+  hold at the return stations (-12.4 ps at SS) on final views that differ
+  from the global-routing views the top was built on, 14 slew pins, and
+  86.5 ps of clock slew at egress FIFO entry 6. The scripted ECO
   (`make top-eco`) has not run on this top.
-- Flat timing: side B hold at u_part_nw's return station (-8.6 ps at SS).
+- Flat timing and `make targets` on the new builds have not run.
 - The receive port registers sit behind the classifier's port gate about
   35 ps after the mean of the top's registers; three attempts at the gated
   branches were withdrawn (`runs/cee_top_rebuild.rst`).
 - The top stays 1.29:1 (`signoff/pending`, `top_aspect`).
-- `make signoff` from a clean checkout has not run; `make handoff` ran on this
-  build's results, not from a clean checkout.
+- `make signoff` from a clean checkout has not run; `make handoff` ran on the
+  release build's results, not from a clean checkout.
 
 Open items with their figures are listed in `signoff/pending`.
