@@ -235,3 +235,9 @@ Cell area (standard cells)      5,402 um2 at global routing
 This is the first build of the partition that reaches global routing with
 neither overflow nor negative slack. Detailed routing was started from it
 with twelve threads.
+
+Its passes read 21,576, 6,812, 6,580, 2,559, 1,657, 1,300, 992, 821, 664,
+485, 230, 123 and 87 markers over the first 13 of 26 in about 4 h 20 min,
+slower than 52fb285's (129 after 11). The routing was still running when
+these notes were written; its fill, views and sign-off have no result here.
+

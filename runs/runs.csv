@@ -82,3 +82,4 @@ cee_part,timeouts counted after the read (52fb285),route (26 passes),,,,,3,,cee_
 cee_part,HEAD RTL with 14 um channels (6b542e2 RTL),grt,0.1,0.0,6.0,0,,5402,cee_part_closure.rst
 cee_top,10 um port strips (bccc8fb),grt,-7.5,-14.9,-2.6,0,,,cee_top_port_register.rst
 cee_top,10 um port strips (bccc8fb),route (8 passes),,,,,0,,cee_top_port_register.rst
+cee_part,HEAD RTL with 14 um channels (bccc8fb),route (13 of 26 passes),,,,,87,,cee_part_closure.rst

@@ -145,7 +145,7 @@ integration notes in `doc/integration.rst`. Run records are in `runs/`.
 
 - Both levels are to be built from this RTL to a recorded sign-off. The
   partition at HEAD's RTL was in its detailed routing passes when these notes
-  were written (230 markers after 11 of 26 passes, 4 h on twelve threads);
+  were written (87 markers after 13 of 26 passes, 4 h 20 min on twelve threads);
   its fill, views and sign-off follow, and the top is then to be rebuilt on
   its final views.
 - The partition's setup: the shared write data net of 52fb285 (now repaired
