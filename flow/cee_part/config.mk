@@ -52,11 +52,8 @@ export IO_PLACER_V           = M5
 # placement and keep every other cell out, so that no net of the core's logic
 # has a pin between the macros and crosses them below M5.
 export CHANNEL_FENCES = 1
-# About 400 nets enter or leave each channel at its mouth on M3 and M5. At
-# 13 um the second channel's top gcell row overflowed by one track in 22
-# columns once the timeouts were counted by fours, clock nets among the
-# crossing wires; 14 um gives its mouth 8% more vertical tracks.
-export CHANNEL_WIDTH  = 14.0
+# About 400 nets enter or leave each channel at its mouth on M3 and M5.
+export CHANNEL_WIDTH  = 13.0
 
 export MACRO_PLACE_HALO  = 2 2
 export MACRO_ROWS_HALO_X = 2

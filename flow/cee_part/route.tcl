@@ -8,14 +8,10 @@
 # all where 165 nets from the east channel cross the bank 3 SRAM to the
 # scanner above the timer wheel. At 8% on M2 and M4 and 5% on M3 and M5, the
 # same placement routed without overflow after 17 iterations in a minute.
-# With the timeouts counted by fours, every wire that leaves the second
-# channel and the tree's nets to the band overflowed its top gcell row by
-# one track in 11 to 22 columns, mostly on M5, with 13 um and 14 um channels
-# alike. M5 is a fifth used elsewhere, so it keeps all of its tracks.
 set_global_routing_layer_adjustment M2 0.08
 set_global_routing_layer_adjustment M3 0.05
 set_global_routing_layer_adjustment M4 0.08
-set_global_routing_layer_adjustment M5 0.0
+set_global_routing_layer_adjustment M5 0.05
 
 # CHANNEL MOUTH CORNERS
 # The routed partition kept its last 12 markers within 1 um of bitmap bank
@@ -79,15 +75,9 @@ proc ::repair_design_helper {args} {
 # clock later than on the tree step's, and 452 endpoints missed hold by up to
 # 82 ps. The hold pass is capped at 4% of the cells, and the cap ends the
 # pass, not the stage.
-# The timing passes can undo the slew repair: at 52fb285 a buffer near the
-# timer wheel left both of its loads in two channels 70 um away at 856 ps of
-# slew at global routing, and at 866 ps in the routed sign-off, which one
-# more repair_design on the same database mended. So slew is repaired once
-# more after them.
 proc ::repair_timing_helper {args} {
   log_cmd repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -verbose
   if {[catch {log_cmd repair_timing -hold -hold_margin 6 -max_buffer_percent 4 -skip_buffer_removal -verbose} message]} {
     puts "route: hold repair stopped: $message"
   }
-  log_cmd repair_design -slew_margin 20 -cap_margin 20 -verbose
 }

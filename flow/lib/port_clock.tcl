@@ -62,9 +62,6 @@ proc port_clock_balance {limit reach gain slew_limit} {
     if {[$net getSigType] ne "CLOCK"} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-    # A root net keeps the tree's double spacing, and a register moved onto
-    # one left three M3 spacing markers at detailed routing: leaves only.
-    if {[$net getNonDefaultRule] ne "NULL"} continue
     lassign [[$driver getInst] getLocation] x y
     set arrival [get_property [get_pins [[$driver getInst] getName]/Y] arrival_max_rise]
     lappend nets [list $net [port_clock_root $net] $x $y $arrival]

@@ -286,49 +286,35 @@ module cee_timer_scan #(
   end
 
   // TIMEOUT COUNT
-  // The timeouts of each group of four are counted as the word is read, and
-  // the sixteen counts are added in the next cycle. Counted by bytes behind
-  // the SRAM's read data and the merge of both pairs' words, the count missed
-  // setup at the slow corner, and the whole count of 64 flags in the next
-  // cycle missed it as well.
-  logic [2:0] quad_count [16];
-  logic [2:0] quad_timeouts [16];
-  logic [6:0] timeout_count;
+  // The timeout flags are registered as they are read and counted in the
+  // next cycle. Counted behind the SRAM's read data and the merge of both
+  // pairs' words, the byte counts missed setup at the slow corner.
+  logic [63:0] read_timeouts;
+  logic [3:0]  byte_count [8];
+  logic [4:0]  pair_sum [4];
+  logic [5:0]  half_sum [2];
+  logic [6:0]  timeout_count;
 
-  always_comb begin
-    for (int index = 0; index < 16; index++) begin
-      quad_count[index] = 3'(timed_out[4*index]) + 3'(timed_out[4*index+1])
-                          + 3'(timed_out[4*index+2]) + 3'(timed_out[4*index+3]);
-    end
-  end
-
-  cee_gated_register #(.WIDTH(48)) u_quad_timeouts (
+  cee_gated_register #(.WIDTH(64)) u_read_timeouts (
     .clk    (clk),
     .scan_en(scan_en),
     .enable (visit_read),
-    .d      ({quad_count[15], quad_count[14], quad_count[13], quad_count[12],
-              quad_count[11], quad_count[10], quad_count[9], quad_count[8],
-              quad_count[7], quad_count[6], quad_count[5], quad_count[4],
-              quad_count[3], quad_count[2], quad_count[1], quad_count[0]}),
-    .q      ({quad_timeouts[15], quad_timeouts[14], quad_timeouts[13], quad_timeouts[12],
-              quad_timeouts[11], quad_timeouts[10], quad_timeouts[9], quad_timeouts[8],
-              quad_timeouts[7], quad_timeouts[6], quad_timeouts[5], quad_timeouts[4],
-              quad_timeouts[3], quad_timeouts[2], quad_timeouts[1], quad_timeouts[0]})
+    .d      (timed_out),
+    .q      (read_timeouts)
   );
 
-  // Sum of the sixteen counts as a tree of pairs.
   always_comb begin
-    logic [3:0] eight_sum [8];
-    logic [4:0] sixteen_sum [4];
-    logic [5:0] half_sum [2];
     for (int index = 0; index < 8; index++) begin
-      eight_sum[index] = 4'(quad_timeouts[2*index]) + 4'(quad_timeouts[2*index+1]);
+      byte_count[index] = '0;
+      for (int position = 0; position < 8; position++) begin
+        byte_count[index] = byte_count[index] + 4'(read_timeouts[8*index+position]);
+      end
     end
     for (int index = 0; index < 4; index++) begin
-      sixteen_sum[index] = 5'(eight_sum[2*index]) + 5'(eight_sum[2*index+1]);
+      pair_sum[index] = 5'(byte_count[2*index]) + 5'(byte_count[2*index+1]);
     end
     for (int index = 0; index < 2; index++) begin
-      half_sum[index] = 6'(sixteen_sum[2*index]) + 6'(sixteen_sum[2*index+1]);
+      half_sum[index] = 6'(pair_sum[2*index]) + 6'(pair_sum[2*index+1]);
     end
     timeout_count = 7'(half_sum[0]) + 7'(half_sum[1]);
   end
