@@ -118,22 +118,23 @@ The partition is 127.440 x 142.560 um (18,168 um2) with its core 2.16 um in
 from every edge. In its own frame the spine is to the north and east. The
 figures are read from its tree database
 (``build/cee_part/results/asap7/cee_part/base/4_cts.odb``) and its abstract,
-in the build of record *Partition on the merged grid*, except the macro
-corners, which are those of the 14 um channels at bccc8fb (run record
-*Partition closure*, section *Rebuild at HEAD's RTL with wider channels*).
+in the build of record *Partition on the merged grid*. The build of record
+at 08fc4fb is that of 52fb285, with 13 um channels; the 14 um channels of
+bccc8fb did not finish detailed routing within a session (run record
+*Partition: closure round on the release's misses*).
 
 ================ =============== =========== ======================== ==================================
 Macro            Master          Orientation Lower-left corner (um)   Pins face
 ================ =============== =========== ======================== ==================================
 Bitmap bank 0    fakeram_256x128 MY          2.160, 2.160             east, into the first channel
-Bitmap bank 1    fakeram_256x128 R0          32.886, 2.160            west, into the first channel
-Bitmap bank 2    fakeram_256x128 MY          51.624, 2.160            east, into the second channel
-Bitmap bank 3    fakeram_256x128 R0          82.350, 2.160            west, into the second channel
-Timer wheel      fakeram_256x64  MY          101.088, 2.160           east, toward the open core
+Bitmap bank 1    fakeram_256x128 R0          31.914, 2.160            west, into the first channel
+Bitmap bank 2    fakeram_256x128 MY          50.652, 2.160            east, into the second channel
+Bitmap bank 3    fakeram_256x128 R0          80.406, 2.160            west, into the second channel
+Timer wheel      fakeram_256x64  MY          99.144, 2.160            east, toward the open core
 ================ =============== =========== ======================== ==================================
 
 The bitmap SRAMs stand on the core's south edge as two facing pairs. Each pair
-shares a 14.006 um channel for its read-modify-write logic, and 2.018 um
+shares a 13.034 um channel for its read-modify-write logic, and 2.018 um
 separates the pairs and the wheel. The SRAMs sit at a height whose pins lie on
 M4 tracks. During global placement each channel is a fence that holds the
 cells serving its pair alone. The fence does not keep other cells out: after

@@ -409,9 +409,7 @@ SRAMs block M1 to M4 over most of the core's width in its lower 86 um and M5
 runs north and south, so every east-west wire runs in the band north of the
 macros, which was 36 um tall there (run record *Partition reply station, local
 bank logic and a taller outline*). The outline is therefore 129.600 x
-142.560 um, taller than wide, with a 52 um band and 14 um channels (13 um
-until the timeouts were counted by fours, when the second channel's mouth
-overflowed at global routing). Both sides
+142.560 um, taller than wide, with a 52 um band and 13 um channels. Both sides
 lie on the site and row grid and are multiples of the M4 and M5 pitch, and the
 core keeps a 2.16 um margin on every side, so the SRAM pins sit on M4 tracks.
 The free core is 9,451 um2, and the RTL of 9a1df95 placed there at 52.1%
@@ -481,8 +479,8 @@ The initialization sweep writes zeros,  partition testbench, scenario ``reset_fi
 not the compare stage's data            bitmap rows 77, 200 and 255 and wheel slot 200 not cleared
 (``cee_bitmap_ctrl.sv``,                after a descriptor taken in the first cycle after reset
 ``cee_timer_scan.sv``)
-Timeouts counted by fours as they are   ``slack``, ``timing/func/SS/setup.rpt`` of the routed partition
-read, the counts added a cycle later    of 53a31e3: -0.11224 slack into ``u_scan.u_byte_timeouts.q[14]``
+Timeout flags registered as they are    ``slack``, ``timing/func/SS/setup.rpt`` of the routed partition
+read, and counted in the next cycle     of 53a31e3: -0.11224 slack into ``u_scan.u_byte_timeouts.q[14]``
 (``cee_timer_scan.sv``)                 from ``u_bitmap.g_bank[0].u_sram.u_macro``
 Transmit port register and its load     ``slack``, ``timing/func/SS/setup.rpt`` of the routed top of
 select in a module kept through         53a31e3: -0.0374 slack into ``u_crossbar.u_egress.tx_data[217]``
@@ -490,13 +488,13 @@ synthesis (``cee_egress_fifo.sv``,      from ``tx_ready``, through an OR3x1 of t
 ``cee_port_register.sv``)               driving 26 fF
 ======================================= ==============================================================
 
-The timeout change keeps the visit's four cycles: sixteen counts of four
-flags load in the read cycle, where eight byte counts loaded before, and are
-added in the next, as the byte counts were. It adds 16 registers. A first
-form that registered the 64 flags and counted them all in the next cycle
-missed setup by 63.3 ps at global routing (``make part-paths
-PART_PATHS_STAGE=5_1_grt`` at 52fb285, ``u_scan.u_read_timeouts`` into
-``u_scan.report_timeouts``). The port
+The timeout change keeps the visit's four cycles: the 64 flags load in the
+read cycle, where eight byte counts loaded before, and are counted in the
+next, where the byte counts were added. It adds 32 registers. Counting them by
+fours in the read cycle instead (6b542e2) met setup at global routing, but
+that layout needed 14 um channels and its detailed routing had 87 markers
+after 13 of 26 passes and 4 h 20 min, so we returned to this form (run
+record *Partition: closure round on the release's misses*). The port
 register change leaves its function as it was; its registers are now named
 ``u_crossbar.u_egress.u_port/q``.
 
