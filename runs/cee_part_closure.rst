@@ -241,3 +241,46 @@ Its passes read 21,576, 6,812, 6,580, 2,559, 1,657, 1,300, 992, 821, 664,
 slower than 52fb285's (129 after 11). The routing was still running when
 these notes were written; its fill, views and sign-off have no result here.
 
+
+The session that ran it ended during pass 14, and the router keeps nothing
+until its last pass, so this route left no database. Its passes took 24,
+35, 32 and 26 minutes, then 11 to 18 minutes each from pass 4 on, and each
+of those ended with one worker alone for about ten minutes (pass 12: 16 min
+elapsed against 19 min of CPU time). Of the 230 markers that the router
+reported at pass 10, 212 lie in x 60 to 80 um and y 80 to 110 um, over bank
+2 and the second channel's mouth. In the 8 x 12 um at that mouth the
+placement at global routing has about 30% more signal pins than 52fb285's
+(4 um bins, ``5_1_grt.odb`` of both builds). At that pace its 26 passes
+would take about 7 h 20 min, more than the runs of one session can use
+beside fill, views and sign-off.
+
+Back to 52fb285's layout
+------------------------
+
+We therefore returned the partition's RTL and flow to 52fb285 (08fc4fb):
+the 64 timeout flags are registered as they are read and counted in the
+next cycle, the channels are 13 um, M5 keeps its 5% reduction at global
+routing, the port clock step may take any clock net, and the second slew
+repair is gone. Each file is byte for byte that of 52fb285, so the routed
+build of 52fb285 is the build of record and no stage reruns. The port clock
+step's root nets are why 3 spacing markers stay; sign-off's routing check
+passes them.
+
+``signoff run signoff/cee_part.toml -j 12 --record`` on that build:
+
+============== ======================================================================
+Check          Result
+============== ======================================================================
+slack          open: setup -110.5 ps at SS on 253 of 14,228 endpoints; TT +46.6 ps,
+               FF +136.4 ps; hold +21.1 ps (SS), +11.0 ps (TT), +1.7 ps (FF)
+electrical     open: 29 pins over the slew limit at SS, 3 at TT and FF, the worst
+               0.867 ns at ``_26002_/B2``
+clocks         pass: port skew 41.0 ps at SS against 42 ps, 32.1 ps at TT, 33.0 ps at FF
+routing        pass (the 3 markers of the root clock net, held to the LEF's spacing)
+lvs, drc, ir   pass
+mutants        pass, survivors 12 and 30 (the pending rows' 12 and 29)
+Verdict        SIGNOFF OPEN, 26 passed; open slack and electrical
+============== ======================================================================
+
+The figures are in ``runs/signoff.csv``: cell area 5,448.1 um2, 28,312
+cells after synthesis, power 35.2 mW, wire length 334,244 um.

@@ -92,8 +92,9 @@ $(PART_RESULTS)/6_final.gds: $(PART_RESULTS)/6_final.odb
 
 # ECO
 # The sign-off's own parasitics of the routed partition, read by the ECO's
-# diagnosis and by its first timing.
-PART_ECO_SPEF ?= $(BUILD)/signoff/cee_part/parasitics/SS.spef
+# diagnosis and by its first timing: SS for the slow corner, FF for the fast.
+PART_ECO_SPEF_DIR ?= $(BUILD)/signoff/cee_part/parasitics
+PART_ECO_SPEF     := $(PART_ECO_SPEF_DIR)/SS.spef
 
 .PHONY: part-eco-diagnose
 part-eco-diagnose: $(PART_RESULTS)/6_final.odb $(F)/lib/eco_diagnose.tcl
@@ -103,11 +104,12 @@ part-eco-diagnose: $(PART_RESULTS)/6_final.odb $(F)/lib/eco_diagnose.tcl
 # One round of edits on the routed database, timed on the sign-off's
 # parasitics, then detailed routing of every net on the kept and updated
 # guides. The flow's final report and GDS then run on the result as the
-# variant eco.
-$(PART_ECO)/6_1_fill.odb: $(PART_RESULTS)/5_route.odb $(PART_ECO_SPEF) $(S)/finishing.mk $(F)/lib/eco.tcl \
-    $(F)/lib/port_buffers.tcl
-	$(call part_run,$(F)/lib/eco.tcl,5_4_eco,ECO_RESULTS=$(PART_ECO) ECO_SPEF=$(PART_ECO_SPEF) \
-	  ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=10)
+# variant eco. The base route of 52fb285 had 21 markers after 10 passes and 3
+# from the 20th on, so 30 passes end the route.
+$(PART_ECO)/6_1_fill.odb: $(PART_RESULTS)/5_route.odb $(PART_ECO_SPEF) $(PART_ECO_SPEF_DIR)/FF.spef \
+    $(S)/finishing.mk $(F)/lib/eco.tcl $(F)/lib/port_buffers.tcl
+	$(call part_run,$(F)/lib/eco.tcl,5_4_eco,ECO_RESULTS=$(PART_ECO) ECO_SPEF_DIR=$(PART_ECO_SPEF_DIR) \
+	  ECO_SETUP_MARGIN=10 ECO_SIZING_MARGIN=25 ECO_HOLD_MARGIN=6 ECO_ROUTE_END_ITERATION=30)
 
 $(PART_ECO)/6_final.odb: $(PART_ECO)/6_1_fill.odb
 	cp $(PART_ECO)/6_1_fill.sdc $(PART_ECO)/6_final.sdc

@@ -12,8 +12,8 @@ set block [ord::get_db_block]
 # Nets that the round changes are timed on placement estimates, all others
 # on the sign-off's extraction, which replaces the estimates where it has a net.
 estimate_parasitics -placement
-foreach corner {WC BC} {
-  read_spef -corner $corner $::env(ECO_SPEF)
+foreach {corner extraction} {WC SS BC FF} {
+  read_spef -corner $corner $::env(ECO_SPEF_DIR)/$extraction.spef
 }
 
 proc report_slack {label} {
@@ -82,39 +82,87 @@ global_route -start_incremental
 source $::env(FLOW_LIB)/port_buffers.tcl
 port_buffers_insert BUFx4_ASAP7_75t_L
 
-# REPLY REGISTER CLOCK
-# The bitmap read reaches the reply register u_output up to 213 ps late at
-# SS, while every path that u_output launches has at least 269 ps to spare.
-# Each leaf of u_output's tree whose registers miss setup gets up to three
-# buffers ahead of those registers, about 20 ps each at SS. Three keep
-# u_output (now 309 to 341 ps at SS) earlier than the latest register of the
-# tree (419 ps), so that the port skew does not grow.
-set leaves {}
-foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" u_output.q*] -filter "name == CLK"] {
-  dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
-}
-set skew_buffers 0
-dict for {leaf pins} $leaves {
-  set data [lmap pin $pins { get_pins [get_full_name [get_cells -of_objects $pin]]/D }]
-  set slack [get_property [lindex [find_timing_paths -to $data -path_delay max] 0] slack]
-  if {$slack >= 0} continue
-  set stages [expr {$slack < -100 ? 3 : $slack < -30 ? 2 : 1}]
-  for {set stage 0} {$stage < $stages} {incr stage} {
-    set net [get_nets -of_objects [lindex $pins 0]]
-    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net $net -load_pins $pins -location [centroid $pins] \
-      -buffer_name output_skew_$skew_buffers -net_name output_skew_$skew_buffers
-    incr skew_buffers
-  }
-  puts [format "eco: %s, %d u_output registers at %.1f ps, %d buffers" $leaf [llength $pins] $slack $stages]
-}
-puts "eco: $skew_buffers clock buffers for u_output"
-report_slack "after port buffers and useful skew"
-
 # SLEW, SETUP AND HOLD
 # The placement's repair removed port buffers, so no repair here removes a
-# buffer. Hold is repaired last, since it must hold after the setup repair.
+# buffer. Setup is repaired first by sizing and Vt swap, then by useful
+# skew, and only what is left by buffering: an earlier round's new buffers on
+# data paths were judged on placement estimates and made the routed paths
+# slower. Hold is repaired last, since it must hold after the setup repair.
 repair_design -slew_margin 10 -cap_margin 10
 report_slack "after repair_design"
+# Sizing repairs with more margin than the round's own, so that the paths
+# that the useful skew below takes time from have some to give.
+repair_timing -setup -setup_margin $::env(ECO_SIZING_MARGIN) -repair_tns 100 -skip_buffer_removal \
+  -skip_buffering -skip_gate_cloning -verbose
+report_slack "after setup repair by sizing"
+report_units max
+
+# USEFUL SKEW
+# Sizing leaves the hash lane's stage 7 into stage 8, whose launch clock runs
+# 167 ps behind the capture clock through three of the tree builder's delay
+# buffers. Each clock leaf whose registers still miss setup gets BUFx12
+# stages ahead of them, about 20 ps each at SS, as many as the miss needs and
+# as the paths that those registers launch can give up with 5 ps left, three
+# at most. A port register must stay within the specification's port skew of
+# the port registers' mean arrival, so a leaf with port registers takes only
+# the stages that keep each of them within 30 ps after that mean. Two rounds,
+# with sizing between them.
+source $::env(FLOW_LIB)/port_clock.tcl
+set port_names {}
+set total 0.0
+foreach inst [port_registers] {
+  set name [$inst getName]
+  set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+  dict set port_names $name $arrival
+  set total [expr {$total + $arrival}]
+}
+set port_mean [expr {$total / [dict size $port_names]}]
+puts [format "eco: %d port registers, mean arrival %.1f ps" [dict size $port_names] $port_mean]
+set skew_buffers 0
+
+proc useful_skew {} {
+  set leaves {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0] {
+    set end [get_property [lindex [get_property $path points] end] pin]
+    set cell [get_cells -of_objects $end]
+    if {![string match SDFH* [get_property $cell ref_name]]} continue
+    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "name == CLK"]]
+    dict set leaves [get_full_name $net] $net
+  }
+  dict for {leaf leaf_net} $leaves {
+    set cells [get_cells -of_objects [get_pins -of_objects $leaf_net -filter "direction == input"] \
+      -filter "ref_name =~ SDFH*"]
+    set pins [get_pins -of_objects $cells -filter "name == CLK"]
+    set data [get_pins -of_objects $cells -filter "name == D"]
+    set slack [get_property [lindex [find_timing_paths -to $data -path_delay max] 0] slack]
+    set launch [get_property [lindex [find_timing_paths -from $cells -path_delay max] 0] slack]
+    set stages [expr {min(int(ceil(-$slack / 20.0)), int(floor(($launch - 5.0) / 20.0)), 3)}]
+    foreach cell $cells {
+      set name [get_full_name $cell]
+      if {[dict exists $::port_names $name]} {
+        set room [expr {$::port_mean + 30.0 - [dict get $::port_names $name]}]
+        set stages [expr {min($stages, int(floor($room / 20.0)))}]
+      }
+    }
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set net [get_nets -of_objects [lindex $pins 0]]
+      insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net $net -load_pins $pins -location [centroid $pins] \
+        -buffer_name useful_skew_$::skew_buffers -net_name useful_skew_$::skew_buffers
+      incr ::skew_buffers
+    }
+    puts [format "eco: %s, %d registers at %.1f ps, launch %.1f ps, %d buffers" $leaf [llength $pins] \
+      $slack $launch [expr {max($stages, 0)}]]
+  }
+}
+
+useful_skew
+repair_timing -setup -setup_margin $::env(ECO_SIZING_MARGIN) -repair_tns 100 -skip_buffer_removal \
+  -skip_buffering -skip_gate_cloning -verbose
+useful_skew
+puts "eco: $skew_buffers clock buffers for useful skew"
+report_slack "after useful skew"
+
+# Buffering and cloning then serve the paths that still miss.
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
 report_slack "after setup repair"
 report_units max
@@ -201,7 +249,8 @@ puts "eco: wires of $cleared nets removed, [llength $locked] cells kept in place
 file mkdir $::env(ECO_RESULTS)
 write_db $::env(ECO_RESULTS)/5_1_grt.odb
 
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) \
+  -drc_report_iter_step 5 -verbose 1
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 if {![design_is_routed]} {
   error "eco: unrouted nets"
