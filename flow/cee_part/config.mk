@@ -98,8 +98,8 @@ export GLOBAL_ROUTE_ARGS    = -congestion_iterations 30 -congestion_report_iter_
 
 # DETAILED ROUTING
 # Passes after the twentieth each took seven to nine minutes and left the
-# markers where they were; routed.tcl then routes the nets of the last ones
-# again, as a step of its own on the saved database.
+# markers where they were, so routing ends after 26. A marker repair on the
+# saved database rerouted the whole block in its first step and was dropped.
 export DETAILED_ROUTE_END_ITERATION = 26
 
 # FINISHING

@@ -79,10 +79,8 @@ $(PART_RESULTS)/4_cts.odb: $(PART_RESULTS)/3_place.odb $(S)/clock.mk $(F)/lib/sr
 $(PART_RESULTS)/5_1_grt.odb: $(PART_RESULTS)/4_cts.odb $(S)/routing.mk $(F)/cee_part/route.tcl
 	$(part_orfs) do-5_1_grt
 
-$(PART_RESULTS)/5_route.odb: $(PART_RESULTS)/5_1_grt.odb $(S)/detailed.mk $(F)/cee_part/routed.tcl
-	$(part_orfs) do-5_2_route
-	$(call part_run,$(F)/cee_part/routed.tcl,5_2_1_markers,ROUTE_LOG=$(PART_LOGS)/5_2_1_markers.log)
-	$(part_orfs) do-5_3_fillcell do-5_route do-5_route.sdc
+$(PART_RESULTS)/5_route.odb: $(PART_RESULTS)/5_1_grt.odb $(S)/detailed.mk
+	$(part_orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(PART_RESULTS)/6_final.odb: $(PART_RESULTS)/5_route.odb $(S)/finishing.mk
 	$(part_orfs) do-finish
