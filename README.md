@@ -79,24 +79,24 @@ databases.
 | Transmit rate | at least 595.2 Mpps | 595.2 Mpps (3,424 segments in 6,848 cycles) | same run |
 | Reply latency | at most 29 cycles, equal for every partition | 28 cycles at each of the four partitions (min = max) | same run, `+test=latency`; `make targets` |
 | Send rate of one partition alone | 595.2 Mpps at queue depths 4 to 7 | 2,048 sends in 2,048 slots at each depth; at the top, `send_alone` 2,048 sends in 4,096 cycles at depths 4 to 7 | `tests/unit/part/part_check.py --scenario rate`; `tests/run_depth.sh` at bbc3e3d |
-| Coverage | 90% of lines and branches | top 99.9% of lines, 99.4% of branches; partition 99.8% and 98.9% | both sign-offs at 53a31e3 |
-| Mutants | 85% of 30 and 70% of 20 caught | top 100% and 100%; partition 93.3% and 100%, survivors 12 and 29 proved equivalent in mode func | both sign-offs at 53a31e3; `make mutant-proofs` |
-| Partition sign-off | SIGNOFF PASS | FAIL: 22 checks pass; lvs fails (5 shorts); routing, slack, clocks and electrical open | partition sign-off at 53a31e3 |
-| Clock, partition, routed | 840 ps at SS and FF, setup and hold | setup -112.2 ps at SS (87 endpoints), +46.3 ps at TT, +127.0 ps at FF; hold met, +4.2 ps at FF | same run |
+| Coverage | 90% of lines and branches | top 99.9% of lines, 99.4% of branches (53a31e3); partition 99.8% and 98.9% | top sign-off at 53a31e3; partition sign-off on the layout of 08fc4fb |
+| Mutants | 85% of 30 and 70% of 20 caught | top 100% and 100% (53a31e3); partition 93.3% and 100%, survivors 12 and 30 (the pending rows' 12 and 29) proved equivalent in mode func | both sign-offs; `make mutant-proofs` |
+| Partition sign-off | SIGNOFF PASS | OPEN: 26 checks pass; slack and electrical open | `signoff run signoff/cee_part.toml --record` on the layout of 08fc4fb (52fb285's routed partition) |
+| Clock, partition, routed | 840 ps at SS and FF, setup and hold | setup -110.5 ps at SS (253 endpoints), +46.6 ps at TT, +136.4 ps at FF; hold met, +1.7 ps at FF | same run |
 | Clock, partition, placed | within about 5% (-42 ps) at SS | +8.2 ps after the placement repair | `make part-place` at d221273, `runs/cee_part_grid_route.rst` |
 | Clock, partition, tree | 840 ps at SS | -0.8 ps setup, +4.8 ps hold (1,119 hold buffers) | same record |
 | Partition global routing | no overflow | 0 at 8% and 5% layer adjustments, setup -78.9 ps on 4 endpoints, hold met after 874 buffers | `make part-grt` at 4d9549b, `runs/cee_part_grid_route.rst` |
-| Partition detailed routing | no violations | 12 markers after 26 passes (3 h 34 min on twelve threads) | `make part-route` at 72946e9, same record |
+| Partition detailed routing | no violations | 3 markers after 26 passes (3 h 20 min on twelve threads), spacings of one root clock net that sign-off's routing check passes | `make part-route` at 52fb285, `runs/cee_part_closure.rst` |
 | Partition utilization | 54% | 52.9% placed, 58.3% routed | `make part-check-floorplan` at 7e33319; `make targets` at 53a31e3 |
-| Static IR drop, partition | at most 0.8% | 0.658% VDD, 0.601% VSS | partition sign-off at 53a31e3 |
-| Clock skew at the partition ports | at most 42 ps | 66.4 ps at SS, 49.7 ps at TT, 41.1 ps at FF; 12 of 555 port registers over at SS | same run |
-| Slew, partition | at most 320 ps | 153 pins over at SS, worst 0.387 ns; clock slew 44.6 ps at TT | same run |
+| Static IR drop, partition | at most 0.8% | 0.478% VDD, 0.710% VSS | partition sign-off on the layout of 08fc4fb |
+| Clock skew at the partition ports | at most 42 ps | 41.0 ps at SS, 32.1 ps at TT, 33.0 ps at FF; 0 of 555 port registers over | same run |
+| Slew, partition | at most 320 ps | 29 pins over at SS, worst 0.867 ns; clock slew 56.1 ps at TT | same run |
 | Top sign-off | SIGNOFF PASS | FAIL: 21 checks pass; levels fails on the partition's verdict; slack, clocks and electrical open | top sign-off at 53a31e3 |
 | Clock, top, routed | 840 ps at SS and FF, setup and hold | setup -37.4 ps at SS (170 endpoints, `tx_ready` into the transmit port registers); hold -1.6 ps at FF (3 endpoints) | same run |
 | Top detailed routing | no violations | 0 after 8 passes, 2 h 58 min on six threads | `make top-route`, `runs/cee_top_rebuild.rst` |
 | Top DRC and LVS | clean | DRC passes (189 of 945 windows drawn), no M4.W.3 marker in the partitions; LVS passes, partitions traced to their pins | top sign-off at 53a31e3 |
 | Static IR drop, top and sum | at most 1.7% at the top, 2.5% in all | top 1.60% VDD, 1.33% VSS; sum 2.26% VDD, 1.93% VSS | top sign-off and `make ir-sum` at 53a31e3 |
-| Power | reported | top 169.5 mW, partition 35.2 mW, at TT on the workload run | both sign-offs at 53a31e3 |
+| Power | reported | top 169.5 mW (53a31e3), partition 35.2 mW, at TT on the workload run | top sign-off at 53a31e3; partition sign-off on the layout of 08fc4fb |
 | Flat timing, both levels | no negative slack at SS and FF in both modes | func SS setup -104.9 ps (inside the partitions, the scanner paths); hold -8.6 ps at SS (side B into g_outbound[0]) and -1.6 ps at FF | `make flat-timing` at 53a31e3 |
 | Slew and clock slew, top | at most 320 ps; 60 ps at TT | 16 pins over at SS, worst 0.361 ns; clock slew 102.0 ps at 5 pins | top sign-off at 53a31e3 |
 | Port skew, top | at most 42 ps | 24.4 ps at SS, 0 of 754 port registers over | same run |
@@ -105,7 +105,7 @@ databases.
 | SLVT share | at most 32% of cells | 10.7% in the partition, 4.6% in the top | same run |
 | Scan chains | at most 500 flops | partition 20 chains of 333 to 337 (6,736 flops); top 28 chains, longest 402, every flop on a chain; all 108 chains of both levels flushed through the final netlists (502 cycles) | `scan_chains.rpt` of `make part-place` at d221273; `make targets` at 53a31e3; `make top-scan-flush SCAN_STAGE=6_final` at 961599a |
 | Four-state reset | no control output unknown after reset | known from cycle 1 at the top ports and cycle 4 at the partition ports | `make xstate` |
-| Cells | about 25,000 a partition, 15,000 top | partition synthesis 28,280 at depth 4; top 26,113 in synthesis | sign-off figure `synth_cells` |
+| Cells | about 25,000 a partition, 15,000 top | partition synthesis 28,312 at depth 4 (08fc4fb); top 26,113 in synthesis (53a31e3) | sign-off figure `synth_cells` |
 | Die area | partition at most 18,200 um2, top at most 93,000 um2 | partition 127.44 x 142.56 um, 18,168 um2; top 266.868 x 345.060 um, 92,085 um2, 1.29:1 (a 1.10 die lost at global routing) | both sign-offs at 53a31e3 (goals); `runs/cee_top_square.rst` |
 
 ## Using the repository
