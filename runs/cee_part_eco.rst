@@ -274,3 +274,70 @@ What is left
 * The bitmap read to ``u_output`` path needs the word select or the reply's
   phase logic retimed, or the SRAMs' read data registered. Repair on
   estimated parasitics does not hold on this path.
+
+Second round, on the routed partition of 08fc4fb
+------------------------------------------------
+
+The layout of record (52fb285's routed partition, recorded at 08fc4fb)
+misses setup by 110.5 ps at SS and keeps 29 slew pins. We changed the round
+at 5ef7c00 and ran ``make part-eco NUM_CORES=8`` on it, with the sign-off's
+extractions of that layout:
+
+* The fast corner is timed on the sign-off's FF extraction, the slow one on
+  SS (the first round read SS for both).
+* Setup is repaired by sizing and Vt swap first. Useful skew follows: each
+  clock leaf whose registers still miss gets one to three BUFx12 ahead of
+  them, bounded by the setup slack of the paths that those registers launch
+  (5 ps left) and, for a leaf with port registers, by 30 ps after the port
+  registers' mean arrival. Two such rounds, with sizing between them; then
+  buffering and cloning for what is left. The fixed three skew stages on
+  ``u_output`` are gone.
+* Hold margin 6 ps, and detailed routing ends after 30 passes.
+
+The round's own timer before routing (``eco:`` lines of ``5_4_eco.log``)::
+
+  eco: routed, sign-off parasitics (05:32:09)
+  eco: WC setup wns -110.5 tns -4105.1, hold wns 9.9 tns 0.0
+  eco: after repair_design (05:32:35)
+  eco: WC setup wns -60.1 tns -3905.4, hold wns 9.9 tns 0.0
+  eco: after setup repair by sizing (05:34:52)
+  eco: WC setup wns -32.6 tns -119.9, hold wns 9.9 tns 0.0
+  eco: after useful skew (05:35:26)
+  eco: WC setup wns 2.5 tns 0.0, hold wns 9.9 tns 0.0
+  eco: after hold repair (05:35:52)
+  eco: WC setup wns 3.8 tns 0.0, hold wns 9.9 tns 0.0
+  eco: BC setup wns 210.7 tns 0.0, hold wns 6.0 tns 0.0
+  eco: slew violations 2
+
+Sizing left the hash lane's stage 7 into stage 8 at -32.6 ps; seven skew
+buffers on four of stage 8's leaves took it to +2.5 ps. Detailed routing of
+the whole block on the kept guides went 20,478, 5,569, 4,780, 1,039, 648,
+447, 326, 266, 177, 92, 47, 27 and 27 markers, 3 from pass 13, 2 from pass
+16 and 1 from pass 19 to the end, in about 3 h 50 min beside the top's
+routing. The last marker is an M2 spacing of net ``net3003`` to bitmap bank
+2's shapes at (67.37, 85.39) um, the SRAM's north-east corner.
+
+``signoff run signoff/cee_part.toml -D variant=eco -j 8`` (not recorded):
+
+============== ======================================================================
+Check          Result
+============== ======================================================================
+slack          open: setup -136.0 ps at SS on 87 of 14,228 endpoints (TNS -1.26 ns
+               against -4.11 ns), the same write data path into bank 1's
+               ``wd_in[50]``; the other misses shrink: u_output -29.1 ps (6
+               endpoints, -58.9 before), the scanner's count -21.8 ps (-47.7),
+               the lane -8.2 ps (1 endpoint, -60.1); hold +0.4 ps at FF
+electrical     open: 28 pins over the slew limit at SS, 28 at TT and 35 at FF, the
+               worst 0.937 ns at ``_26002_/B2``
+lvs            pass
+============== ======================================================================
+
+The round did not repair the shared write data net. ``repair_design``
+sized its buffer ``place2848`` from BUFx2 to BUFx3 and left both loads on
+it. That edit dropped the net's extracted parasitics, and the round then
+timed it on a placement estimate, by which its slew and the paths through
+it were met. Routed, the net has 70.5 fF and 0.94 ns of slew at the far
+pin. The round's figures are therefore only as good as its estimates for
+the nets it touches, and it has to time changed nets on global routes
+(incremental global routing is already open during the edits) before it
+can close this partition. The base stays the variant of record.

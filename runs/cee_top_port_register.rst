@@ -132,3 +132,26 @@ coverage
   that it will be signed off with.
 * The partition under this top is 52fb285's, not HEAD's, so this is not a
   sign-off of one design.
+
+Rebuild on the routed partition's final views
+---------------------------------------------
+
+With 52fb285's routed partition as the build of record again (08fc4fb), we
+moved the top of bccc8fb aside and rebuilt the top from synthesis on that
+partition's final views and GDS (``make top-finish TOP_CORES=7`` at
+80f24bc, the partition's ECO routing on eight more threads beside it). The
+top's flow is that of bccc8fb. This is the first top built on the views it
+is signed off with, so a clean ``make`` gives the same top.
+
+=============================== ==========================================
+Figure                          Top on the final partition views
+=============================== ==========================================
+Tree: setup WNS after repair    +3.8 ps, hold +5.7 ps, 2,117 hold buffers
+Global routing                  no overflow after 9 extra iterations;
+                                setup +13.8 ps, 401 hold buffers, 121
+                                slew buffers
+Detailed routing                19,821, 3,729, 2,946, 212, 44 and 22
+                                markers, 3 or 4 from pass 8, 1 from pass
+                                21 and 0 at pass 32; 3 h 15 min on seven
+                                threads
+=============================== ==========================================
