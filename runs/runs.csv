@@ -85,7 +85,7 @@ cee_top,10 um port strips (bccc8fb),route (8 passes),,,,,0,,cee_top_port_registe
 cee_part,HEAD RTL with 14 um channels (bccc8fb),route (13 of 26 passes),,,,,87,,cee_part_closure.rst
 cee_part,52fb285 layout recorded at 08fc4fb,sign-off,-110.5,-4105.1,1.7,,,5448.1,cee_part_closure.rst
 cee_part,ECO round of 5ef7c00 on that layout,eco before routing,3.8,0.0,6.0,,,,cee_part_eco.rst
-cee_part,ECO round of 5ef7c00 on that layout,route (30 passes),,,,,1,
+cee_part,ECO round of 5ef7c00 on that layout,route (30 passes),,,,,1,,cee_part_eco.rst
 cee_part,ECO round of 5ef7c00 on that layout,eco sign-off,-136.0,-1262.0,0.4,,,,cee_part_eco.rst
 cee_top,rebuilt on the final partition views (80f24bc),grt,13.8,,6.0,0,,,cee_top_port_register.rst
 cee_top,rebuilt on the final partition views (80f24bc),route (33 passes),,,,,0,,cee_top_port_register.rst
