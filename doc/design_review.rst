@@ -135,7 +135,7 @@ C-9   medium   The partition drops 0.79% against 0.8%.      One more M4 pair abo
                                                                                                          (make ir-sum).
 ===== ======== ============================================ ============================================ ============================================
 
-Runs after 53a31e3, none of them recorded as a sign-off of record:
+Runs after 53a31e3 (only the partition's at 08fc4fb is recorded):
 
 * C-2 and C-3. On 52fb285's routed partition (signed off from a worktree at
   that commit) clocks passes at every corner, after the port clock step
@@ -147,6 +147,13 @@ Runs after 53a31e3, none of them recorded as a sign-off of record:
   routed clean, and on the views of 52fb285's partition reads 86.5 ps of
   clock slew at 2 pins of egress FIFO entry 6 (102 ps at 5 pins before) and
   14 slew pins at SS (runs/cee_top_port_register.rst).
+* C-2 and C-3. The same partition, recorded at 08fc4fb with HEAD's RTL
+  and flow: clocks passes (port skew 41.0 ps at SS), and 29 slew pins
+  remain, most on the shared write data net (runs/cee_part_closure.rst).
+* C-7. The top rebuilt at 80f24bc on that partition's final views, recorded:
+  clock slew 115.2 ps at one egress FIFO clock pin, port skew 52.5 ps at one
+  egress FIFO register, 15 slew pins at SS; side B hold is met
+  (runs/cee_top_port_register.rst).
 
 Before the RTL of C-1 and C-2 was written, one reader with only the
 requirements and the changed sections of the specification (Pipeline,

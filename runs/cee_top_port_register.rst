@@ -155,3 +155,36 @@ Detailed routing                19,821, 3,729, 2,946, 212, 44 and 22
                                 21 and 0 at pass 32; 3 h 15 min on seven
                                 threads
 =============================== ==========================================
+
+``signoff run signoff/cee_top.toml -j 7 --record`` on it (the partition's
+recorded run of 08fc4fb beside it):
+
+============== ======================================================================
+Check          Result
+============== ======================================================================
+slack          open: setup -19.6 ps at SS on 10 of 24,357 endpoints, the worst four
+               from ``u_crossbar.owner_stage[0][71]`` into the enables of egress
+               FIFO entries 17, 14, 11 and 0; hold -0.35 ps at FF on 2 egress FIFO
+               shift paths in entry 2; side B hold is met
+electrical     open: 15 pins over the slew limit at SS, worst ``wire9067/A``
+               0.346 ns; none at TT and FF
+clocks         open: port skew 52.5 ps at SS (49.4 TT, 47.4 FF) against 42 ps at one
+               of 752 port registers, ``u_crossbar.u_egress.g_entry[3].word[158]``;
+               clock slew 115.2 ps at TT at one pin of egress FIFO entry 5
+levels         open: the partition's recorded run says OPEN
+drc, lvs       pass (189 of 945 DRC windows drawn)
+ir, power      pass: 1.36% on VDD, 1.07% on VSS; 168.9 mW at TT on the workload
+others         pass: bench, gate simulation, coverage (99.9% lines, 99.4% branches),
+               mutants (100% and 95%), equivalence, routing, macros
+Verdict        SIGNOFF OPEN, 25 passed; open slack, clocks, electrical, levels
+============== ======================================================================
+
+On these runs ``make flat-timing`` reads setup -106.6 ps at SS in func on
+898 endpoints, the partition's shared write data path in all four copies,
+hold +5.3 ps at SS and -0.3 ps at FF (the two shift paths above). ``make
+ir-sum`` passes at 1.84% on VDD and 1.78% on VSS. ``make targets`` fails 6
+rows: the four flat timing rows with their verdict, and the partition's
+routed utilization of 59.5%.
+
+All the top's own misses are in the egress FIFO, and each is a few
+picoseconds or one pin; the scripted ECO has not run on this top.

@@ -40,73 +40,80 @@ routed databases (`runs/release_1_0.rst`):
 Each miss has a row in `signoff/pending` and is listed at the end.
 
 **After the release the RTL of both levels changed** (specification, RTL
-freeze): the partition counts its timeouts by fours as the word is read, and
-the top's transmit port register stands in a module kept through synthesis.
-The flows changed with them: a port clock step after the partition's tree,
-corner boxes at the SRAM channels, 14 um channels, full M5 and slew repair
-with margin (and once more after the timing passes) at the partition's
-global routing, and 10 um port strips at the top
-(`runs/cee_part_closure.rst`, `runs/cee_top_port_register.rst`). Neither
-level has a recorded sign-off from this RTL, so every figure in the table
-below is still that of 53a31e3 and its RTL. Since then:
+freeze): the partition registers its 64 timeout flags as they are read and
+counts them in the next cycle, and the top's transmit port register stands in
+a module kept through synthesis. The flows changed with them: a port clock
+step after the partition's tree, corner boxes at the SRAM channels, slew
+repair with margin at the partition's global routing, 10 um port strips at
+the top, and a scripted ECO round for the partition (`runs/cee_part_closure.rst`,
+`runs/cee_part_eco.rst`, `runs/cee_top_port_register.rst`). A form that
+counted the timeouts by fours needed 14 um channels, and its detailed routing
+could not end within a session, so the partition went back to the form above
+at 08fc4fb. Since then:
 
-- The routed partition of 52fb285, whose RTL counted the timeouts in the
-  cycle after the read, was signed off from a worktree at that commit (not
-  recorded): routing, lvs, clocks, DRC, IR drop and power pass; setup misses
-  by 110.5 ps at SS on one write data net that synthesis shares between the
-  timer wheel and two bitmap banks, and 29 pins miss the slew limit.
-- The partition at HEAD's RTL reached global routing with no overflow, setup
-  +0.07 ps and hold +6.0 ps; its detailed routing had not ended when these
-  notes were written.
-- The top of bccc8fb, built on the partition's global-routing views, routed
-  clean in 8 passes and was signed off on the views and GDS of 52fb285's
-  routed partition (not recorded). Its DRC had not ended when these notes
-  were written. Setup misses by 28.6 ps at SS into the egress FIFO's entry
-  words, side B hold by 12.4 ps at SS, 14 pins miss the slew limit and egress
-  FIFO entry 6 has 86.5 ps of clock slew; lvs, routing, IR drop and power
-  pass.
+- `cee_part` (the routed partition of 52fb285, whose RTL and flow HEAD has):
+  SIGNOFF OPEN, recorded. 26 checks pass, routing, lvs, clocks (port skew
+  41.0 ps), DRC and IR drop among them. Open: setup -110.5 ps at SS on 253
+  endpoints, most on one write data net that synthesis shares between the
+  timer wheel and two bitmap banks, and 29 slew pins on that net and others.
+- The partition's ECO round (`make part-eco`) ran on it and is not the
+  variant of record: its routed result misses setup by 136.0 ps on the same
+  net, which the round timed on a placement estimate after resizing its
+  buffer, and keeps one router marker at bank 2's corner.
+- `cee_top` was rebuilt from synthesis on that partition's final views and
+  routed clean: SIGNOFF OPEN, recorded. 25 checks pass, DRC, LVS, IR drop
+  (1.36%) and power among them; the side B hold miss is gone. Open: setup
+  -19.6 ps at SS on 10 endpoints into the egress FIFO's entry enables, hold
+  -0.35 ps at FF on two egress FIFO shift paths, 15 slew pins, port skew
+  52.5 ps at one egress FIFO register, 115 ps of clock slew at one egress FIFO
+  clock pin, and the partition's verdict (levels).
+- The IR sum passes (1.84% VDD, 1.78% VSS). Flat timing fails on the
+  partition's write data paths (-106.6 ps at SS) and on the top's 0.3 ps of
+  hold at FF; side B hold is met (+5.3 ps at SS). `make targets` fails on
+  those and on the partition's routed utilization (59.5%).
 
 ## Targets and results
 
-Figures from 53a31e3 come from `signoff run signoff/NAME.toml --record` on the
-finished levels (the partition after 26 routing passes, the top routed on its
-views), `make flat-timing`, `make ir-sum` and `make targets` on the same
-databases.
+Figures come from `signoff run signoff/NAME.toml --record` on the finished
+levels (the partition's routed layout of 52fb285, recorded at 08fc4fb, and
+the top rebuilt at 80f24bc on that partition's final views), and from `make
+flat-timing`, `make ir-sum` and `make targets` on those runs' outputs, unless
+a row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Receive rate | at least 595.2 Mpps | 595.2 Mpps (2,400 segments in 4,800 cycles) | top sign-off at 53a31e3, bench `+test=workload` |
+| Receive rate | at least 595.2 Mpps | 595.2 Mpps (2,400 segments in 4,800 cycles) | the top's sign-off on its rebuild at 80f24bc, bench `+test=workload` |
 | Transmit rate | at least 595.2 Mpps | 595.2 Mpps (3,424 segments in 6,848 cycles) | same run |
 | Reply latency | at most 29 cycles, equal for every partition | 28 cycles at each of the four partitions (min = max) | same run, `+test=latency`; `make targets` |
 | Send rate of one partition alone | 595.2 Mpps at queue depths 4 to 7 | 2,048 sends in 2,048 slots at each depth; at the top, `send_alone` 2,048 sends in 4,096 cycles at depths 4 to 7 | `tests/unit/part/part_check.py --scenario rate`; `tests/run_depth.sh` at bbc3e3d |
-| Coverage | 90% of lines and branches | top 99.9% of lines, 99.4% of branches (53a31e3); partition 99.8% and 98.9% | top sign-off at 53a31e3; partition sign-off on the layout of 08fc4fb |
-| Mutants | 85% of 30 and 70% of 20 caught | top 100% and 100% (53a31e3); partition 93.3% and 100%, survivors 12 and 30 (the pending rows' 12 and 29) proved equivalent in mode func | both sign-offs; `make mutant-proofs` |
+| Coverage | 90% of lines and branches | top 99.9% of lines, 99.4% of branches; partition 99.8% and 98.9% | both recorded sign-offs |
+| Mutants | 85% of 30 and 70% of 20 caught | top 100% and 95% (one control mutant proved equivalent); partition 93.3% and 100%, survivors 12 and 30 (the pending rows' 12 and 29) proved equivalent in mode func | both recorded sign-offs; `make mutant-proofs` |
 | Partition sign-off | SIGNOFF PASS | OPEN: 26 checks pass; slack and electrical open | `signoff run signoff/cee_part.toml --record` on the layout of 08fc4fb (52fb285's routed partition) |
 | Clock, partition, routed | 840 ps at SS and FF, setup and hold | setup -110.5 ps at SS (253 endpoints), +46.6 ps at TT, +136.4 ps at FF; hold met, +1.7 ps at FF | same run |
 | Clock, partition, placed | within about 5% (-42 ps) at SS | +8.2 ps after the placement repair | `make part-place` at d221273, `runs/cee_part_grid_route.rst` |
 | Clock, partition, tree | 840 ps at SS | -0.8 ps setup, +4.8 ps hold (1,119 hold buffers) | same record |
 | Partition global routing | no overflow | 0 at 8% and 5% layer adjustments, setup -78.9 ps on 4 endpoints, hold met after 874 buffers | `make part-grt` at 4d9549b, `runs/cee_part_grid_route.rst` |
 | Partition detailed routing | no violations | 3 markers after 26 passes (3 h 20 min on twelve threads), spacings of one root clock net that sign-off's routing check passes | `make part-route` at 52fb285, `runs/cee_part_closure.rst` |
-| Partition utilization | 54% | 52.9% placed, 58.3% routed | `make part-check-floorplan` at 7e33319; `make targets` at 53a31e3 |
+| Partition utilization | 54% | 52.9% placed, 59.5% routed | `make part-check-floorplan` at 7e33319; `make targets` |
 | Static IR drop, partition | at most 0.8% | 0.478% VDD, 0.710% VSS | partition sign-off on the layout of 08fc4fb |
 | Clock skew at the partition ports | at most 42 ps | 41.0 ps at SS, 32.1 ps at TT, 33.0 ps at FF; 0 of 555 port registers over | same run |
 | Slew, partition | at most 320 ps | 29 pins over at SS, worst 0.867 ns; clock slew 56.1 ps at TT | same run |
-| Top sign-off | SIGNOFF PASS | FAIL: 21 checks pass; levels fails on the partition's verdict; slack, clocks and electrical open | top sign-off at 53a31e3 |
-| Clock, top, routed | 840 ps at SS and FF, setup and hold | setup -37.4 ps at SS (170 endpoints, `tx_ready` into the transmit port registers); hold -1.6 ps at FF (3 endpoints) | same run |
-| Top detailed routing | no violations | 0 after 8 passes, 2 h 58 min on six threads | `make top-route`, `runs/cee_top_rebuild.rst` |
-| Top DRC and LVS | clean | DRC passes (189 of 945 windows drawn), no M4.W.3 marker in the partitions; LVS passes, partitions traced to their pins | top sign-off at 53a31e3 |
-| Static IR drop, top and sum | at most 1.7% at the top, 2.5% in all | top 1.60% VDD, 1.33% VSS; sum 2.26% VDD, 1.93% VSS | top sign-off and `make ir-sum` at 53a31e3 |
-| Power | reported | top 169.5 mW (53a31e3), partition 35.2 mW, at TT on the workload run | top sign-off at 53a31e3; partition sign-off on the layout of 08fc4fb |
-| Flat timing, both levels | no negative slack at SS and FF in both modes | func SS setup -104.9 ps (inside the partitions, the scanner paths); hold -8.6 ps at SS (side B into g_outbound[0]) and -1.6 ps at FF | `make flat-timing` at 53a31e3 |
-| Slew and clock slew, top | at most 320 ps; 60 ps at TT | 16 pins over at SS, worst 0.361 ns; clock slew 102.0 ps at 5 pins | top sign-off at 53a31e3 |
-| Port skew, top | at most 42 ps | 24.4 ps at SS, 0 of 754 port registers over | same run |
-| Plain channels | at most 12 um | 11.976 um, no cells | `make targets` at 53a31e3 |
+| Top sign-off | SIGNOFF PASS | OPEN: 25 checks pass; slack, clocks, electrical and levels (the partition's verdict) open | the top's sign-off on its rebuild at 80f24bc |
+| Clock, top, routed | 840 ps at SS and FF, setup and hold | setup -19.6 ps at SS (10 endpoints, into egress FIFO entry enables); hold -0.35 ps at FF (2 endpoints) | same run |
+| Top detailed routing | no violations | 0 after 33 passes, 3 h 15 min on seven threads | `make top-finish` at 80f24bc, `runs/cee_top_port_register.rst` |
+| Top DRC and LVS | clean | DRC passes (189 of 945 windows drawn); LVS passes, partitions traced to their pins | the top's sign-off on its rebuild at 80f24bc |
+| Static IR drop, top and sum | at most 1.7% at the top, 2.5% in all | top 1.36% VDD, 1.07% VSS; sum 1.84% VDD, 1.78% VSS | the top's sign-off on its rebuild at 80f24bc; `make ir-sum` |
+| Power | reported | top 168.9 mW, partition 35.2 mW, at TT on the workload run | both recorded sign-offs |
+| Flat timing, both levels | no negative slack at SS and FF in both modes | func SS setup -106.6 ps (898 endpoints, inside the partitions); hold +5.3 ps at SS and -0.3 ps at FF (2 endpoints) | `make flat-timing` |
+| Slew and clock slew, top | at most 320 ps; 60 ps at TT | 15 pins over at SS, worst 0.346 ns; clock slew 115.2 ps at 1 pin | the top's sign-off on its rebuild at 80f24bc |
+| Port skew, top | at most 42 ps | 52.5 ps at SS, 1 of 752 port registers over | same run |
+| Plain channels | at most 12 um | 11.976 um, no cells | `make targets` |
 | Keep-out | 20 x 20 um with a 2 um halo, no cells, no M1 to M4 | no cells and no M1 to M4 shapes on the finished top | same run |
 | SLVT share | at most 32% of cells | 10.7% in the partition, 4.6% in the top | same run |
 | Scan chains | at most 500 flops | partition 20 chains of 333 to 337 (6,736 flops); top 28 chains, longest 402, every flop on a chain; all 108 chains of both levels flushed through the final netlists (502 cycles) | `scan_chains.rpt` of `make part-place` at d221273; `make targets` at 53a31e3; `make top-scan-flush SCAN_STAGE=6_final` at 961599a |
 | Four-state reset | no control output unknown after reset | known from cycle 1 at the top ports and cycle 4 at the partition ports | `make xstate` |
-| Cells | about 25,000 a partition, 15,000 top | partition synthesis 28,312 at depth 4 (08fc4fb); top 26,113 in synthesis (53a31e3) | sign-off figure `synth_cells` |
-| Die area | partition at most 18,200 um2, top at most 93,000 um2 | partition 127.44 x 142.56 um, 18,168 um2; top 266.868 x 345.060 um, 92,085 um2, 1.29:1 (a 1.10 die lost at global routing) | both sign-offs at 53a31e3 (goals); `runs/cee_top_square.rst` |
+| Cells | about 25,000 a partition, 15,000 top | partition synthesis 28,312 at depth 4; top 26,155 in synthesis | sign-off figure `synth_cells` |
+| Die area | partition at most 18,200 um2, top at most 93,000 um2 | partition 127.44 x 142.56 um, 18,168 um2; top 266.868 x 345.060 um, 92,085 um2, 1.29:1 (a 1.10 die lost at global routing) | both recorded sign-offs (goals); `runs/cee_top_square.rst` |
 
 ## Using the repository
 
@@ -143,25 +150,22 @@ integration notes in `doc/integration.rst`. Run records are in `runs/`.
 
 ## Open work
 
-- Both levels are to be built from this RTL to a recorded sign-off. The
-  partition at HEAD's RTL was in its detailed routing passes when these notes
-  were written (87 markers after 13 of 26 passes, 4 h 20 min on twelve threads);
-  its fill, views and sign-off follow, and the top is then to be rebuilt on
-  its final views.
-- The partition's setup: the shared write data net of 52fb285 (now repaired
-  again at global routing), the hash lane's stage 7 to 8 (-60.1 ps at SS on
-  52fb285) and bank 1's read data into `u_output` (-58.9 ps).
-- The partition's detailed routing takes three to four hours on twelve
-  threads at the low layer adjustments that its global routing needs, and
-  the marker repair of `flow/cee_part/routed.tcl` reroutes the whole block
-  in its first step; the last builds skipped it.
-- The top's setup into the egress FIFO's entry words from
-  `u_crossbar.merge_select` (-28.6 ps at SS on the views of 52fb285), side B
-  hold at the return stations (-12.4 ps at SS) on final views that differ
-  from the global-routing views the top was built on, 14 slew pins, and
-  86.5 ps of clock slew at egress FIFO entry 6. The scripted ECO
-  (`make top-eco`) has not run on this top.
-- Flat timing and `make targets` on the new builds have not run.
+- The partition's setup and slew: the shared write data net into banks 1
+  and 3 (-110.5 ps at SS), then the hash lane's stage 7 into stage 8
+  (-60.1 ps) and bank 1's read data into `u_output` (-58.9 ps). The ECO round
+  fixes the last two and the scanner's count before routing, but must time
+  the nets it changes on global routes, not on placement estimates, before
+  its result can replace the base; its route also left one M2 spacing marker
+  at bank 2's north-east corner.
+- Each partition route takes three to four hours, and the ECO round routes
+  the whole block again, because kept wires end on pin bars away from the
+  access points that the router computes afresh (DRT-1231).
+- The top's misses are all at the egress FIFO: setup into the entry
+  enables from `u_crossbar.owner_stage`, two shift hold paths, one register
+  over the port skew and one clock pin over the clock slew limit, and 15 slew
+  pins. The scripted ECO (`make top-eco`) has not run on this top.
+- Once the partition changes, its views change and the top has to be built
+  again on them.
 - The receive port registers sit behind the classifier's port gate about
   35 ps after the mean of the top's registers; three attempts at the gated
   branches were withdrawn (`runs/cee_top_rebuild.rst`).
