@@ -13,7 +13,7 @@ partition `cee_part` and 23 SRAM macros.
 The picture is the finished top: the partitions' cells in grey and their
 SRAMs in orange, drawn in their four orientations, the spine's cells in dark
 grey, the partitions' outlines in green and the keep-out in red
-(`make top-picture TOP_PICTURE_STAGE=6_final` at 53a31e3).
+(`make top-picture TOP_PICTURE_STAGE=6_final` on the top rebuilt at 80f24bc).
 
 **Release 1.0 (tag `v1.0`) is not signed off.** Both levels are routed and
 finished, and each has a whole sign-off run at 53a31e3, but neither says
