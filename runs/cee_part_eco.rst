@@ -329,7 +329,12 @@ slack          open: setup -136.0 ps at SS on 87 of 14,228 endpoints (TNS -1.26 
                the lane -8.2 ps (1 endpoint, -60.1); hold +0.4 ps at FF
 electrical     open: 28 pins over the slew limit at SS, 28 at TT and 35 at FF, the
                worst 0.937 ns at ``_26002_/B2``
-lvs            pass
+routing        fail: the one M2 spacing marker to bank 2 at (67.38, 85.40) um
+clocks         pass: port skew 40.0 ps at SS
+lvs, drc, ir   pass (IR 0.48% on VDD, 0.70% on VSS)
+record         fail on setup slack, which differs from the base's recorded figure
+Verdict        SIGNOFF FAIL, 25 passed; failed routing and record; open slack and
+               electrical
 ============== ======================================================================
 
 The round did not repair the shared write data net. ``repair_design``
