@@ -100,14 +100,18 @@ part-eco-diagnose: $(PART_RESULTS)/6_final.odb $(F)/lib/eco_diagnose.tcl
 	  ECO_SPEF=$(PART_ECO_SPEF) REPORT=$(PART_REPORTS)/eco_diagnose.rpt)
 
 # One round of edits on the routed database, timed on the sign-off's
-# parasitics, then detailed routing of every net on the kept and updated
-# guides. The flow's final report and GDS then run on the result as the
-# variant eco. The base route of 52fb285 had 21 markers after 10 passes and 3
-# from the 20th on, so 30 passes end the route.
-$(PART_ECO)/6_1_fill.odb: $(PART_RESULTS)/5_route.odb $(PART_ECO_SPEF) $(PART_ECO_SPEF_DIR)/FF.spef \
-    $(S)/finishing.mk $(F)/lib/eco.tcl $(F)/lib/port_buffers.tcl
+# parasitics and on global routes for the nets that it changes, then global
+# and detailed routing of every net in a session of its own. The flow's final
+# report and GDS then run on the result as the variant eco. The base route of
+# 52fb285 had 21 markers after 10 passes and 3 from the 20th on, so 30 passes
+# end the route.
+$(PART_ECO)/4_eco.odb: $(PART_RESULTS)/5_route.odb $(PART_ECO_SPEF) $(PART_ECO_SPEF_DIR)/FF.spef \
+    $(S)/finishing.mk $(F)/lib/eco.tcl $(F)/lib/port_buffers.tcl $(F)/lib/port_clock.tcl
 	$(call part_run,$(F)/lib/eco.tcl,5_4_eco,ECO_RESULTS=$(PART_ECO) ECO_SPEF_DIR=$(PART_ECO_SPEF_DIR) \
-	  ECO_SETUP_MARGIN=10 ECO_SIZING_MARGIN=25 ECO_HOLD_MARGIN=6 ECO_ROUTE_END_ITERATION=30)
+	  ECO_SETUP_MARGIN=10 ECO_SIZING_MARGIN=25 ECO_HOLD_MARGIN=6)
+
+$(PART_ECO)/6_1_fill.odb: $(PART_ECO)/4_eco.odb $(S)/routing.mk $(F)/lib/eco_route.tcl $(F)/cee_part/route.tcl
+	$(call part_run,$(F)/lib/eco_route.tcl,5_5_eco_route,ECO_RESULTS=$(PART_ECO) ECO_ROUTE_END_ITERATION=30)
 
 $(PART_ECO)/6_final.odb: $(PART_ECO)/6_1_fill.odb
 	cp $(PART_ECO)/6_1_fill.sdc $(PART_ECO)/6_final.sdc

@@ -1,19 +1,24 @@
 # ROUTED DATABASE
-# One ECO round on the routed top, timed on the sign-off's own parasitics at
-# its three corners. New and resized cells are placed with every other cell
-# held. The result goes to the ECO variant's results as 6_1_fill.odb, from
-# which the flow's own final report and GDS steps run.
+# One ECO round on the routed top that only swaps cells between their LVT and
+# SLVT twins. The kit draws both twins alike but for the threshold layers, so
+# every wire stays as routed and only the GDS is written again. A round that
+# rerouted the whole top took as long as the top's own detailed routing (about
+# three hours), and an incremental route stopped on DRT-1231 at a kept flop.
+# The round is timed on the sign-off's own parasitics at its three corners.
+# The result goes to the ECO variant's results as 6_1_fill.odb, from which
+# the flow's own final report and GDS steps run.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+set db [ord::get_db]
 set corners {WC BC TC}
-
-# Nets that the round changes are timed on placement estimates, all others
-# on the sign-off's extraction of each corner.
-estimate_parasitics -placement
 foreach {corner extraction} {WC SS BC FF TC TT} {
   read_spef -corner $corner $::env(ECO_SPEF_DIR)/$extraction.spef
+}
+
+proc worst_slack {corner delay} {
+  expr {1e12 * [sta::worst_slack_scene [sta::find_scene $corner] $delay]}
 }
 
 proc report_slack {label} {
@@ -21,83 +26,257 @@ proc report_slack {label} {
   foreach corner $::corners {
     set scene [sta::find_scene $corner]
     puts [format "eco: %s setup wns %.1f tns %.1f, hold wns %.1f tns %.1f" $corner \
-      [expr {1e12 * [sta::worst_slack_scene $scene max]}] [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] \
-      [expr {1e12 * [sta::worst_slack_scene $scene min]}] [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene min]}]]
+      [worst_slack $corner max] [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+      [worst_slack $corner min] [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene min]}]]
   }
   puts "eco: slew violations [sta::max_slew_violation_count]"
 }
 
-proc cell_state {inst} {
-  list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
-}
-
 report_slack "routed, sign-off parasitics"
 
-source $::env(FASTROUTE_TCL)
-source $::env(PRE_GLOBAL_ROUTE_TCL)
-remove_fillers
-set before_cells {}
-foreach inst [$block getInsts] {
-  dict set before_cells [$inst getName] [cell_state $inst]
+# VT TWINS
+set swaps {}
+
+proc twin {inst vt} {
+  if {![regexp {^(.*_ASAP7_75t_)(L|SL)$} [[$inst getMaster] getName] -> base current] || $current eq $vt} {
+    return NULL
+  }
+  return [$::db findMaster $base$vt]
 }
-global_route -start_incremental
 
-# SLEW, SETUP AND HOLD
-# No repair here removes a buffer, since port buffers are part of the budgets.
-# Hold is repaired last, since it must hold after the setup repair.
-repair_design -slew_margin 10 -cap_margin 10
-report_slack "after repair_design"
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
-report_slack "after setup repair"
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_buffer_removal -verbose
-report_slack "after hold repair"
+proc swap {inst vt} {
+  set master [twin $inst $vt]
+  if {$master eq "NULL"} {
+    return 0
+  }
+  $inst swapMaster $master
+  dict set ::swaps [$inst getName] $vt
+  return 1
+}
 
-# LEGALIZE
-# Cells that the round left as they were stay where they are, so that only
-# new and resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
+proc undo {inst} {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  if {[dict exists $before_cells $name] && [dict get $before_cells $name] eq [cell_state $inst]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  swap $inst [expr {[dict get $::swaps $name] eq "SL" ? "L" : "SL"}]
+  set ::swaps [dict remove $::swaps $name]
+}
+
+# The cells on a timing path's data path. A clock gate at its end stays as it
+# is, since it clocks a whole FIFO entry.
+proc path_cells {path} {
+  set cells {}
+  foreach point [get_property $path points] {
+    set cell [get_cells -quiet -of_objects [get_property $point pin]]
+    if {$cell ne "" && ![string match ICG* [get_property $cell ref_name]]} {
+      lappend cells [sta::sta_to_db_inst $cell]
+    }
+  }
+  return [lsort -unique $cells]
+}
+
+# The buffer or gate that drives a register's clock pin.
+proc clock_driver {inst} {
+  return [[[[$inst findITerm CLK] getNet] getFirstOutput] getInst]
+}
+
+# A swap stays if the condition holds after it and the worst setup and hold
+# slack at each corner stays within the margins or no worse than before.
+proc try_swap {inst vt condition} {
+  set before {}
+  foreach corner $::corners {
+    lappend before [worst_slack $corner max] [worst_slack $corner min]
+  }
+  if {![swap $inst $vt]} {
+    return 0
+  }
+  set keep [uplevel 1 [list expr $condition]]
+  foreach corner $::corners {old_setup old_hold} $before {
+    set setup [worst_slack $corner max]
+    set hold [worst_slack $corner min]
+    if {($setup < $::env(ECO_SETUP_MARGIN) && $setup < $old_setup) || ($hold < 0 && $hold < $old_hold)} {
+      set keep 0
+    }
+  }
+  if {!$keep} {
+    undo $inst
+  }
+  return $keep
+}
+
+# The cells on every path under a margin. A swap invalidates the paths, so
+# they are all read first.
+proc paths_cells {delay margin} {
+  set cells {}
+  foreach path [find_timing_paths -path_delay $delay -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $margin] {
+    lappend cells {*}[path_cells $path]
+  }
+  return [lsort -unique $cells]
+}
+
+# SETUP
+# Every LVT cell on a path that misses the margin becomes SLVT, the launching
+# register and the capturing cell included, until no path has one left.
+for {set round 1} {$round <= 10} {incr round} {
+  set count 0
+  foreach inst [paths_cells max $::env(ECO_SETUP_MARGIN)] {
+    incr count [swap $inst SL]
+  }
+  puts "eco: setup round $round, $count cells to SLVT"
+  if {$count == 0} break
+}
+report_slack "after setup swaps"
+
+# A swap that leaves a hold path under its margin goes back to LVT.
+set undone 0
+foreach inst [paths_cells min $::env(ECO_HOLD_MARGIN)] {
+  if {[dict exists $swaps [$inst getName]]} {
+    undo $inst
+    incr undone
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+puts "eco: $undone swaps undone for hold"
+report_slack "after hold check"
 
-# ROUTE
-# The first round routed only the touched nets and the other signal nets of
-# their cells, 10,180 wires, and the router stopped 35 minutes in with
-# DRT-1231 on the D pin of a kept flop: kept wires end on pin bars away from
-# the access points that the router computes afresh. As in the partition's
-# round, every signal and clock wire is therefore removed once the global
-# routes are updated, and the whole top is routed on the kept guides.
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
-set cleared 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-  odb::dbWire_destroy [$net getWire]
-  incr cleared
+# CLOCK GATES
+# A clock gate whose enable still misses the margin becomes SLVT, which
+# shortens its setup time and clocks its FIFO entry earlier, if that meets
+# more of the path and keeps the port registers within the port skew.
+proc setup_slack {pin} {
+  get_property [lindex [find_timing_paths -path_delay max -to [get_pins $pin]] 0] slack
 }
-puts "eco: wires of $cleared nets removed, [llength $locked] cells kept in place"
+set gates {}
+foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $::env(ECO_SETUP_MARGIN)] {
+  set cell [get_cells -quiet -of_objects [get_property [lindex [get_property $path points] end] pin]]
+  if {$cell ne "" && [string match ICG* [get_property $cell ref_name]]} {
+    lappend gates [sta::sta_to_db_inst $cell]
+  }
+}
+source $::env(FLOW_LIB)/port_clock.tcl
+set port_instances [port_registers]
+proc port_spread {} {
+  set arrivals {}
+  foreach inst $::port_instances {
+    lappend arrivals [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  return [tcl::mathfunc::max {*}[lmap arrival $arrivals { expr {abs($arrival - $mean)} }]]
+}
+set spread_limit [expr {$::env(ECO_PORT_SKEW) - $::env(ECO_CLOCK_MARGIN)}]
+foreach gate $gates {
+  set pin [$gate getName]/ENA
+  set slack [setup_slack $pin]
+  set spread [port_spread]
+  set kept [try_swap $gate SL {[setup_slack $pin] > $slack && [port_spread] <= max($spread_limit, $spread)}]
+  puts [format "eco: clock gate %s at %.1f ps %s, now %.1f ps" [$gate getName] $slack \
+    [expr {$kept ? "to SLVT" : "kept"}] [setup_slack $pin]]
+}
+report_slack "after clock gate swaps"
+
+# SLEW
+# The driver of each pin over its limit becomes SLVT.
+proc slew_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+set pins [slew_pins]
+if {[llength $pins] == 0 && [sta::max_slew_violation_count] > 0} {
+  error "eco: [sta::max_slew_violation_count] slew violations, none read from the report"
+}
+set count 0
+foreach pin $pins {
+  set net [get_nets -of_objects [get_pins [string map {[ \\[ ] \\]} $pin]]]
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    incr count [swap [sta::sta_to_db_inst [get_cells -of_objects $driver]] SL]
+  }
+}
+puts "eco: [llength $pins] pins over the slew limit, $count drivers to SLVT"
+report_slack "after slew swaps"
+
+# PORT REGISTERS' CLOCK
+# A port register whose clock arrives later than the margin allows after the
+# port registers' mean at SS gets its clock driver as SLVT, if that brings it
+# nearer the mean.
+proc port_arrivals {} {
+  set arrivals {}
+  foreach inst $::port_instances {
+    dict set arrivals [$inst getName] [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+  }
+  return $arrivals
+}
+proc mean {arrivals} {
+  set total 0.0
+  dict for {name arrival} $arrivals {
+    set total [expr {$total + $arrival}]
+  }
+  return [expr {$total / [dict size $arrivals]}]
+}
+
+set arrivals [port_arrivals]
+set port_mean [mean $arrivals]
+set late_limit [expr {$::env(ECO_PORT_SKEW) - $::env(ECO_CLOCK_MARGIN)}]
+puts [format "eco: %d port registers, mean arrival %.1f ps" [dict size $arrivals] $port_mean]
+foreach inst $port_instances {
+  set name [$inst getName]
+  set distance [expr {[dict get $arrivals $name] - $port_mean}]
+  if {$distance <= $late_limit} continue
+  set driver [clock_driver $inst]
+  set kept [try_swap $driver SL {[dict get [port_arrivals] $name] - [mean [port_arrivals]] < $distance}]
+  puts [format "eco: port register %s at %.1f ps after the mean, its clock driver %s %s" $name $distance \
+    [$driver getName] [expr {$kept ? "to SLVT" : "kept"}]]
+}
+set arrivals [port_arrivals]
+set port_mean [mean $arrivals]
+set spread 0.0
+dict for {name arrival} $arrivals {
+  set spread [expr {max($spread, abs($arrival - $port_mean))}]
+}
+puts [format "eco: port registers within %.1f ps of their mean" $spread]
+
+# HOLD
+# A register that misses hold gets its clock driver as SLVT, which clocks it
+# earlier, if that meets the path.
+set ends {}
+foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+  set end [get_property [lindex [get_property $path points] end] pin]
+  set cell [get_cells -quiet -of_objects $end]
+  if {$cell eq ""} continue
+  set inst [sta::sta_to_db_inst $cell]
+  if {[$inst findITerm CLK] eq "NULL"} continue
+  lappend ends [list $inst [file tail [get_full_name $end]] [get_property $path slack]]
+}
+proc hold_slack {pin} {
+  get_property [lindex [find_timing_paths -path_delay min -to [get_pins $pin]] 0] slack
+}
+foreach end $ends {
+  lassign $end inst pin slack
+  set pin [$inst getName]/$pin
+  set driver [clock_driver $inst]
+  set kept [try_swap $driver SL {[hold_slack $pin] >= 0}]
+  puts [format "eco: hold at %s, %.1f ps, its clock driver %s %s, now %.1f ps" $pin $slack \
+    [$driver getName] [expr {$kept ? "to SLVT" : "kept"}] [hold_slack $pin]]
+}
+
+# The clock pin over the clock slew limit (egress FIFO entry 5, on a branch
+# net of the tree with seven leaf buffers) needs a new wire, which this round
+# does not draw.
+
+set vt_count [dict size [dict filter $swaps value SL]]
+puts "eco: $vt_count cells swapped to SLVT"
+report_slack "after the round"
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end
+report_checks -path_delay max -digits 1
+
 file mkdir $::env(ECO_RESULTS)
-write_db $::env(ECO_RESULTS)/5_1_grt.odb
-
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
-if {![design_is_routed]} {
-  error "eco: unrouted nets"
-}
-write_db $::env(ECO_RESULTS)/5_2_route.odb
-
-# FILL
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
 write_db $::env(ECO_RESULTS)/6_1_fill.odb
 write_sdc -no_timestamp $::env(ECO_RESULTS)/6_1_fill.sdc

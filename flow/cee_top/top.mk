@@ -93,9 +93,10 @@ $(TOP_MERGE_GDS): $(TOP_PART_GDS) $(TF)/cee_top/part_gds.py
 	$(PYTHON_EXE) $(TF)/cee_top/part_gds.py $< $@
 
 # ECO
-# One round of repairs on the routed database, timed on the sign-off's own
-# parasitics at SS, FF and TT, and the whole top routed again on its guides. The
-# flow's final report and GDS then run on the result as the variant eco.
+# One round of threshold swaps on the routed database, timed on the sign-off's
+# own parasitics at SS, FF and TT, with every wire kept. The flow's final
+# report and GDS then run on the result as the variant eco. The port skew is
+# the specification's, 42 ps.
 TOP_ECO          := $(TOP_BUILD)/results/asap7/cee_top/eco
 TOP_ECO_SPEF_DIR ?= $(BUILD)/signoff/cee_top/parasitics
 TOP_TC_LIB_FILES  = $$(TC_NLDM_LIB_FILES) $(foreach name,fakeram7_64x256 fakeram_256x64 fakeram_256x128,$$(PLATFORM_DIR)/lib/NLDM/$(name).lib) \
@@ -105,7 +106,8 @@ top-eco: $(TOP_ECO)/6_final.gds
 
 $(TOP_ECO)/6_1_fill.odb: $(TOP_RESULTS)/5_route.odb $(TOP_ECO_SPEF_DIR)/SS.spef $(TF)/cee_top/eco.tcl
 	$(call top_run,$(TF)/cee_top/eco.tcl,5_4_eco,ECO_RESULTS=$(TOP_ECO) ECO_SPEF_DIR=$(TOP_ECO_SPEF_DIR) \
-	  ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=8 CORNERS='WC BC TC' TC_LIB_FILES='$(TOP_TC_LIB_FILES)')
+	  ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=8 ECO_PORT_SKEW=42 ECO_CLOCK_MARGIN=5 \
+	  CORNERS='WC BC TC' TC_LIB_FILES='$(TOP_TC_LIB_FILES)')
 
 $(TOP_ECO)/6_final.odb: $(TOP_ECO)/6_1_fill.odb
 	cp $(TOP_ECO)/6_1_fill.sdc $(TOP_ECO)/6_final.sdc

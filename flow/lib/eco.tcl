@@ -2,16 +2,20 @@
 # One ECO round on the routed partition, timed on the sign-off's own
 # parasitics. Only new and resized cells are placed, and the outline, pins
 # and blockages of the abstract stay as they are. The result goes to the ECO
-# variant's results as 6_1_fill.odb, from which the flow's own final report
-# and GDS steps run.
+# variant's results as 4_eco.odb, which eco_route.tcl routes.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# Nets that the round changes are timed on placement estimates, all others
-# on the sign-off's extraction, which replaces the estimates where it has a net.
-estimate_parasitics -placement
+# Nets that the round changes are timed on their global routes, all others on
+# the sign-off's extraction, which replaces the estimates where it has a net.
+# An earlier round timed changed nets on placement estimates: it resized the
+# buffer of a write data net that runs about 100 um to banks 1 and 3, judged
+# the net met, and the routed net missed by 136 ps. On its global route
+# the net loads its buffer with 60.5 fF and the path misses by 107.9 ps at WC,
+# against 66.5 fF and 110.5 ps on the extraction.
+estimate_parasitics -global_routing
 foreach {corner extraction} {WC SS BC FF} {
   read_spef -corner $corner $::env(ECO_SPEF_DIR)/$extraction.spef
 }
@@ -76,7 +80,6 @@ set before_cells {}
 foreach inst [$block getInsts] {
   dict set before_cells [$inst getName] [cell_state $inst]
 }
-global_route -start_incremental
 
 # PORT BUFFERS
 source $::env(FLOW_LIB)/port_buffers.tcl
@@ -85,9 +88,8 @@ port_buffers_insert BUFx4_ASAP7_75t_L
 # SLEW, SETUP AND HOLD
 # The placement's repair removed port buffers, so no repair here removes a
 # buffer. Setup is repaired first by sizing and Vt swap, then by useful
-# skew, and only what is left by buffering: an earlier round's new buffers on
-# data paths were judged on placement estimates and made the routed paths
-# slower. Hold is repaired last, since it must hold after the setup repair.
+# skew, and only what is left by buffering. Hold is repaired last, since it
+# must hold after the setup repair.
 repair_design -slew_margin 10 -cap_margin 10
 report_slack "after repair_design"
 # Sizing repairs with more margin than the round's own, so that the paths
@@ -232,35 +234,8 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# ROUTE
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
-
-# Kept wires end on the M2 pin bars of untouched scan flops away from the
-# access points that the router computes afresh, and it stopped with DRT-1231
-# wherever one of its boxes held such an end without the access point. Every
-# signal and clock wire is therefore removed, and the guides stay.
-set cleared 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-  odb::dbWire_destroy [$net getWire]
-  incr cleared
-}
-puts "eco: wires of $cleared nets removed, [llength $locked] cells kept in place"
+# The edited and legalized database goes to the routing step, which runs in a
+# session of its own (eco_route.tcl).
 file mkdir $::env(ECO_RESULTS)
-write_db $::env(ECO_RESULTS)/5_1_grt.odb
-
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) \
-  -drc_report_iter_step 5 -verbose 1
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
-if {![design_is_routed]} {
-  error "eco: unrouted nets"
-}
-write_db $::env(ECO_RESULTS)/5_2_route.odb
-
-# FILL
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-write_db $::env(ECO_RESULTS)/6_1_fill.odb
-write_sdc -no_timestamp $::env(ECO_RESULTS)/6_1_fill.sdc
+write_db $::env(ECO_RESULTS)/4_eco.odb
+write_sdc -no_timestamp $::env(ECO_RESULTS)/4_eco.sdc
