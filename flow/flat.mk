@@ -87,10 +87,10 @@ ir-sum-fails:
 TARGETS_BUILD        := $(FLAT_BUILD)/targets
 TARGETS_STAGE        ?= 6_final.odb
 TARGETS_PART_RESULTS ?= $(PART_FINAL)
-TARGETS_TOP_RESULTS  ?= $(TOP_RESULTS)
+TARGETS_TOP_RESULTS  ?= $(TOP_FINAL)
 TARGETS_PART_SPEF    ?= $(FLAT_PART_SPEF_SS)
 TARGETS_TOP_SPEF     ?= $(FLAT_TOP_SPEF_SS)
-TARGETS_PART_LIB     ?= $(PART_ABSTRACT)/cee_part_WC.lib
+TARGETS_PART_LIB     ?= $(PART_FINAL_VIEWS)/cee_part_WC.lib
 TARGETS_BENCH_LOG    ?= $(FLAT_SIGNOFF)/cee_top/bench/run.test=latency.log
 TARGETS_FLAT_REPORT  ?= $(FLAT_BUILD)/flat_timing.rpt
 

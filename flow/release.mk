@@ -1,7 +1,7 @@
 # SIGN-OFF
-# Both levels from RTL to GDS, the partition's views from its final database,
-# the top's bump feed points from its floorplan, then the sign-off of each
-# level and every own script. Each step after the builds runs even when one
+# Both levels from RTL to GDS with their ECO rounds, the partition's views
+# from its base and its final database, the top's bump feed points from its
+# floorplan, then the sign-off of each level and every own script. Each step after the builds runs even when one
 # before it fails; the target fails if any did, and release.rpt lists each.
 SIGNOFF_JOBS   := 8
 SIGNOFF_REPORT := $(BUILD)/release.rpt
@@ -12,9 +12,9 @@ release_step = { echo "== $(1)"; if $(2); then echo "PASS $(1)" >> $(SIGNOFF_REP
 
 .PHONY: signoff levels-built
 levels-built:
-	$(MAKE) part part-abstract
+	$(MAKE) part part-abstract part-eco-views
 	$(MAKE) top-ir-sources
-	$(MAKE) top
+	$(MAKE) top top-eco
 
 signoff: levels-built
 	rm -f $(SIGNOFF_REPORT)
@@ -22,8 +22,9 @@ signoff: levels-built
 	@$(call release_step,signoff cee_top,signoff run signoff/cee_top.toml -j $(SIGNOFF_JOBS))
 	@$(call release_step,flat timing,$(MAKE) flat-timing)
 	@$(call release_step,ir sum,$(MAKE) ir-sum)
-	@$(call release_step,scan flush cee_part,$(MAKE) part-scan-flush SCAN_STAGE=6_final)
-	@$(call release_step,scan flush cee_top,$(MAKE) top-scan-flush SCAN_STAGE=6_final)
+	@$(call release_step,scan flush cee_part,$(MAKE) part-scan-flush SCAN_STAGE=6_final SCAN_PART_RESULTS=$(PART_FINAL))
+	@$(call release_step,scan flush cee_top,$(MAKE) top-scan-flush SCAN_STAGE=6_final SCAN_PART_RESULTS=$(PART_FINAL) \
+	  SCAN_TOP_RESULTS=$(TOP_FINAL))
 	@$(call release_step,four-state reset,$(MAKE) xstate)
 	@$(call release_step,targets,$(MAKE) targets)
 	cat $(SIGNOFF_REPORT)
@@ -45,15 +46,15 @@ handoff:
 	test -s $(HANDOFF_TOP_SIGNOFF)/report.json -a -s $(FLAT_BUILD)/flat_timing.rpt || $(MAKE) signoff
 	rm -rf $(HANDOFF)
 	@$(call handoff_copy,$(PART_FINAL)/6_final.gds,$(HANDOFF)/cee_part)
-	@$(call handoff_copy,$(PART_ABSTRACT)/cee_part.lef,$(HANDOFF)/cee_part)
-	@$(foreach corner,WC TC BC,$(call handoff_copy,$(PART_ABSTRACT)/cee_part_$(corner).lib,$(HANDOFF)/cee_part))
+	@$(call handoff_copy,$(PART_FINAL_VIEWS)/cee_part.lef,$(HANDOFF)/cee_part)
+	@$(foreach corner,WC TC BC,$(call handoff_copy,$(PART_FINAL_VIEWS)/cee_part_$(corner).lib,$(HANDOFF)/cee_part))
 	@$(call handoff_copy,$(HANDOFF_PART_SIGNOFF)/layout/final.v,$(HANDOFF)/cee_part)
 	@$(foreach corner,SS TT FF,$(call handoff_copy,$(HANDOFF_PART_SIGNOFF)/parasitics/$(corner).spef,$(HANDOFF)/cee_part/spef))
 	@$(foreach mode,func shift,$(call handoff_copy,constraints/cee_part.$(mode).sdc,$(HANDOFF)/cee_part))
 	@$(call handoff_copy,$(HANDOFF_PART_SIGNOFF)/ir/VDD.voltage.csv,$(HANDOFF)/cee_part/ir)
 	@$(call handoff_copy,$(HANDOFF_PART_SIGNOFF)/ir/VSS.voltage.csv,$(HANDOFF)/cee_part/ir)
-	@$(call handoff_copy,$(TOP_RESULTS)/6_final.gds,$(HANDOFF)/cee_top)
-	@$(call handoff_copy,$(TOP_RESULTS)/6_final.odb,$(HANDOFF)/cee_top)
+	@$(call handoff_copy,$(TOP_FINAL)/6_final.gds,$(HANDOFF)/cee_top)
+	@$(call handoff_copy,$(TOP_FINAL)/6_final.odb,$(HANDOFF)/cee_top)
 	@$(call handoff_copy,$(HANDOFF_TOP_SIGNOFF)/layout/final.v,$(HANDOFF)/cee_top)
 	@$(foreach corner,SS TT FF,$(call handoff_copy,$(HANDOFF_TOP_SIGNOFF)/parasitics/$(corner).spef,$(HANDOFF)/cee_top/spef))
 	@$(foreach mode,func shift,$(call handoff_copy,constraints/cee_top.$(mode).sdc,$(HANDOFF)/cee_top))

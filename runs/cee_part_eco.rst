@@ -346,3 +346,58 @@ pin. The round's figures are therefore only as good as its estimates for
 the nets it touches, and it has to time changed nets on global routes
 (incremental global routing is already open during the edits) before it
 can close this partition. The base stays the variant of record.
+
+Round on global routes (ca6faca)
+--------------------------------
+
+The round now times every net that it changes on that net's global route.
+It estimates all nets from the routed database's guides before reading the
+sign-off's extraction over them, so that a net the repairs touch drops back
+to its global route, which the repairs route again incrementally, rather
+than to a placement estimate. On the shared write data net the global route
+gives 60.5 fF and a path 107.9 ps short at WC, against 66.5 fF and 110.5 ps
+on the extraction, where the placement estimate had read the path met.
+
+In the round's own session, after the repairs, global routing of the whole
+block planned only part of the nets and stopped on overflow (GRT-0116). So
+the round (``flow/lib/eco.tcl``) ends with the edited and legalized database
+``4_eco.odb``, and ``flow/lib/eco_route.tcl`` routes it in a session of its
+own: every signal and clock wire removed, global routing of the whole block
+with the flow's own resources and arguments, which must end without
+overflow, then detailed routing with 30 passes, fill and
+``6_1_fill.odb``. The make rules follow (``make part-eco NUM_CORES=12``).
+
+The round's timer (``5_4_eco.log``)::
+
+  eco: routed, sign-off parasitics (11:33:37)
+  eco: WC setup wns -110.5 tns -4105.1, hold wns 9.9 tns 0.0
+  eco: after repair_design (11:34:13)
+  eco: WC setup wns -60.1 tns -3819.5, hold wns 9.9 tns 0.0
+  eco: after setup repair by sizing (11:36:54)
+  eco: WC setup wns -42.0 tns -208.8, hold wns 9.9 tns 0.0
+  eco: 11 clock buffers for useful skew
+  eco: after useful skew (11:37:33)
+  eco: WC setup wns 2.8 tns 0.0, hold wns -8.9 tns -19.1
+  eco: after hold repair (11:38:14)
+  eco: WC setup wns 7.4 tns 0.0, hold wns 9.9 tns 0.0
+  eco: BC setup wns 210.7 tns 0.0, hold wns 6.0 tns 0.0
+  eco: slew violations 2
+
+``repair_design`` now puts 37 buffers on 35 nets (18 before). The shared
+write data net gets its buffer as BUFx3 and two BUFx6f repeaters in the band
+of logic above the SRAMs, at (79.9, 91.8) and (54.8, 91.5) um, where its
+east-west wire runs: the first drives bank 3's load and the second, which
+drives bank 1's.
+Sizing resizes 632 cells (302 up, 330 to SLVT). Useful skew adds 11 clock buffers: on four of the lane's stage 8
+leaves, one leaf of the scanner's count and once more on a new leaf.
+
+The routing session (``5_5_eco_route.log``): global routing of the whole
+block ends without overflow (M2 40.8%, M3 45.3%, M4 34.8%, M5 18.8% used),
+and on the new global routes of every net::
+
+  eco: global routes, WC setup wns -0.6 tns -0.7, hold wns 11.3 tns 0.0
+  eco: global routes, BC setup wns 200.9 tns 0.0, hold wns -1.1 tns -1.1
+  eco: slew violations 6
+
+Detailed routing, twelve threads: 20,104 markers after the first pass,
+5,553 after the second and 5,001 after the third.

@@ -4,9 +4,9 @@ PART_RTL      ?= $(PART_SRC)/rtl/part
 override PART_RTL := $(abspath $(PART_RTL))
 PART_RESULTS  := $(PART_BUILD)/results/asap7/cee_part/base
 PART_ECO      := $(PART_BUILD)/results/asap7/cee_part/eco
-# The variant that the views and sign-off take: base, or eco once its repair
-# finishes in reasonable time.
-PART_FINAL_VARIANT ?= base
+# The variant of record, which the sign-off, the hand-off and the top's ECO
+# round take: base, or eco, the ECO round on the base route.
+PART_FINAL_VARIANT ?= eco
 PART_FINAL    := $(PART_BUILD)/results/asap7/cee_part/$(PART_FINAL_VARIANT)
 PART_LOGS     := $(PART_BUILD)/logs/asap7/cee_part/base
 PART_REPORTS  := $(PART_BUILD)/reports/asap7/cee_part/base
@@ -89,10 +89,14 @@ $(PART_RESULTS)/6_final.gds: $(PART_RESULTS)/6_final.odb
 	$(part_orfs) do-gds
 
 # ECO
-# The sign-off's own parasitics of the routed partition, read by the ECO's
-# diagnosis and by its first timing: SS for the slow corner, FF for the fast.
-PART_ECO_SPEF_DIR ?= $(BUILD)/signoff/cee_part/parasitics
+# The sign-off's own parasitics of the base route, read by the ECO's
+# diagnosis and by its first timing: SS for the slow corner, FF for the fast,
+# both from one run.
+PART_ECO_SPEF_DIR ?= $(BUILD)/signoff/cee_part_base/parasitics
 PART_ECO_SPEF     := $(PART_ECO_SPEF_DIR)/SS.spef
+
+$(BUILD)/signoff/cee_part_base/parasitics/SS.spef: $(PART_RESULTS)/6_final.gds
+	signoff run signoff/cee_part.toml --only parasitics -D variant=base --out $(BUILD)/signoff/cee_part_base
 
 .PHONY: part-eco-diagnose
 part-eco-diagnose: $(PART_RESULTS)/6_final.odb $(F)/lib/eco_diagnose.tcl
@@ -105,7 +109,7 @@ part-eco-diagnose: $(PART_RESULTS)/6_final.odb $(F)/lib/eco_diagnose.tcl
 # report and GDS then run on the result as the variant eco. The base route of
 # 52fb285 had 21 markers after 10 passes and 3 from the 20th on, so 30 passes
 # end the route.
-$(PART_ECO)/4_eco.odb: $(PART_RESULTS)/5_route.odb $(PART_ECO_SPEF) $(PART_ECO_SPEF_DIR)/FF.spef \
+$(PART_ECO)/4_eco.odb: $(PART_RESULTS)/5_route.odb $(PART_ECO_SPEF) \
     $(S)/finishing.mk $(F)/lib/eco.tcl $(F)/lib/port_buffers.tcl $(F)/lib/port_clock.tcl
 	$(call part_run,$(F)/lib/eco.tcl,5_4_eco,ECO_RESULTS=$(PART_ECO) ECO_SPEF_DIR=$(PART_ECO_SPEF_DIR) \
 	  ECO_SETUP_MARGIN=10 ECO_SIZING_MARGIN=25 ECO_HOLD_MARGIN=6)
@@ -138,13 +142,33 @@ part-eco-lef-fails: $(PART_ECO)/cee_part.lef
 	! diff -q $(PART_ABSTRACT)/cee_part.lef $(PART_CHECKS)/moved_pin.lef
 	@echo "eco: a moved pin is caught"
 
+# VIEWS OF THE ECO
+# The top is built on the base route's views. The ECO keeps their LEF and
+# changes their timing, so the top's ECO round and sign-off read the Liberty
+# views written from the ECO's database.
+PART_ECO_VIEWS   := $(PART_BUILD)/abstract_eco
+PART_FINAL_VIEWS := $(if $(filter eco,$(PART_FINAL_VARIANT)),$(PART_ECO_VIEWS),$(PART_ABSTRACT))
+.PHONY: part-eco-views
+part-eco-views: $(PART_ECO_VIEWS)/cee_part.lef $(PART_ECO_VIEWS)/cee_part_WC.lib $(PART_ECO_VIEWS)/cee_part_TC.lib \
+    $(PART_ECO_VIEWS)/cee_part_BC.lib
+
+$(PART_ECO_VIEWS)/cee_part.lef: $(PART_ECO)/cee_part.lef $(PART_ABSTRACT)/cee_part.lef
+	diff $(PART_ABSTRACT)/cee_part.lef $(PART_ECO)/cee_part.lef
+	mkdir -p $(PART_ECO_VIEWS)
+	cp $(PART_ECO)/cee_part.lef $@
+
+$(PART_ECO_VIEWS)/cee_part_%.lib: $(PART_ECO)/6_final.odb $(PART_SRC)/constraints/cee_part.func.sdc $(F)/lib/abstract.tcl
+	mkdir -p $(PART_ECO_VIEWS)
+	$(call part_run,$(F)/lib/abstract.tcl,abstract_eco_$*,ABSTRACT_ODB=$(PART_ECO)/6_final.odb ABSTRACT_LIB=$@ \
+	  ABSTRACT_CORNER=$* ABSTRACT_SDC=$(PART_SRC)/constraints/cee_part.func.sdc)
+
 # ABSTRACT
 # The views come from the database named here, relative to the flow's
 # results, the tree until the partition is routed, so that the top can be
 # built around its outline, pins and timing.
 # Each Liberty view is written in a session of its own corner, from an SDC
 # without set_driving_cell, so that the fast view keeps its own clock-to-output.
-PART_ABSTRACT_SOURCE ?= $(PART_FINAL_VARIANT)/6_final
+PART_ABSTRACT_SOURCE ?= base/6_final
 PART_ABSTRACT_STAMP  := $(call stamp_text,$(PART_BUILD)/settings/abstract.txt,'PART_ABSTRACT_SOURCE=$(PART_ABSTRACT_SOURCE)')
 
 PART_ABSTRACT_ODB := $(PART_BUILD)/results/asap7/cee_part/$(PART_ABSTRACT_SOURCE).odb

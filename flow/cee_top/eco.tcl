@@ -1,18 +1,21 @@
 # ROUTED DATABASE
-# One ECO round on the routed top that only swaps cells between their LVT and
-# SLVT twins. The kit draws both twins alike but for the threshold layers, so
+# The second of the top's two ECO rounds on the routed database, on the wire
+# round's result (eco_wires.tcl) or on the base route. It only swaps cells
+# between their LVT and SLVT twins. The kit draws both twins alike but for the threshold layers, so
 # every wire stays as routed and only the GDS is written again. A round that
-# rerouted the whole top took as long as the top's own detailed routing (about
-# three hours), and an incremental route stopped on DRT-1231 at a kept flop.
-# The round is timed on the sign-off's own parasitics at its three corners.
-# The result goes to the ECO variant's results as 6_1_fill.odb, from which
-# the flow's own final report and GDS steps run.
+# rerouted the whole top took as long as the top's own detailed routing
+# (about three hours). The round is timed on the base route's sign-off
+# parasitics at its three corners, the wire round's new nets on their global
+# routes, and on the partition's final views. The result goes to the ECO
+# variant's results as 6_1_fill.odb, from which the flow's own final report
+# and GDS steps run.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+load_design $::env(ECO_START).odb $::env(ECO_START).sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set db [ord::get_db]
 set corners {WC BC TC}
+estimate_parasitics -global_routing
 foreach {corner extraction} {WC SS BC FF TC TT} {
   read_spef -corner $corner $::env(ECO_SPEF_DIR)/$extraction.spef
 }
@@ -204,8 +207,12 @@ report_slack "after slew swaps"
 
 # PORT REGISTERS' CLOCK
 # A port register whose clock arrives later than the margin allows after the
-# port registers' mean at SS gets its clock driver as SLVT, if that brings it
-# nearer the mean.
+# port registers' mean at SS gets the buffers of its clock path as SLVT, from
+# its leaf up to its clock gate, one at a time while it stays late, each kept
+# if it narrows the port registers' spread about their mean. This timer puts
+# the mean about 10 ps earlier than the sign-off does, and the register that
+# it read 39.2 ps after the mean the sign-off read 42.2 ps after it, so the
+# margin is 8 ps.
 proc port_arrivals {} {
   set arrivals {}
   foreach inst $::port_instances {
@@ -213,34 +220,44 @@ proc port_arrivals {} {
   }
   return $arrivals
 }
-proc mean {arrivals} {
-  set total 0.0
-  dict for {name arrival} $arrivals {
-    set total [expr {$total + $arrival}]
+proc distance {name} {
+  set arrivals [port_arrivals]
+  expr {[dict get $arrivals $name] - [tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}
+}
+proc clock_path {inst} {
+  set drivers {}
+  set net [[$inst findITerm CLK] getNet]
+  while {[set output [$net getFirstOutput]] ne "NULL"} {
+    set driver [$output getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} break
+    lappend drivers $driver
+    set net [[$driver findITerm A] getNet]
   }
-  return [expr {$total / [dict size $arrivals]}]
+  return $drivers
 }
 
-set arrivals [port_arrivals]
-set port_mean [mean $arrivals]
 set late_limit [expr {$::env(ECO_PORT_SKEW) - $::env(ECO_CLOCK_MARGIN)}]
-puts [format "eco: %d port registers, mean arrival %.1f ps" [dict size $arrivals] $port_mean]
-foreach inst $port_instances {
-  set name [$inst getName]
-  set distance [expr {[dict get $arrivals $name] - $port_mean}]
-  if {$distance <= $late_limit} continue
-  set driver [clock_driver $inst]
-  set kept [try_swap $driver SL {[dict get [port_arrivals] $name] - [mean [port_arrivals]] < $distance}]
-  puts [format "eco: port register %s at %.1f ps after the mean, its clock driver %s %s" $name $distance \
-    [$driver getName] [expr {$kept ? "to SLVT" : "kept"}]]
-}
+puts [format "eco: %d port registers, spread %.1f ps about their mean" [llength $port_instances] [port_spread]]
 set arrivals [port_arrivals]
-set port_mean [mean $arrivals]
-set spread 0.0
-dict for {name arrival} $arrivals {
-  set spread [expr {max($spread, abs($arrival - $port_mean))}]
+set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+set late_registers {}
+foreach inst $port_instances {
+  if {[dict get $arrivals [$inst getName]] - $mean > $late_limit} {
+    lappend late_registers $inst
+  }
 }
-puts [format "eco: port registers within %.1f ps of their mean" $spread]
+foreach inst $late_registers {
+  set name [$inst getName]
+  foreach driver [clock_path $inst] {
+    set late [distance $name]
+    if {$late <= $late_limit} break
+    set spread [port_spread]
+    set kept [try_swap $driver SL {[port_spread] < $spread}]
+    puts [format "eco: port register %s at %.1f ps after the mean, clock buffer %s %s, now %.1f ps" $name $late \
+      [$driver getName] [expr {$kept ? "to SLVT" : "kept"}] [distance $name]]
+  }
+}
+puts [format "eco: port registers within %.1f ps of their mean" [port_spread]]
 
 # HOLD
 # A register that misses hold gets its clock driver as SLVT, which clocks it
@@ -265,10 +282,6 @@ foreach end $ends {
   puts [format "eco: hold at %s, %.1f ps, its clock driver %s %s, now %.1f ps" $pin $slack \
     [$driver getName] [expr {$kept ? "to SLVT" : "kept"}] [hold_slack $pin]]
 }
-
-# The clock pin over the clock slew limit (egress FIFO entry 5, on a branch
-# net of the tree with seven leaf buffers) needs a new wire, which this round
-# does not draw.
 
 set vt_count [dict size [dict filter $swaps value SL]]
 puts "eco: $vt_count cells swapped to SLVT"

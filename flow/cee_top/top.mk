@@ -9,6 +9,13 @@ override TOP_PART_VIEWS := $(abspath $(TOP_PART_VIEWS))
 TOP_PART_GDS   ?= $(BUILD)/cee_part/results/asap7/cee_part/base/6_final.gds
 override TOP_PART_GDS := $(abspath $(TOP_PART_GDS))
 TOP_MERGE_GDS  := $(abspath $(BUILD))/cee_top/cee_part_merge.gds
+# The variant of record, base or eco, and the partition views and GDS that the
+# top's ECO round and sign-off take.
+TOP_FINAL_VARIANT ?= eco
+TOP_FINAL       := $(TOP_BUILD)/results/asap7/cee_top/$(TOP_FINAL_VARIANT)
+TOP_FINAL_VIEWS ?= $(PART_FINAL_VIEWS)
+override TOP_FINAL_VIEWS := $(abspath $(TOP_FINAL_VIEWS))
+TOP_ECO_MERGE_GDS := $(abspath $(BUILD))/cee_top/cee_part_$(PART_FINAL_VARIANT)_merge.gds
 TOP_CORES      := 8
 
 # Yosys maps every flop to DFFHQx4, which has no scan twin, and the platform
@@ -93,28 +100,51 @@ $(TOP_MERGE_GDS): $(TOP_PART_GDS) $(TF)/cee_top/part_gds.py
 	$(PYTHON_EXE) $(TF)/cee_top/part_gds.py $< $@
 
 # ECO
-# One round of threshold swaps on the routed database, timed on the sign-off's
-# own parasitics at SS, FF and TT, with every wire kept. The flow's final
-# report and GDS then run on the result as the variant eco. The port skew is
-# the specification's, 42 ps.
+# Two rounds on the routed database, timed on the sign-off's own parasitics of
+# the base route at SS, FF and TT. The wire round buffers the pins over the
+# slew limit and moves a register off a branch net of the tree, and routes
+# only the nets that change. The threshold round then swaps cells between LVT
+# and SLVT on the partition's final views, with every wire kept. The flow's
+# final report and GDS then run on the result as the variant eco, with the
+# partition's final GDS. The port skew is the specification's, 42 ps.
 TOP_ECO          := $(TOP_BUILD)/results/asap7/cee_top/eco
-TOP_ECO_SPEF_DIR ?= $(BUILD)/signoff/cee_top/parasitics
-TOP_TC_LIB_FILES  = $$(TC_NLDM_LIB_FILES) $(foreach name,fakeram7_64x256 fakeram_256x64 fakeram_256x128,$$(PLATFORM_DIR)/lib/NLDM/$(name).lib) \
-  $(TOP_PART_VIEWS)/cee_part_TC.lib
+# 1 runs the wire round first, 0 leaves it out and starts from the base route.
+TOP_ECO_WIRES    ?= 1
+TOP_ECO_START    := $(if $(filter 1,$(TOP_ECO_WIRES)),../eco/5_4_wires,5_route)
+TOP_ECO_START_DB := $(if $(filter 1,$(TOP_ECO_WIRES)),$(TOP_ECO)/5_4_wires.odb,$(TOP_RESULTS)/5_route.odb)
+TOP_ECO_STAMP    := $(call stamp_text,$(TOP_BUILD)/settings/eco.txt,'TOP_ECO_START=$(TOP_ECO_START)')
+TOP_ECO_SPEF_DIR ?= $(BUILD)/signoff/cee_top_base/parasitics
+top_tc_libs = $$(TC_NLDM_LIB_FILES) $(foreach name,fakeram7_64x256 fakeram_256x64 fakeram_256x128,$$(PLATFORM_DIR)/lib/NLDM/$(name).lib) \
+  $(1)/cee_part_TC.lib
+TOP_TC_LIB_FILES  = $(call top_tc_libs,$(TOP_FINAL_VIEWS))
+top_eco_orfs = $(top_orfs) TOP_PART_VIEWS=$(TOP_FINAL_VIEWS) TOP_MERGE_GDS=$(TOP_ECO_MERGE_GDS)
 .PHONY: top-eco
 top-eco: $(TOP_ECO)/6_final.gds
 
-$(TOP_ECO)/6_1_fill.odb: $(TOP_RESULTS)/5_route.odb $(TOP_ECO_SPEF_DIR)/SS.spef $(TF)/cee_top/eco.tcl
-	$(call top_run,$(TF)/cee_top/eco.tcl,5_4_eco,ECO_RESULTS=$(TOP_ECO) ECO_SPEF_DIR=$(TOP_ECO_SPEF_DIR) \
-	  ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=8 ECO_PORT_SKEW=42 ECO_CLOCK_MARGIN=5 \
-	  CORNERS='WC BC TC' TC_LIB_FILES='$(TOP_TC_LIB_FILES)')
+$(BUILD)/signoff/cee_top_base/parasitics/SS.spef: $(TOP_RESULTS)/6_final.gds
+	signoff run signoff/cee_top.toml --only parasitics -D variant=base -D part_variant=base -D part_views=abstract \
+	  --out $(BUILD)/signoff/cee_top_base
+
+$(TOP_ECO)/5_4_wires.odb: $(TOP_RESULTS)/5_route.odb $(TOP_ECO_SPEF_DIR)/SS.spef $(TF)/cee_top/eco_wires.tcl
+	$(call top_run,$(TF)/cee_top/eco_wires.tcl,5_4_eco_wires,ECO_RESULTS=$(TOP_ECO) ECO_SPEF_DIR=$(TOP_ECO_SPEF_DIR) \
+	  ECO_LOG=$(TOP_LOGS)/5_4_eco_wires.log CORNERS='WC BC TC' TC_LIB_FILES='$(call top_tc_libs,$(TOP_PART_VIEWS))')
+
+$(TOP_ECO)/6_1_fill.odb: $(TOP_ECO_START_DB) $(TS)/eco.txt $(TOP_ECO_SPEF_DIR)/SS.spef \
+    $(TF)/cee_top/eco.tcl $(TF)/lib/port_clock.tcl \
+    $(TOP_FINAL_VIEWS)/cee_part_WC.lib $(TOP_FINAL_VIEWS)/cee_part_TC.lib $(TOP_FINAL_VIEWS)/cee_part_BC.lib
+	$(top_eco_orfs) run RUN_SCRIPT=$(TF)/cee_top/eco.tcl RUN_LOG_NAME_STEM=5_5_eco ECO_RESULTS=$(TOP_ECO) ECO_START=$(TOP_ECO_START) \
+	  ECO_SPEF_DIR=$(TOP_ECO_SPEF_DIR) ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=8 ECO_PORT_SKEW=42 ECO_CLOCK_MARGIN=8 \
+	  CORNERS='WC BC TC' TC_LIB_FILES='$(TOP_TC_LIB_FILES)'
 
 $(TOP_ECO)/6_final.odb: $(TOP_ECO)/6_1_fill.odb
 	cp $(TOP_ECO)/6_1_fill.sdc $(TOP_ECO)/6_final.sdc
-	$(top_orfs) FLOW_VARIANT=eco do-6_report
+	$(top_eco_orfs) FLOW_VARIANT=eco do-6_report
 
-$(TOP_ECO)/6_final.gds: $(TOP_ECO)/6_final.odb $(TOP_MERGE_GDS)
-	$(top_orfs) FLOW_VARIANT=eco do-gds
+$(TOP_ECO)/6_final.gds: $(TOP_ECO)/6_final.odb $(TOP_ECO_MERGE_GDS)
+	$(top_eco_orfs) FLOW_VARIANT=eco do-gds
+
+$(TOP_ECO_MERGE_GDS): $(PART_FINAL)/6_final.gds $(TF)/cee_top/part_gds.py
+	$(PYTHON_EXE) $(TF)/cee_top/part_gds.py $< $@
 
 # FLOORPLAN PICTURE
 $(TOP_BUILD)/floorplan.png: $(TOP_RESULTS)/2_floorplan.odb $(TF)/cee_top/picture.tcl $(TF)/cee_top/picture.py

@@ -1,0 +1,82 @@
+Top ECO on the routed database
+==============================
+
+The top rebuilt at 80f24bc (record *Top rebuilt on the routed partition's
+views*) is routed clean and misses only at the egress FIFO and a few long
+input nets: setup -19.6 ps at SS on 10 endpoints into the entry enables,
+hold -0.35 ps at FF on two shift paths of entry 2, 15 slew pins, port skew
+52.5 ps at one entry 3 register and 115.2 ps of clock slew at TT at one
+entry 5 register. A round that reroutes the whole top takes as long as the
+top's own detailed routing, about three hours, so the top's ECO is two
+rounds that keep almost every wire (``make top-eco``).
+
+Threshold round
+---------------
+
+``flow/cee_top/eco.tcl`` only swaps cells between their LVT and SLVT twins.
+The kit's LEFs for the two twins differ only in the threshold layers (a
+diff of the two cell LEFs with the suffixes removed), so no wire changes and
+only the GDS is written again. It runs on the sign-off's parasitics of the
+base route at SS, FF and TT:
+
+* Setup: every LVT cell on a path under a 5 ps margin becomes SLVT, the
+  launching register included, the clock gate at the end excluded.
+* A swap that leaves a hold path under 8 ps goes back.
+* Clock gates whose enable still misses become SLVT if that meets more of
+  the path and keeps the port registers within their skew.
+* The driver of each pin over the slew limit becomes SLVT.
+* A port register late against the port registers' mean gets the buffers of
+  its clock path as SLVT, leaf first, each kept if it narrows the spread.
+* A register that misses hold gets its clock driver as SLVT if that meets
+  the path.
+* Each swap after the first two steps stays only if the worst setup and
+  hold slack at each corner stays within the margins or no worse.
+
+Its first run, on the base route with the partition's base views (the
+round's ``eco:`` lines, ``5_4_eco.log``)::
+
+  eco: routed, sign-off parasitics (11:41:57)
+  eco: WC setup wns -30.2 tns -310.4, hold wns 11.0 tns 0.0
+  eco: BC setup wns 166.6 tns 0.0, hold wns -2.0 tns -8.5
+  eco: setup round 1, 68 cells to SLVT
+  eco: 4 swaps undone for hold
+  eco: clock gate u_crossbar.u_egress.g_entry\[17\].u_gate.u_icg at -4.8 ps to SLVT, now -0.6 ps
+  eco: 15 pins over the slew limit, 9 drivers to SLVT
+  eco: port register u_crossbar.u_egress.g_entry\[3\].word\[158\]$_DFF_P_ at 50.5 ps after the mean, ...
+  eco: port registers within 39.2 ps of their mean
+  eco: 79 cells swapped to SLVT
+  eco: WC setup wns -0.6 tns -0.9, hold wns 12.1 tns 0.0
+
+This timer reads the egress paths about 10 ps worse than the sign-off, and
+the profile SRAM's write data about 2 ps short of hold at FF where the
+sign-off meets it. ``signoff run signoff/cee_top.toml --only
+slack,electrical,clocks -D variant=eco`` on that result (base partition
+views, not recorded):
+
+* slack passes in both modes at every corner: setup +6.2 ps, hold +0.02 ps.
+* electrical: 6 pins over the slew limit at SS, three of them the first
+  cells behind ``scan_in`` ports, one a 75 um net from an OR4 to the
+  transmit port, worst 0.346 ns. A threshold swap does not reach them.
+* clocks: port skew 42.2 ps at SS, 42.4 ps at TT and 43.1 ps at FF at the
+  same entry 3 register (52.5 ps before); the clock pin at 115.2 ps of slew
+  is unchanged.
+
+So the port register step walks up the clock path now and its margin is
+8 ps, and a wire round goes first for the slew pins and the clock pin.
+
+Wire round
+----------
+
+``flow/cee_top/eco_wires.tcl`` runs on the base route before the threshold
+round:
+
+* ``repair_design`` without margin buffers the nets over the slew limit.
+* The tree left ``g_entry[5].word[160]`` on a branch net that feeds seven
+  leaf buffers of its clock gate over about 70 um. A register whose clock
+  pin is over 60 ps of slew at SS on such a net moves to the nearest leaf
+  net of the same branch; this one moves to ``clknet_leaf_16`` of entry 5.
+* New cells are legalized with every other cell locked, the changed nets are
+  routed globally in incremental mode, and only the nets whose pins changed
+  lose their wires: 16 nets.
+* Detailed routing then runs on the kept wires. If it stops with DRT-1231 on
+  a kept pin, that cell's nets lose their wires too and it runs again.
