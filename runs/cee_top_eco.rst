@@ -80,3 +80,31 @@ round:
   lose their wires: 16 nets.
 * Detailed routing then runs on the kept wires. If it stops with DRT-1231 on
   a kept pin, that cell's nets lose their wires too and it runs again.
+
+On the base route (``make top-eco`` with the round in, two threads,
+``5_4_eco_wires.log``) it found 15 slew violations and put 7 buffers on
+them, which left 8 pins over the limit by its timer, and moved the one
+register. 16 nets lost their wires. The
+router then took 24 minutes for pin access and began its first pass over the
+whole top, not over the changed nets: 10% after 8 minutes, 40% after 38
+minutes with 257 markers, and at 46 minutes it stopped with DRT-1231 on the
+SE pin of ``u_crossbar.g_inbound[1].u_edge.data_out[250]``, a flop that the
+round did not touch, with 394 markers at half the top. The round cleared
+that flop's nets and started again; we stopped it there, since a second
+start meant another pin access and a whole first pass, and the threshold
+round had to run on the partition's final views within the session. The
+wire round is therefore left out (``TOP_ECO_WIRES = 0``), and the threshold
+round starts from the base route.
+
+With the walk up the clock path, the threshold round on the base route
+(base partition views, two threads; a scratch variant, signed off with
+``--only slack,electrical,clocks``, not recorded) swaps 80 cells. The entry 3
+register's leaf buffer and the branch buffer above it become SLVT, which
+takes it from 50.5 to 30.8 ps after the mean by the round's timer. The
+sign-off then reads:
+
+* slack passes: setup +6.4 ps, hold +0.02 ps.
+* port skew passes: 34.3 ps at SS, 37.4 ps at TT and 40.0 ps at FF, the
+  same entry 3 register the latest.
+* the 6 slew pins and the clock pin at 115.2 ps stay, since they need new
+  wires.

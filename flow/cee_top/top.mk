@@ -100,16 +100,19 @@ $(TOP_MERGE_GDS): $(TOP_PART_GDS) $(TF)/cee_top/part_gds.py
 	$(PYTHON_EXE) $(TF)/cee_top/part_gds.py $< $@
 
 # ECO
-# Two rounds on the routed database, timed on the sign-off's own parasitics of
+# Rounds on the routed database, timed on the sign-off's own parasitics of
 # the base route at SS, FF and TT. The wire round buffers the pins over the
-# slew limit and moves a register off a branch net of the tree, and routes
-# only the nets that change. The threshold round then swaps cells between LVT
-# and SLVT on the partition's final views, with every wire kept. The flow's
-# final report and GDS then run on the result as the variant eco, with the
-# partition's final GDS. The port skew is the specification's, 42 ps.
+# slew limit, moves a register off a branch net of the tree and routes the
+# nets that change. The threshold round swaps cells between LVT and SLVT on
+# the partition's final views, with every wire kept. The flow's final report
+# and GDS then run on the result as the variant eco, with the partition's
+# final GDS. The port skew is the specification's, 42 ps.
 TOP_ECO          := $(TOP_BUILD)/results/asap7/cee_top/eco
 # 1 runs the wire round first, 0 leaves it out and starts from the base route.
-TOP_ECO_WIRES    ?= 1
+# The router does not keep to the 16 changed nets: its first pass went over
+# the whole top, about 90 minutes on two threads, and stopped with DRT-1231 on
+# an untouched flop after 46 minutes, so the round is left out.
+TOP_ECO_WIRES    ?= 0
 TOP_ECO_START    := $(if $(filter 1,$(TOP_ECO_WIRES)),../eco/5_4_wires,5_route)
 TOP_ECO_START_DB := $(if $(filter 1,$(TOP_ECO_WIRES)),$(TOP_ECO)/5_4_wires.odb,$(TOP_RESULTS)/5_route.odb)
 TOP_ECO_STAMP    := $(call stamp_text,$(TOP_BUILD)/settings/eco.txt,'TOP_ECO_START=$(TOP_ECO_START)')

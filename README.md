@@ -125,8 +125,8 @@ Python 3 with pytest, and the ASAP7 kit of the flow.
 |---|---|
 | `make test` | The CI run: lock, model tests, unit tests, holding-queue depth runs, the four-state reset simulation, the bench with coverage and mutants on both levels, the partition through placement with the flow and floorplan checks and its scan flush, and the early sign-off of both levels |
 | `make part-place`, `make part` | The partition through placement, or to GDS and its abstract views |
-| `make part-eco` | The partition's ECO on its routed database, to GDS as the variant eco |
-| `make top-eco` | The top's ECO on its routed database, timed on the sign-off's parasitics, to GDS as the variant eco |
+| `make part-eco`, `make part-eco-views` | The partition's ECO round on its routed database, timed on the base route's sign-off extraction and on global routes for the nets it changes, routed again in a session of its own, to GDS as the variant eco; the Liberty views written from it, with its LEF checked against the base's |
+| `make top-eco` | The top's threshold round on its routed database (LVT and SLVT twins only, every wire kept), on the partition's final views, to GDS as the variant eco; `TOP_ECO_WIRES=1` puts the wire round first |
 | `make mutant-proofs`, `make mutant-proofs-fails` | Formal proofs that the partition's surviving mutants 12 and 29 change no output in mode func, and their failing twins (about 10 minutes, outside CI) |
 | `make top-place`, `make top` | The top through placement, or to GDS |
 | `make xstate`, `make part-scan-flush`, `make top-scan-flush` | Four-state reset simulation; scan flush through every chain (`SCAN_STAGE` names the database) |
@@ -134,7 +134,7 @@ Python 3 with pytest, and the ASAP7 kit of the flow.
 | `make depth`, `make part-unit` | The top-level bench at holding-queue depths 4 to 7; every partition testbench scenario |
 | `make part-sram-grid-drc` | The kit's deck on the grid around one bitmap SRAM drawn empty, failing on any M4.W.3 marker |
 | `make top-egress-report` | Timing, slew and clock slew of the egress FIFO and transmit port on a top database |
-| `make signoff` | Both levels from RTL to GDS with the partition's views, the top's feed points, each level's `signoff run` and every own script (flat timing, IR sum, scan flush of both levels, four-state reset, targets); `build/release.rpt` lists each step |
+| `make signoff` | Both levels from RTL to GDS with their ECO rounds and the partition's views, the top's feed points, each level's `signoff run` on the variants of record and every own script (flat timing, IR sum, scan flush of both levels, four-state reset, targets); `build/release.rpt` lists each step |
 | `make handoff` | The hand-off views of both levels into `build/handoff/` from the results of `make signoff` (`doc/integration.rst`, Views) |
 | `make flat-timing`, `make ir-sum`, `make targets` | Flat timing of both levels, the IR sum of both levels, and the targets that `signoff` does not measure, from the sign-off runs' outputs |
 | `python3 -m pytest tests` | The reference model and its HalfSipHash vectors |
