@@ -1,11 +1,11 @@
 include = "signoff/cee_part.limits.toml"
 design = "designs/cee_part.json"
 
-# The flow's variant to judge: eco, the ECO round on the routed partition and
-# the variant of record, or the base route (-D variant=base). Both start from
-# the same synthesis.
+# The flow's variant to judge: base, the variant of record, or eco for the
+# ECO round on the routed partition (-D variant=eco). Both start from the same
+# synthesis.
 [vars]
-variant = "eco"
+variant = "base"
 
 [files]
 synth = "build/cee_part/results/asap7/cee_part/base/1_2_yosys.v"

@@ -6,7 +6,7 @@ PART_RESULTS  := $(PART_BUILD)/results/asap7/cee_part/base
 PART_ECO      := $(PART_BUILD)/results/asap7/cee_part/eco
 # The variant of record, which the sign-off, the hand-off and the top's ECO
 # round take: base, or eco, the ECO round on the base route.
-PART_FINAL_VARIANT ?= eco
+PART_FINAL_VARIANT ?= base
 PART_FINAL    := $(PART_BUILD)/results/asap7/cee_part/$(PART_FINAL_VARIANT)
 PART_LOGS     := $(PART_BUILD)/logs/asap7/cee_part/base
 PART_REPORTS  := $(PART_BUILD)/reports/asap7/cee_part/base
