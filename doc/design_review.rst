@@ -154,6 +154,21 @@ Runs after 53a31e3 (only the partition's at 08fc4fb is recorded):
   clock slew 115.2 ps at one egress FIFO clock pin, port skew 52.5 ps at one
   egress FIFO register, 15 slew pins at SS; side B hold is met
   (runs/cee_top_port_register.rst).
+* C-7. The top's ECO, a threshold round that swaps 80 cells between LVT and
+  SLVT on that top and keeps every wire (make top-eco), recorded: slack
+  passes in both modes at every corner and port skew passes (34.3 ps at SS,
+  40.0 ps at FF); 6 slew pins at SS and the one clock pin at 115.2 ps stay,
+  since they need new wires, and the wire round that buffers them and moves
+  the register to a leaf stopped in detailed routing (runs/cee_top_eco.rst).
+* C-2 and C-3. The partition's ECO round now times the nets it changes on
+  their global routes and routes the block again in a session of its own;
+  before detailed routing it reads -0.6 ps of setup and -1.1 ps of hold on
+  new global routes of every net, with the shared write data net buffered
+  twice. Routed and signed off unrecorded, it misses setup by 40.1 ps at SS
+  on 23 endpoints (110.5 ps on 253 before), hold by 2.4 ps at FF, keeps 30
+  slew pins and one router marker at bank 3's pins, and passes clocks (port
+  skew 38.4 ps), DRC, LVS and IR; the base stays the variant of record
+  (runs/cee_part_eco.rst).
 
 Before the RTL of C-1 and C-2 was written, one reader with only the
 requirements and the changed sections of the specification (Pipeline,

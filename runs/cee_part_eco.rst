@@ -399,5 +399,41 @@ and on the new global routes of every net::
   eco: global routes, BC setup wns 200.9 tns 0.0, hold wns -1.1 tns -1.1
   eco: slew violations 6
 
-Detailed routing, twelve threads: 20,104 markers after the first pass,
-5,553 after the second and 5,001 after the third.
+Detailed routing on twelve threads took 3 h 16 min for its 30 passes:
+20,104, 5,553, 5,001, 1,217, 633, 453, 323, 219, 196, 189, 96, 63, 39 and
+14 markers, 3 from pass 17, 2 from pass 20 and 1 from pass 22 to the end.
+The last marker is an M4 spacing of net ``_08056_`` to bitmap bank 3 at
+(80.34, 26.78) um, on the SRAM's west edge, where its pins are. The final
+report and GDS ran on the result (variant ``eco``).
+
+``signoff run signoff/cee_part.toml -D variant=eco -j 4`` (not recorded):
+
+============== ======================================================================
+Check          Result
+============== ======================================================================
+slack          open: setup -40.1 ps at SS on 23 of 14,228 endpoints (-110.5 ps on
+               253 at the base), the worst from ``u_compare.q[110]`` through
+               a chain of wire buffers into bank 0's ``wd_in[56]``, then
+               ``u_output``; hold -2.4 ps at FF on 3 of the scanner's shift
+               paths (``u_scan.u_next``)
+electrical     open: 30 pins over the slew limit at SS, 7 at TT, the worst
+               0.473 ns at ``_28170_/A1`` (0.867 ns at the base); one pin
+               over its capacitance limit (``_36375_/Y``, 23.8 fF against
+               23.0)
+routing        fail: the one M4 spacing marker to bank 3 at (80.37, 26.80) um
+clocks         pass: port skew 38.4 ps, clock slew 58.5 ps at TT
+lvs, drc, ir   pass (IR 0.48% on VDD, 0.70% on VSS)
+record         fail: its figures differ from the base's recorded ones
+Verdict        SIGNOFF FAIL, 25 passed; failed routing and record; open slack
+               and electrical
+============== ======================================================================
+
+The shared net that bound the base is repaired: with its two repeaters,
+bank 1's bit 50 is no longer among the five worst paths of the report, and
+the worst slew fell from 0.867 to 0.473 ns. What is left is the same kind of path on
+other bits, from the compare stage's register through the wheel's write data
+and a chain of wire buffers to a bank's write data pin, and the reply
+register ``u_output``. The round's global routes read 6 slew pins where the
+routed block has 30. The base stays the variant of record, and the cause,
+synthesis sharing the wheel's write data with the banks, is for the RTL or
+synthesis to remove.

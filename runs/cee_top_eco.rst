@@ -108,3 +108,37 @@ sign-off then reads:
   same entry 3 register the latest.
 * the 6 slew pins and the clock pin at 115.2 ps stay, since they need new
   wires.
+
+Recorded round
+--------------
+
+``make top-eco TOP_CORES=4`` at 2f473ad runs the threshold round alone on
+the base route, with the partition's base views and GDS (the partition's
+variant of record). Its timer gives the same 80 swaps and figures as the
+scratch run. ``signoff run signoff/cee_top.toml -j 12 --record``: SIGNOFF
+OPEN, 26 passed.
+
+============== ======================================================================
+Check          Result
+============== ======================================================================
+slack          pass in both modes: setup +6.4 ps at SS (``tx_ready`` into the
+               transmit port register), +143.1 ps at TT, +172.6 ps at FF; hold
+               +0.02 ps at FF, +7.7 ps at TT, +20.0 ps at SS
+clocks         open: port skew passes (34.3, 37.4 and 40.0 ps at SS, TT and FF,
+               0 of 752 over); clock slew 115.2 ps at TT at
+               ``g_entry[5].word[160]``
+electrical     open: 6 pins over the slew limit at SS, none at TT and FF
+ir             pass: 1.36% on VDD, 1.07% on VSS
+drc, lvs       pass (189 of 945 windows drawn)
+power          168.9 mW at TT on the workload run
+levels         open: the partition's recorded run says OPEN
+Verdict        SIGNOFF OPEN, 26 passed; open clocks, electrical, levels
+============== ======================================================================
+
+On these runs ``make ir-sum`` passes (1.84% on VDD, 1.78% on VSS) and
+``make flat-timing`` fails only on the partition's write data paths
+(-106.6 ps at SS in func, 884 endpoints), with hold +5.3 ps at SS and met at
+FF, so the egress FIFO's shift hold misses are gone in flat timing too.
+``make targets`` fails 4 rows: those two flat timing rows and the
+partition's routed utilization with its floorplan row. The top's SLVT share
+is 6.8%.

@@ -56,29 +56,35 @@ at 08fc4fb. Since then:
   41.0 ps), DRC and IR drop among them. Open: setup -110.5 ps at SS on 253
   endpoints, most on one write data net that synthesis shares between the
   timer wheel and two bitmap banks, and 29 slew pins on that net and others.
-- The partition's ECO round (`make part-eco`) ran on it and is not the
-  variant of record: its routed result misses setup by 136.0 ps on the same
-  net, which the round timed on a placement estimate after resizing its
-  buffer, and keeps one router marker at bank 2's corner.
-- `cee_top` was rebuilt from synthesis on that partition's final views and
-  routed clean: SIGNOFF OPEN, recorded. 25 checks pass, DRC, LVS, IR drop
-  (1.36%) and power among them; the side B hold miss is gone. Open: setup
-  -19.6 ps at SS on 10 endpoints into the egress FIFO's entry enables, hold
-  -0.35 ps at FF on two egress FIFO shift paths, 15 slew pins, port skew
-  52.5 ps at one egress FIFO register, 115 ps of clock slew at one egress FIFO
-  clock pin, and the partition's verdict (levels).
-- The IR sum passes (1.84% VDD, 1.78% VSS). Flat timing fails on the
-  partition's write data paths (-106.6 ps at SS) and on the top's 0.3 ps of
-  hold at FF; side B hold is met (+5.3 ps at SS). `make targets` fails on
-  those and on the partition's routed utilization (59.5%).
+- The partition's ECO round (`make part-eco`) now times the nets it changes
+  on their global routes, buffers the shared net twice and routes the block
+  again in a session of its own. Before detailed routing it read -0.6 ps of
+  setup on new global routes of every net. Routed (30 passes, 3 h 16 min on
+  twelve threads) and signed off unrecorded: SIGNOFF FAIL on one M4 spacing
+  marker at bank 3's pins; setup -40.1 ps at SS on 23 endpoints (from
+  -110.5 ps on 253), hold -2.4 ps at FF, 30 slew pins; clocks, DRC, LVS and
+  IR pass. The base stays the variant of record (`runs/cee_part_eco.rst`).
+- `cee_top` was rebuilt from synthesis at 80f24bc on that partition's final
+  views and routed clean. Its ECO (`make top-eco`) swaps 80 cells between
+  their LVT and SLVT twins and keeps every wire: SIGNOFF OPEN, recorded.
+  Slack passes in both modes at every corner (setup +6.4 ps, hold +0.02 ps),
+  and so does port skew (40.0 ps at FF, the widest corner). Open: 6 slew pins at SS at the end of long
+  `scan_in` wires and one transmit port net, 115 ps of clock slew at one
+  egress FIFO register that the tree left on a branch net, and the
+  partition's verdict (levels). A wire round for those stopped in detailed
+  routing (`runs/cee_top_eco.rst`).
+- The IR sum passes (1.84% VDD, 1.78% VSS). Flat timing fails only on the
+  partition's write data paths (-106.6 ps at SS in func, 884 endpoints);
+  hold is met at SS (+5.3 ps) and FF. `make targets` fails 4 rows: those
+  and the partition's routed utilization (59.5%).
 
 ## Targets and results
 
 Figures come from `signoff run signoff/NAME.toml --record` on the finished
 levels (the partition's routed layout of 52fb285, recorded at 08fc4fb, and
-the top rebuilt at 80f24bc on that partition's final views), and from `make
-flat-timing`, `make ir-sum` and `make targets` on those runs' outputs, unless
-a row names another run.
+the top's ECO at 2f473ad on the top rebuilt at 80f24bc on that partition's
+final views), and from `make flat-timing`, `make ir-sum` and `make targets`
+on those runs' outputs, unless a row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -98,18 +104,18 @@ a row names another run.
 | Static IR drop, partition | at most 0.8% | 0.478% VDD, 0.710% VSS | partition sign-off on the layout of 08fc4fb |
 | Clock skew at the partition ports | at most 42 ps | 41.0 ps at SS, 32.1 ps at TT, 33.0 ps at FF; 0 of 555 port registers over | same run |
 | Slew, partition | at most 320 ps | 29 pins over at SS, worst 0.867 ns; clock slew 56.1 ps at TT | same run |
-| Top sign-off | SIGNOFF PASS | OPEN: 25 checks pass; slack, clocks, electrical and levels (the partition's verdict) open | the top's sign-off on its rebuild at 80f24bc |
-| Clock, top, routed | 840 ps at SS and FF, setup and hold | setup -19.6 ps at SS (10 endpoints, into egress FIFO entry enables); hold -0.35 ps at FF (2 endpoints) | same run |
+| Top sign-off | SIGNOFF PASS | OPEN: 26 checks pass; clocks (one pin's clock slew), electrical and levels (the partition's verdict) open | `signoff run signoff/cee_top.toml --record` on the top's ECO (`make top-eco` at 2f473ad on the rebuild of 80f24bc) |
+| Clock, top, routed | 840 ps at SS and FF, setup and hold | setup +6.4 ps at SS, +143.1 ps at TT, +172.6 ps at FF; hold +0.02 ps at FF, +20.0 ps at SS (-19.6 ps and -0.35 ps before the ECO) | same run |
 | Top detailed routing | no violations | 0 after 33 passes, 3 h 15 min on seven threads | `make top-finish` at 80f24bc, `runs/cee_top_port_register.rst` |
-| Top DRC and LVS | clean | DRC passes (189 of 945 windows drawn); LVS passes, partitions traced to their pins | the top's sign-off on its rebuild at 80f24bc |
-| Static IR drop, top and sum | at most 1.7% at the top, 2.5% in all | top 1.36% VDD, 1.07% VSS; sum 1.84% VDD, 1.78% VSS | the top's sign-off on its rebuild at 80f24bc; `make ir-sum` |
+| Top DRC and LVS | clean | DRC passes (189 of 945 windows drawn); LVS passes, partitions traced to their pins | the top's sign-off on its ECO |
+| Static IR drop, top and sum | at most 1.7% at the top, 2.5% in all | top 1.36% VDD, 1.07% VSS; sum 1.84% VDD, 1.78% VSS | the top's sign-off on its ECO; `make ir-sum` |
 | Power | reported | top 168.9 mW, partition 35.2 mW, at TT on the workload run | both recorded sign-offs |
-| Flat timing, both levels | no negative slack at SS and FF in both modes | func SS setup -106.6 ps (898 endpoints, inside the partitions); hold +5.3 ps at SS and -0.3 ps at FF (2 endpoints) | `make flat-timing` |
-| Slew and clock slew, top | at most 320 ps; 60 ps at TT | 15 pins over at SS, worst 0.346 ns; clock slew 115.2 ps at 1 pin | the top's sign-off on its rebuild at 80f24bc |
-| Port skew, top | at most 42 ps | 52.5 ps at SS, 1 of 752 port registers over | same run |
+| Flat timing, both levels | no negative slack at SS and FF in both modes | func SS setup -106.6 ps (884 endpoints, inside the partitions); hold +5.3 ps at SS, met at FF; shift passes | `make flat-timing` |
+| Slew and clock slew, top | at most 320 ps; 60 ps at TT | 6 pins over at SS (15 before the ECO), worst 0.346 ns; clock slew 115.2 ps at 1 pin | the top's sign-off on its ECO |
+| Port skew, top | at most 42 ps | 34.3 ps at SS, 37.4 ps at TT, 40.0 ps at FF, 0 of 752 port registers over (52.5 ps at SS before the ECO) | same run |
 | Plain channels | at most 12 um | 11.976 um, no cells | `make targets` |
 | Keep-out | 20 x 20 um with a 2 um halo, no cells, no M1 to M4 | no cells and no M1 to M4 shapes on the finished top | same run |
-| SLVT share | at most 32% of cells | 10.7% in the partition, 4.6% in the top | same run |
+| SLVT share | at most 32% of cells | 10.5% in the partition, 6.8% in the top | `make targets` |
 | Scan chains | at most 500 flops | partition 20 chains of 333 to 337 (6,736 flops); top 28 chains, longest 402, every flop on a chain; all 108 chains of both levels flushed through the final netlists (502 cycles) | `scan_chains.rpt` of `make part-place` at d221273; `make targets` at 53a31e3; `make top-scan-flush SCAN_STAGE=6_final` at 961599a |
 | Four-state reset | no control output unknown after reset | known from cycle 1 at the top ports and cycle 4 at the partition ports | `make xstate` |
 | Cells | about 25,000 a partition, 15,000 top | partition synthesis 28,312 at depth 4; top 26,155 in synthesis | sign-off figure `synth_cells` |
@@ -150,22 +156,23 @@ integration notes in `doc/integration.rst`. Run records are in `runs/`.
 
 ## Open work
 
-- The partition's setup and slew: the shared write data net into banks 1
-  and 3 (-110.5 ps at SS), then the hash lane's stage 7 into stage 8
-  (-60.1 ps) and bank 1's read data into `u_output` (-58.9 ps). The ECO round
-  fixes the last two and the scanner's count before routing, but must time
-  the nets it changes on global routes, not on placement estimates, before
-  its result can replace the base; its route also left one M2 spacing marker
-  at bank 2's north-east corner.
-- Each partition route takes three to four hours, and the ECO round routes
-  the whole block again, because kept wires end on pin bars away from the
-  access points that the router computes afresh (DRT-1231).
-- The top's misses are all at the egress FIFO: setup into the entry
-  enables from `u_crossbar.owner_stage`, two shift hold paths, one register
-  over the port skew and one clock pin over the clock slew limit, and 15 slew
-  pins. The scripted ECO (`make top-eco`) has not run on this top.
-- Once the partition changes, its views change and the top has to be built
-  again on them.
+- The partition's setup and slew. The base misses by 110.5 ps at SS on the
+  shared write data net into banks 1 and 3. The ECO round of this flow
+  buffers that net, and its routed result, signed off unrecorded, misses by
+  40.1 ps on another write data bit into bank 0 and on `u_output`, keeps 30
+  slew pins at SS and one router marker at bank 3's west edge, and misses
+  hold by 2.4 ps at FF (`runs/cee_part_eco.rst`). The cause is the same
+  synthesis sharing of write data between the timer wheel and the banks.
+- Each partition route takes over three hours, and the ECO round routes the
+  whole block again, because kept wires end on pin bars away from the
+  access points that the router computes afresh (DRT-1231). The top's wire
+  round met the same error.
+- The top's own misses need new wires: 6 slew pins at the end of long
+  `scan_in` wires and one transmit port net, and one egress FIFO register's
+  clock pin at 115 ps of slew on a branch net of the tree. The wire round
+  (`TOP_ECO_WIRES=1`) buffers and moves them but did not finish routing.
+- Once the partition changes, its views change and the top's ECO and
+  sign-off have to run again on them.
 - The receive port registers sit behind the classifier's port gate about
   35 ps after the mean of the top's registers; three attempts at the gated
   branches were withdrawn (`runs/cee_top_rebuild.rst`).
