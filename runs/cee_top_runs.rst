@@ -3,8 +3,8 @@ Top runs
 
 One row per top run that decided something. Setup times are at the slow
 corner (WC), with an ideal clock up to placement and the built tree after
-it, all with estimated parasitics; the record of each run gives its command
-and cause.
+it, all with estimated parasitics, and the ECO rows on the sign-off's
+extraction; the record of each run gives its command and cause.
 
 ============================ ========= ======== ====== ========= ========== ===== ============ ==============================
 Run                          Stage     WNS ps   TNS ps Hold ps   Overflow   DRC   Cell area    Record
@@ -31,4 +31,6 @@ Placement, rebuilt partition placement +1.8     0      --        --         --  
 Clock tree, rebuilt          cts       +5.0     0      +5.5      --         --    --           cee_top_rebuild.rst
 Global route, rebuilt        grt       +1.2     0      +4.5      0          --    --           cee_top_rebuild.rst
 Detailed route, rebuilt      route     --       --     --        --         0     6,535        cee_top_rebuild.rst
+ECO, wire round              route     stopped  --     --        --         --    --           cee_top_eco.rst
+ECO, threshold round         routed    -0.6     -0.9   +12.1     --         0     6,427        cee_top_eco.rst
 ============================ ========= ======== ====== ========= ========== ===== ============ ==============================
