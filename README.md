@@ -14,6 +14,8 @@ The picture is the finished top: the partitions' cells in grey and their
 SRAMs in orange, drawn in their four orientations, the spine's cells in dark
 grey, the partitions' outlines in green and the keep-out in red
 (`make top-picture TOP_PICTURE_STAGE=6_final` on the top rebuilt at 80f24bc).
+The top's ECO of record only swaps threshold twins, so its layout is the
+same.
 
 **Release 1.0 (tag `v1.0`) is not signed off.** Both levels are routed and
 finished, and each has a whole sign-off run at 53a31e3, but neither says
@@ -45,8 +47,9 @@ counts them in the next cycle, and the top's transmit port register stands in
 a module kept through synthesis. The flows changed with them: a port clock
 step after the partition's tree, corner boxes at the SRAM channels, slew
 repair with margin at the partition's global routing, 10 um port strips at
-the top, and a scripted ECO round for the partition (`runs/cee_part_closure.rst`,
-`runs/cee_part_eco.rst`, `runs/cee_top_port_register.rst`). A form that
+the top, and scripted ECO rounds for both levels (`runs/cee_part_closure.rst`,
+`runs/cee_part_eco.rst`, `runs/cee_top_port_register.rst`,
+`runs/cee_top_eco.rst`). A form that
 counted the timeouts by fours needed 14 um channels, and its detailed routing
 could not end within a session, so the partition went back to the form above
 at 08fc4fb. Since then:
