@@ -437,3 +437,7 @@ register ``u_output``. The round's global routes read 6 slew pins where the
 routed block has 30. The base stays the variant of record, and the cause,
 synthesis sharing the wheel's write data with the banks, is for the RTL or
 synthesis to remove.
+
+``make part-eco-views`` on the result: the ECO's abstract LEF equals the
+base's (the rule's diff), and its slow view publishes 225.9 ps of insertion
+delay against the base view's 223.9 ps.
