@@ -12,7 +12,7 @@ release_step = { echo "== $(1)"; if $(2); then echo "PASS $(1)" >> $(SIGNOFF_REP
 
 .PHONY: signoff levels-built
 levels-built:
-	$(MAKE) part part-abstract part-eco-views
+	$(MAKE) part part-abstract part-final-views
 	$(MAKE) top-ir-sources
 	$(MAKE) top top-eco
 

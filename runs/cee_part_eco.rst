@@ -441,3 +441,66 @@ synthesis to remove.
 ``make part-eco-views`` on the result: the ECO's abstract LEF equals the
 base's (the rule's diff), and its slow view publishes 225.9 ps of insertion
 delay against the base view's 223.9 ps.
+
+Threshold round
+---------------
+
+Each round above ends with a detailed route of the whole block, and that
+route moves the nets that the round repaired: -0.6 ps on the ECO's global
+routes became -40.1 ps on its extraction. A round that keeps every wire
+cannot drift like that. ``flow/cee_part/threshold.tcl`` (``make part-vt
+PART_VT_START=...``, variant ``START_vt``) only swaps cells between their
+LVT and SLVT twins, which the kit draws alike but for the threshold layers,
+on the sign-off's extraction of its starting variant at SS, FF and TT. The
+top's ECO does the same, and both now share ``flow/lib/threshold.tcl``; the
+top's round gives the same 80 swaps and figures with the shared procedures.
+
+* Setup: every LVT cell on a path under 5 ps becomes SLVT, the launching
+  register included, until no such path has one left; swaps that leave a
+  hold path under 6 ps go back.
+* The driver of each pin over its slew or capacitance limit becomes SLVT.
+* A register that misses hold gets the cells of its path back as LVT, then
+  its clock driver as SLVT, each kept only if it meets more of the path,
+  keeps the worst slack of every corner and keeps the port registers'
+  spread.
+
+=================== ============================ ============================
+Round's timer, WC   On the base route            On the ECO's route (ca6faca)
+=================== ============================ ============================
+Before              setup -110.5 ps, TNS -4.11 ns setup -40.1 ps, TNS -0.21 ns
+After setup swaps   -55.5 ps, TNS -0.48 ns       +5.9 ps
+Swaps               629 to SLVT                  118 to SLVT
+Hold, BC            +1.7 ps                      -2.4 ps (3 scanner shift paths)
+Slew pins           9 (30 before)                21 (36 before)
+=================== ============================ ============================
+
+On the base route the shared write data net still sets the worst path: its
+far pins see 0.87 ns of slew through 66.5 fF of wire, which a faster driver
+does not cure. On the ECO's route the swaps close setup. The scanner's
+hold misses are QN-to-SI shift paths between two leaves of one gated
+clock: nothing stands between the flops to swap, and an earlier capture
+leaf makes the next shift path out of that leaf miss instead, so the round
+kept them.
+
+``signoff run signoff/cee_part.toml -D variant=vt -j 4`` (not recorded) on
+the ECO's threshold round, under the variant's first name ``vt``; its
+results moved to ``eco_vt`` unchanged:
+
+============== ======================================================================
+Check          Result
+============== ======================================================================
+slack          open: setup met at every corner (+5.9 ps at SS, +141.9 ps at TT,
+               +200.1 ps at FF); hold -2.4 ps at FF on 3 of the scanner's shift paths
+electrical     open: 16 pins over the slew limit at SS (30 before), the worst 0.468 ns
+               at ``_28170_/A1``; ``_36375_/Y`` 23.8 fF against 23.0 fF
+routing        fail: the ECO's M4 spacing marker at bank 3 (80.37, 26.80) um
+clocks, ir     pass
+lvs, drc       pass
+record         fail: its figures differ from the base's recorded ones
+Verdict        SIGNOFF FAIL, 25 passed; failed routing and record; open slack
+               and electrical
+============== ======================================================================
+
+The sign-off reads the same setup slack as the round's timer. What keeps
+this variant from the record is the router's marker and, behind it, the
+hold and slew pins that need cells and wires.

@@ -1,9 +1,10 @@
 include = "signoff/cee_part.limits.toml"
 design = "designs/cee_part.json"
 
-# The flow's variant to judge: base, the variant of record, or eco for the
-# ECO round on the routed partition (-D variant=eco). Both start from the same
-# synthesis.
+# The flow's variant to judge: base, the variant of record; eco and eco2,
+# the first and second ECO rounds on the routed partition; or base_vt,
+# eco_vt and eco2_vt, the threshold round on one of them (-D
+# variant=eco2_vt). All start from the same synthesis.
 [vars]
 variant = "base"
 

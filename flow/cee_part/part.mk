@@ -89,40 +89,55 @@ $(PART_RESULTS)/6_final.gds: $(PART_RESULTS)/6_final.odb
 	$(part_orfs) do-gds
 
 # ECO
-# The sign-off's own parasitics of the base route, read by the ECO's
-# diagnosis and by its first timing: SS for the slow corner, FF for the fast,
-# both from one run.
+# The sign-off's own parasitics of a routed variant, read by the rounds that
+# start from it and by the ECO's diagnosis: SS for the slow corner, FF for
+# the fast and TT for the typical, all from one run.
 PART_ECO_SPEF_DIR ?= $(BUILD)/signoff/cee_part_base/parasitics
 PART_ECO_SPEF     := $(PART_ECO_SPEF_DIR)/SS.spef
 
-$(BUILD)/signoff/cee_part_base/parasitics/SS.spef: $(PART_RESULTS)/6_final.gds
-	signoff run signoff/cee_part.toml --only parasitics -D variant=base --out $(BUILD)/signoff/cee_part_base
+$(BUILD)/signoff/cee_part_%/parasitics/SS.spef: $(PART_BUILD)/results/asap7/cee_part/%/6_final.gds
+	signoff run signoff/cee_part.toml --only parasitics -D variant=$* --out $(BUILD)/signoff/cee_part_$*
 
 .PHONY: part-eco-diagnose
 part-eco-diagnose: $(PART_RESULTS)/6_final.odb $(F)/lib/eco_diagnose.tcl
 	$(call part_run,$(F)/lib/eco_diagnose.tcl,5_4_eco_diagnose,STAGE_ODB=6_final.odb STAGE_SDC=6_final.sdc \
 	  ECO_SPEF=$(PART_ECO_SPEF) REPORT=$(PART_REPORTS)/eco_diagnose.rpt)
 
-# One round of edits on the routed database, timed on the sign-off's
+# One round of edits on a routed database, timed on its sign-off's
 # parasitics and on global routes for the nets that it changes, then global
 # and detailed routing of every net in a session of its own. The flow's final
-# report and GDS then run on the result as the variant eco. The base route of
-# 52fb285 had 21 markers after 10 passes and 3 from the 20th on, so 30 passes
-# end the route.
-$(PART_ECO)/4_eco.odb: $(PART_RESULTS)/5_route.odb $(PART_ECO_SPEF) \
+# report and GDS then run on the result as the round's variant. The base
+# route of 52fb285 had 21 markers after 10 passes and 3 from the 20th on, so
+# 30 passes end the route. Arguments: variant, starting database, its
+# extraction, hold margin and slew margin.
+define part_eco_round
+$(PART_BUILD)/results/asap7/cee_part/$(1)/4_eco.odb: $(PART_BUILD)/results/asap7/cee_part/$(2).odb $(3)/SS.spef \
     $(S)/finishing.mk $(F)/lib/eco.tcl $(F)/lib/port_buffers.tcl $(F)/lib/port_clock.tcl
-	$(call part_run,$(F)/lib/eco.tcl,5_4_eco,ECO_RESULTS=$(PART_ECO) ECO_SPEF_DIR=$(PART_ECO_SPEF_DIR) \
-	  ECO_SETUP_MARGIN=10 ECO_SIZING_MARGIN=25 ECO_HOLD_MARGIN=6)
+	$$(call part_run,$(F)/lib/eco.tcl,5_4_$(1),ECO_START=../$(2) ECO_RESULTS=$$(@D) ECO_SPEF_DIR=$(3) \
+	  ECO_SETUP_MARGIN=10 ECO_SIZING_MARGIN=25 ECO_HOLD_MARGIN=$(4) ECO_SLEW_MARGIN=$(5))
 
-$(PART_ECO)/6_1_fill.odb: $(PART_ECO)/4_eco.odb $(S)/routing.mk $(F)/lib/eco_route.tcl $(F)/cee_part/route.tcl
-	$(call part_run,$(F)/lib/eco_route.tcl,5_5_eco_route,ECO_RESULTS=$(PART_ECO) ECO_ROUTE_END_ITERATION=30)
+$(PART_BUILD)/results/asap7/cee_part/$(1)/6_1_fill.odb: $(PART_BUILD)/results/asap7/cee_part/$(1)/4_eco.odb \
+    $(S)/routing.mk $(F)/lib/eco_route.tcl $(F)/cee_part/route.tcl
+	$$(call part_run,$(F)/lib/eco_route.tcl,5_5_$(1)_route,ECO_RESULTS=$$(@D) ECO_VARIANT=$(1) ECO_ROUTE_END_ITERATION=30)
 
-$(PART_ECO)/6_final.odb: $(PART_ECO)/6_1_fill.odb
-	cp $(PART_ECO)/6_1_fill.sdc $(PART_ECO)/6_final.sdc
-	$(part_orfs) FLOW_VARIANT=eco do-6_report
+$(PART_BUILD)/results/asap7/cee_part/$(1)/6_final.odb: $(PART_BUILD)/results/asap7/cee_part/$(1)/6_1_fill.odb
+	cp $$(@D)/6_1_fill.sdc $$(@D)/6_final.sdc
+	$$(part_orfs) FLOW_VARIANT=$(1) do-6_report
 
-$(PART_ECO)/6_final.gds: $(PART_ECO)/6_final.odb
-	$(part_orfs) FLOW_VARIANT=eco do-gds
+$(PART_BUILD)/results/asap7/cee_part/$(1)/6_final.gds: $(PART_BUILD)/results/asap7/cee_part/$(1)/6_final.odb
+	$$(part_orfs) FLOW_VARIANT=$(1) do-gds
+endef
+
+# The first round, on the base route.
+$(eval $(call part_eco_round,eco,base/5_route,$(PART_ECO_SPEF_DIR),6,10))
+
+# A second round, on the first round's route, for its hold misses at FF and
+# the slew pins that its global routes had not shown (runs/cee_part_eco.rst),
+# with more margin for both.
+PART_ECO2 := $(PART_BUILD)/results/asap7/cee_part/eco2
+.PHONY: part-eco2
+part-eco2: $(PART_ECO2)/6_final.gds
+$(eval $(call part_eco_round,eco2,eco/6_1_fill,$(BUILD)/signoff/cee_part_eco/parasitics,10,25))
 
 # The top is routed on the partition's abstract, so the ECO must leave its
 # pins, outline and blockages exactly as they are.
@@ -130,9 +145,6 @@ $(PART_ECO)/6_final.gds: $(PART_ECO)/6_final.odb
 part-eco-lef: $(PART_ECO)/cee_part.lef
 	diff $(PART_ABSTRACT)/cee_part.lef $(PART_ECO)/cee_part.lef
 	@echo "eco: abstract LEF unchanged"
-
-$(PART_ECO)/cee_part.lef: $(PART_ECO)/6_final.odb $(F)/lib/abstract.tcl
-	$(call part_run,$(F)/lib/abstract.tcl,5_4_eco_abstract,ABSTRACT_ODB=$(PART_ECO)/6_final.odb ABSTRACT_LEF=$@)
 
 # The same comparison must reject a LEF with one pin moved by one track.
 part-eco-lef-fails: $(PART_ECO)/cee_part.lef
@@ -142,25 +154,58 @@ part-eco-lef-fails: $(PART_ECO)/cee_part.lef
 	! diff -q $(PART_ABSTRACT)/cee_part.lef $(PART_CHECKS)/moved_pin.lef
 	@echo "eco: a moved pin is caught"
 
-# VIEWS OF THE ECO
-# The top is built on the base route's views. The ECO keeps their LEF and
-# changes their timing, so the top's ECO round and sign-off read the Liberty
-# views written from the ECO's database.
-PART_ECO_VIEWS   := $(PART_BUILD)/abstract_eco
-PART_FINAL_VIEWS := $(if $(filter eco,$(PART_FINAL_VARIANT)),$(PART_ECO_VIEWS),$(PART_ABSTRACT))
-.PHONY: part-eco-views
-part-eco-views: $(PART_ECO_VIEWS)/cee_part.lef $(PART_ECO_VIEWS)/cee_part_WC.lib $(PART_ECO_VIEWS)/cee_part_TC.lib \
-    $(PART_ECO_VIEWS)/cee_part_BC.lib
+# VIEWS OF A VARIANT
+# The top is built on the base route's views. A later variant keeps their LEF
+# and changes their timing, so the top's ECO round and sign-off read the
+# Liberty views written from the variant's database, once its abstract LEF
+# equals the base's.
+define part_views
+$(PART_BUILD)/results/asap7/cee_part/$(1)/cee_part.lef: $(PART_BUILD)/results/asap7/cee_part/$(1)/6_final.odb \
+    $(F)/lib/abstract.tcl
+	$$(call part_run,$(F)/lib/abstract.tcl,5_4_$(1)_abstract,ABSTRACT_ODB=$$< ABSTRACT_LEF=$$@)
 
-$(PART_ECO_VIEWS)/cee_part.lef: $(PART_ECO)/cee_part.lef $(PART_ABSTRACT)/cee_part.lef
-	diff $(PART_ABSTRACT)/cee_part.lef $(PART_ECO)/cee_part.lef
-	mkdir -p $(PART_ECO_VIEWS)
-	cp $(PART_ECO)/cee_part.lef $@
+$(PART_BUILD)/abstract_$(1)/cee_part.lef: $(PART_BUILD)/results/asap7/cee_part/$(1)/cee_part.lef $(PART_ABSTRACT)/cee_part.lef
+	diff $(PART_ABSTRACT)/cee_part.lef $$<
+	mkdir -p $$(@D)
+	cp $$< $$@
 
-$(PART_ECO_VIEWS)/cee_part_%.lib: $(PART_ECO)/6_final.odb $(PART_SRC)/constraints/cee_part.func.sdc $(F)/lib/abstract.tcl
-	mkdir -p $(PART_ECO_VIEWS)
-	$(call part_run,$(F)/lib/abstract.tcl,abstract_eco_$*,ABSTRACT_ODB=$(PART_ECO)/6_final.odb ABSTRACT_LIB=$@ \
-	  ABSTRACT_CORNER=$* ABSTRACT_SDC=$(PART_SRC)/constraints/cee_part.func.sdc)
+$(PART_BUILD)/abstract_$(1)/cee_part_%.lib: $(PART_BUILD)/results/asap7/cee_part/$(1)/6_final.odb \
+    $(PART_SRC)/constraints/cee_part.func.sdc $(F)/lib/abstract.tcl
+	mkdir -p $$(@D)
+	$$(call part_run,$(F)/lib/abstract.tcl,abstract_$(1)_$$*,ABSTRACT_ODB=$$< ABSTRACT_LIB=$$@ \
+	  ABSTRACT_CORNER=$$* ABSTRACT_SDC=$(PART_SRC)/constraints/cee_part.func.sdc)
+endef
+$(foreach variant,eco eco2 base_vt eco_vt eco2_vt,$(eval $(call part_views,$(variant))))
+
+PART_FINAL_VIEWS := $(if $(filter base,$(PART_FINAL_VARIANT)),$(PART_ABSTRACT),$(PART_BUILD)/abstract_$(PART_FINAL_VARIANT))
+.PHONY: part-final-views
+part-final-views: $(foreach file,cee_part.lef cee_part_WC.lib cee_part_TC.lib cee_part_BC.lib,$(PART_FINAL_VIEWS)/$(file))
+
+# THRESHOLD ROUND
+# Swaps between the LVT and SLVT twins on a routed variant, every wire kept,
+# timed on the sign-off's extraction of that variant (threshold.tcl). The
+# result is the variant START_vt, whose report and GDS the flow's own steps
+# write.
+define part_vt_round
+$(PART_BUILD)/results/asap7/cee_part/$(1)_vt/6_1_fill.odb: $(PART_BUILD)/results/asap7/cee_part/$(1)/6_1_fill.odb \
+    $(BUILD)/signoff/cee_part_$(1)/parasitics/SS.spef $(F)/cee_part/threshold.tcl $(F)/lib/threshold.tcl \
+    $(F)/lib/port_clock.tcl
+	$$(call part_run,$(F)/cee_part/threshold.tcl,5_6_$(1)_vt,ECO_RESULTS=$$(@D) ECO_START=../$(1)/6_1_fill \
+	  ECO_SPEF_DIR=$(BUILD)/signoff/cee_part_$(1)/parasitics ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=6 ECO_PORT_SKEW=42 \
+	  ECO_CLOCK_MARGIN=4 CORNERS='WC BC TC')
+
+$(PART_BUILD)/results/asap7/cee_part/$(1)_vt/6_final.odb: $(PART_BUILD)/results/asap7/cee_part/$(1)_vt/6_1_fill.odb
+	cp $$(@D)/6_1_fill.sdc $$(@D)/6_final.sdc
+	$$(part_orfs) FLOW_VARIANT=$(1)_vt do-6_report
+
+$(PART_BUILD)/results/asap7/cee_part/$(1)_vt/6_final.gds: $(PART_BUILD)/results/asap7/cee_part/$(1)_vt/6_final.odb
+	$$(part_orfs) FLOW_VARIANT=$(1)_vt do-gds
+endef
+$(foreach start,base eco eco2,$(eval $(call part_vt_round,$(start))))
+
+PART_VT_START ?= eco2
+.PHONY: part-vt
+part-vt: $(PART_BUILD)/results/asap7/cee_part/$(PART_VT_START)_vt/6_final.gds
 
 # ABSTRACT
 # The views come from the database named here, relative to the flow's

@@ -2,9 +2,11 @@
 # One ECO round on the routed partition, timed on the sign-off's own
 # parasitics. Only new and resized cells are placed, and the outline, pins
 # and blockages of the abstract stay as they are. The result goes to the ECO
-# variant's results as 4_eco.odb, which eco_route.tcl routes.
+# variant's results as 4_eco.odb, which eco_route.tcl routes. The round
+# starts from the routed database ECO_START, the base route or an earlier
+# round's result, with that database's own sign-off extraction.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+load_design $::env(ECO_START).odb $::env(ECO_START).sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -15,6 +17,14 @@ set block [ord::get_db_block]
 # the net met, and the routed net missed by 136 ps. On its global route
 # the net loads its buffer with 60.5 fF and the path misses by 107.9 ps at WC,
 # against 66.5 fF and 110.5 ps on the extraction.
+# On the database of a routing session of its own (eco_route.tcl) the first
+# repair stopped with EST-0104 unless the fillers went and global_route ran
+# once before the estimate; on a routed database that took 3 s and reported
+# nothing.
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+remove_fillers
+global_route
 estimate_parasitics -global_routing
 foreach {corner extraction} {WC SS BC FF} {
   read_spef -corner $corner $::env(ECO_SPEF_DIR)/$extraction.spef
@@ -73,9 +83,6 @@ proc cell_state {inst} {
   list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
 }
 
-source $::env(FASTROUTE_TCL)
-source $::env(PRE_GLOBAL_ROUTE_TCL)
-remove_fillers
 set before_cells {}
 foreach inst [$block getInsts] {
   dict set before_cells [$inst getName] [cell_state $inst]
@@ -90,7 +97,7 @@ port_buffers_insert BUFx4_ASAP7_75t_L
 # buffer. Setup is repaired first by sizing and Vt swap, then by useful
 # skew, and only what is left by buffering. Hold is repaired last, since it
 # must hold after the setup repair.
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 report_slack "after repair_design"
 # Sizing repairs with more margin than the round's own, so that the paths
 # that the useful skew below takes time from have some to give.

@@ -7,7 +7,7 @@
 # result goes to the ECO variant's results as 6_1_fill.odb, from which the
 # flow's own final report and GDS steps run.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design ../eco/4_eco.odb ../eco/4_eco.sdc
+load_design ../$::env(ECO_VARIANT)/4_eco.odb ../$::env(ECO_VARIANT)/4_eco.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -34,7 +34,7 @@ append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 pin_access {*}$arguments
 set arguments [lsearch -all -inline -not -exact $::env(GLOBAL_ROUTE_ARGS) -allow_congestion]
-global_route {*}$arguments -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
+global_route {*}$arguments -congestion_report_file $::env(REPORTS_DIR)/5_4_$::env(ECO_VARIANT)_congestion.rpt
 
 estimate_parasitics -global_routing
 foreach corner {WC BC} {
@@ -54,9 +54,9 @@ append_env_var arguments OR_SEED -or_seed 1
 append_env_var arguments OR_K -or_k 1
 append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-detailed_route {*}$arguments -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+detailed_route {*}$arguments -output_drc $::env(REPORTS_DIR)/5_4_$::env(ECO_VARIANT)_drc.rpt \
   -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -drc_report_iter_step 5 -verbose 1
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_$::env(ECO_VARIANT)_antennas.log
 if {![design_is_routed]} {
   error "eco: unrouted nets"
 }
