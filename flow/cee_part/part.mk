@@ -5,8 +5,9 @@ override PART_RTL := $(abspath $(PART_RTL))
 PART_RESULTS  := $(PART_BUILD)/results/asap7/cee_part/base
 PART_ECO      := $(PART_BUILD)/results/asap7/cee_part/eco
 # The variant of record, which the sign-off, the hand-off and the top's ECO
-# round take: base, or eco, the ECO round on the base route.
-PART_FINAL_VARIANT ?= base
+# round take: base, the ECO rounds eco and eco2, or a threshold round on one
+# of them (base_vt, eco_vt, eco2_vt).
+PART_FINAL_VARIANT ?= base_vt
 PART_FINAL    := $(PART_BUILD)/results/asap7/cee_part/$(PART_FINAL_VARIANT)
 PART_LOGS     := $(PART_BUILD)/logs/asap7/cee_part/base
 PART_REPORTS  := $(PART_BUILD)/reports/asap7/cee_part/base
