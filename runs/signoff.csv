@@ -20,8 +20,8 @@ cee_part,excepted_endpoints,0
 cee_part,exceptions,2
 cee_part,hold_slack_ns,0.001699
 cee_part,period_ns,0.84
-cee_part,power_mw,35.1645
-cee_part,setup_slack_ns,-0.110531
+cee_part,power_mw,35.1849
+cee_part,setup_slack_ns,-0.055509
 cee_part,synth_cells,28312
 cee_part,timed_endpoints,29012
 cee_part,wire_length_um,334244
