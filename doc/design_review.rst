@@ -169,6 +169,12 @@ Runs after 53a31e3 (only the partition's at 08fc4fb is recorded):
   slew pins and one router marker at bank 3's pins, and passes clocks (port
   skew 38.4 ps), DRC, LVS and IR; the base stays the variant of record
   (runs/cee_part_eco.rst).
+* C-1 and C-3. A threshold round that swaps cells between LVT and SLVT and
+  keeps every wire (make part-vt) took the base route from -110.5 ps to
+  -55.5 ps at SS (21 endpoints) and from 29 to 9 slew pins, recorded as the
+  partition's variant of record base_vt; on the ECO's route it met setup
+  (+5.9 ps at SS, unrecorded) but kept the ECO's router marker and its hold
+  miss (runs/cee_part_eco.rst).
 
 Before the RTL of C-1 and C-2 was written, one reader with only the
 requirements and the changed sections of the specification (Pipeline,

@@ -504,3 +504,27 @@ Verdict        SIGNOFF FAIL, 25 passed; failed routing and record; open slack
 The sign-off reads the same setup slack as the round's timer. What keeps
 this variant from the record is the router's marker and, behind it, the
 hold and slew pins that need cells and wires.
+
+The threshold round on the base route, ``make part-vt PART_VT_START=base``
+(variant ``base_vt``), keeps the base's wires and so its routing, clocks and
+IR results, and it became the variant of record at 39267d9.
+``signoff run signoff/cee_part.toml -j 4 --record`` on it:
+
+============== ======================================================================
+Check          Result
+============== ======================================================================
+slack          open: setup -55.5 ps at SS on 21 of 14,228 endpoints (-110.5 ps on
+               253 at the base), the worst the hash lane's stage 7 into stage 8;
+               TT and FF pass; hold +1.7 ps at FF
+electrical     open: 9 pins over the slew limit at SS (29 at the base), 3 at TT and
+               2 at FF, the worst 0.832 ns at ``_26002_/B2`` on the shared write
+               data net
+clocks         pass: port skew 41.0 ps at SS, clock slew 56.1 ps at TT
+routing, lvs   pass
+drc, ir        pass (IR 0.48% on VDD, 0.71% on VSS)
+power          35.2 mW at TT on the workload run
+Verdict        SIGNOFF OPEN, 26 passed; open slack and electrical
+============== ======================================================================
+
+Its abstract LEF equals the base's (``make part-final-views``), so the top
+stays routed on the base's abstract and takes the variant's Liberty views.

@@ -142,3 +142,24 @@ FF, so the egress FIFO's shift hold misses are gone in flat timing too.
 ``make targets`` fails 4 rows: those two flat timing rows and the
 partition's routed utilization with its floorplan row. The top's SLVT share
 is 6.8%.
+
+On the partition's threshold round
+----------------------------------
+
+With the partition's variant of record now ``base_vt`` (its threshold round
+on the base route, ``runs/cee_part_eco.rst``), ``make top-eco`` at 39267d9
+ran the threshold round again on that variant's views; its procedures now
+come from ``flow/lib/threshold.tcl``, shared with the partition's round. It
+made the same 80 swaps and read the same figures as on the base views. The
+partition's swaps sit on its internal paths, so the views' port arcs that
+the top times hardly move. ``signoff run signoff/cee_top.toml -j 6
+--record`` at e2d8b48 gave the same verdict and figures as the run above
+(setup +6.4 ps at SS, hold +0.02 ps at FF, port skew 40.0 ps at FF, IR
+1.36% and 1.07%), with power 168.98 mW: SIGNOFF OPEN, 26 passed; open
+clocks, electrical and levels.
+
+On these two runs ``make flat-timing`` reads setup -55.5 ps at SS in func
+on 212 endpoints (-106.6 ps on 884 before), all inside the partitions, and
+hold +5.3 ps at SS; ``make ir-sum`` passes at 1.84% VDD and 1.79% VSS; and
+``make targets`` fails the same 4 rows, with the partition's SLVT share at
+12.4%.

@@ -33,4 +33,5 @@ Global route, rebuilt        grt       +1.2     0      +4.5      0          --  
 Detailed route, rebuilt      route     --       --     --        --         0     6,535        cee_top_rebuild.rst
 ECO, wire round              route     stopped  --     --        --         --    --           cee_top_eco.rst
 ECO, threshold round         routed    -0.6     -0.9   +12.1     --         0     6,427        cee_top_eco.rst
+ECO on base_vt views         routed    -0.6     -0.9   +12.1     --         0     6,427        cee_top_eco.rst
 ============================ ========= ======== ====== ========= ========== ===== ============ ==============================

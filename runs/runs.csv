@@ -89,3 +89,5 @@ cee_part,ECO round of 5ef7c00 on that layout,route (30 passes),,,,,1,,cee_part_e
 cee_part,ECO round of 5ef7c00 on that layout,eco sign-off,-136.0,-1262.0,0.4,,,,cee_part_eco.rst
 cee_top,rebuilt on the final partition views (80f24bc),grt,13.8,,6.0,0,,,cee_top_port_register.rst
 cee_top,rebuilt on the final partition views (80f24bc),route (33 passes),,,,,0,,cee_top_port_register.rst
+cee_part,threshold round on the base route (base_vt at 39267d9),sign-off,-55.5,-482.3,1.7,,0,5448.1,cee_part_eco.rst
+cee_part,threshold round on the ECO's route (eco_vt at 4bf0bbd),sign-off,5.9,0.0,-2.4,,1,5481.5,cee_part_eco.rst

@@ -46,7 +46,7 @@ cee_top,excepted_endpoints,0
 cee_top,exceptions,2
 cee_top,hold_slack_ns,1.9e-05
 cee_top,period_ns,0.84
-cee_top,power_mw,168.896
+cee_top,power_mw,168.978
 cee_top,reply_latency_spread,0
 cee_top,rx_mpps,595.238
 cee_top,setup_slack_ns,0.00644

@@ -54,40 +54,45 @@ counted the timeouts by fours needed 14 um channels, and its detailed routing
 could not end within a session, so the partition went back to the form above
 at 08fc4fb. Since then:
 
-- `cee_part` (the routed partition of 52fb285, whose RTL and flow HEAD has):
-  SIGNOFF OPEN, recorded. 26 checks pass, routing, lvs, clocks (port skew
-  41.0 ps), DRC and IR drop among them. Open: setup -110.5 ps at SS on 253
-  endpoints, most on one write data net that synthesis shares between the
-  timer wheel and two bitmap banks, and 29 slew pins on that net and others.
-- The partition's ECO round (`make part-eco`) now times the nets it changes
-  on their global routes, buffers the shared net twice and routes the block
-  again in a session of its own. Before detailed routing it read -0.6 ps of
-  setup on new global routes of every net. Routed (30 passes, 3 h 16 min on
-  twelve threads) and signed off unrecorded: SIGNOFF FAIL on one M4 spacing
-  marker at bank 3's pins; setup -40.1 ps at SS on 23 endpoints (from
-  -110.5 ps on 253), hold -2.4 ps at FF, 30 slew pins; clocks, DRC, LVS and
-  IR pass. The base stays the variant of record (`runs/cee_part_eco.rst`).
-- `cee_top` was rebuilt from synthesis at 80f24bc on that partition's final
+- `cee_part` (the routed partition of 52fb285, whose RTL and flow HEAD has,
+  with a threshold round that swaps 629 cells from LVT to SLVT and keeps
+  every wire, variant `base_vt`): SIGNOFF OPEN, recorded. 26 checks pass,
+  routing, lvs, clocks (port skew 41.0 ps), DRC and IR drop among them. Open:
+  setup -55.5 ps at SS on 21 endpoints (-110.5 ps on 253 before the round),
+  and 9 slew pins, the worst on one write data net that synthesis shares
+  between the timer wheel and two bitmap banks.
+- The partition's ECO round (`make part-eco`) times the nets it changes on
+  their global routes, buffers the shared net twice and routes the block
+  again in a session of its own (3 h 16 min on twelve threads). Signed off
+  unrecorded, it misses setup by 40.1 ps at SS; its threshold round
+  (`eco_vt`) meets setup at every corner (+5.9 ps at SS), but both keep one
+  M4 spacing marker at bank 3's pins (routing fails), hold -2.4 ps at FF on
+  three scanner shift paths and 16 slew pins. A second ECO round on that
+  route (`make part-eco2`, more hold and slew margin) was routing when these
+  figures were written (`runs/cee_part_eco.rst`).
+- `cee_top` was rebuilt from synthesis at 80f24bc on the partition's final
   views and routed clean. Its ECO (`make top-eco`) swaps 80 cells between
-  their LVT and SLVT twins and keeps every wire: SIGNOFF OPEN, recorded.
-  Slack passes in both modes at every corner (setup +6.4 ps, hold +0.02 ps),
-  and so does port skew (40.0 ps at FF, the widest corner). Open: 6 slew pins at SS at the end of long
-  `scan_in` wires and one transmit port net, 115 ps of clock slew at one
-  egress FIFO register that the tree left on a branch net, and the
-  partition's verdict (levels). A wire round for those stopped in detailed
-  routing (`runs/cee_top_eco.rst`).
-- The IR sum passes (1.84% VDD, 1.78% VSS). Flat timing fails only on the
-  partition's write data paths (-106.6 ps at SS in func, 884 endpoints);
-  hold is met at SS (+5.3 ps) and FF. `make targets` fails 4 rows: those
-  and the partition's routed utilization (59.5%).
+  their LVT and SLVT twins and keeps every wire; on the views of `base_vt`
+  it makes the same swaps: SIGNOFF OPEN, recorded at e2d8b48. Slack passes
+  in both modes at every corner (setup +6.4 ps, hold +0.02 ps), and so does
+  port skew (40.0 ps at FF, the widest corner). Open: 6 slew pins at SS at
+  the end of long `scan_in` wires and one transmit port net, 115 ps of clock
+  slew at one egress FIFO register that the tree left on a branch net, and
+  the partition's verdict (levels). A wire round for those stopped in
+  detailed routing (`runs/cee_top_eco.rst`).
+- The IR sum passes (1.84% VDD, 1.79% VSS). Flat timing fails only on the
+  partition's paths (-55.5 ps at SS in func, 212 endpoints); hold is met at
+  SS (+5.3 ps) and FF. `make targets` fails 4 rows: those and the
+  partition's routed utilization (59.5%).
 
 ## Targets and results
 
 Figures come from `signoff run signoff/NAME.toml --record` on the finished
-levels (the partition's routed layout of 52fb285, recorded at 08fc4fb, and
-the top's ECO at 2f473ad on the top rebuilt at 80f24bc on that partition's
-final views), and from `make flat-timing`, `make ir-sum` and `make targets`
-on those runs' outputs, unless a row names another run.
+levels (the partition's threshold round `base_vt` on the routed layout of
+52fb285, recorded at 39267d9, and the top's ECO, rebuilt at 39267d9 on the
+top of 80f24bc and that partition's views, recorded at e2d8b48), and from
+`make flat-timing`, `make ir-sum` and `make targets` on those runs' outputs,
+unless a row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -97,28 +102,28 @@ on those runs' outputs, unless a row names another run.
 | Send rate of one partition alone | 595.2 Mpps at queue depths 4 to 7 | 2,048 sends in 2,048 slots at each depth; at the top, `send_alone` 2,048 sends in 4,096 cycles at depths 4 to 7 | `tests/unit/part/part_check.py --scenario rate`; `tests/run_depth.sh` at bbc3e3d |
 | Coverage | 90% of lines and branches | top 99.9% of lines, 99.4% of branches; partition 99.8% and 98.9% | both recorded sign-offs |
 | Mutants | 85% of 30 and 70% of 20 caught | top 100% and 95% (one control mutant proved equivalent); partition 93.3% and 100%, survivors 12 and 30 (the pending rows' 12 and 29) proved equivalent in mode func | both recorded sign-offs; `make mutant-proofs` |
-| Partition sign-off | SIGNOFF PASS | OPEN: 26 checks pass; slack and electrical open | `signoff run signoff/cee_part.toml --record` on the layout of 08fc4fb (52fb285's routed partition) |
-| Clock, partition, routed | 840 ps at SS and FF, setup and hold | setup -110.5 ps at SS (253 endpoints), +46.6 ps at TT, +136.4 ps at FF; hold met, +1.7 ps at FF | same run |
+| Partition sign-off | SIGNOFF PASS | OPEN: 26 checks pass; slack and electrical open | `signoff run signoff/cee_part.toml --record` on `base_vt` at 39267d9 |
+| Clock, partition, routed | 840 ps at SS and FF, setup and hold | setup -55.5 ps at SS (21 endpoints; -110.5 ps on 253 before the threshold round), +78.7 ps at TT, +146.6 ps at FF; hold met, +1.7 ps at FF | same run |
 | Clock, partition, placed | within about 5% (-42 ps) at SS | +8.2 ps after the placement repair | `make part-place` at d221273, `runs/cee_part_grid_route.rst` |
 | Clock, partition, tree | 840 ps at SS | -0.8 ps setup, +4.8 ps hold (1,119 hold buffers) | same record |
 | Partition global routing | no overflow | 0 at 8% and 5% layer adjustments, setup -78.9 ps on 4 endpoints, hold met after 874 buffers | `make part-grt` at 4d9549b, `runs/cee_part_grid_route.rst` |
 | Partition detailed routing | no violations | 3 markers after 26 passes (3 h 20 min on twelve threads), spacings of one root clock net that sign-off's routing check passes | `make part-route` at 52fb285, `runs/cee_part_closure.rst` |
 | Partition utilization | 54% | 52.9% placed, 59.5% routed | `make part-check-floorplan` at 7e33319; `make targets` |
-| Static IR drop, partition | at most 0.8% | 0.478% VDD, 0.710% VSS | partition sign-off on the layout of 08fc4fb |
+| Static IR drop, partition | at most 0.8% | 0.480% VDD, 0.711% VSS | same run |
 | Clock skew at the partition ports | at most 42 ps | 41.0 ps at SS, 32.1 ps at TT, 33.0 ps at FF; 0 of 555 port registers over | same run |
-| Slew, partition | at most 320 ps | 29 pins over at SS, worst 0.867 ns; clock slew 56.1 ps at TT | same run |
-| Top sign-off | SIGNOFF PASS | OPEN: 26 checks pass; clocks (one pin's clock slew), electrical and levels (the partition's verdict) open | `signoff run signoff/cee_top.toml --record` on the top's ECO (`make top-eco` at 2f473ad on the rebuild of 80f24bc) |
+| Slew, partition | at most 320 ps | 9 pins over at SS (29 before the threshold round), worst 0.832 ns; clock slew 56.1 ps at TT | same run |
+| Top sign-off | SIGNOFF PASS | OPEN: 26 checks pass; clocks (one pin's clock slew), electrical and levels (the partition's verdict) open | `signoff run signoff/cee_top.toml --record` at e2d8b48 on the top's ECO (`make top-eco` at 39267d9 on the rebuild of 80f24bc) |
 | Clock, top, routed | 840 ps at SS and FF, setup and hold | setup +6.4 ps at SS, +143.1 ps at TT, +172.6 ps at FF; hold +0.02 ps at FF, +20.0 ps at SS (-19.6 ps and -0.35 ps before the ECO) | same run |
 | Top detailed routing | no violations | 0 after 33 passes, 3 h 15 min on seven threads | `make top-finish` at 80f24bc, `runs/cee_top_port_register.rst` |
 | Top DRC and LVS | clean | DRC passes (189 of 945 windows drawn); LVS passes, partitions traced to their pins | the top's sign-off on its ECO |
-| Static IR drop, top and sum | at most 1.7% at the top, 2.5% in all | top 1.36% VDD, 1.07% VSS; sum 1.84% VDD, 1.78% VSS | the top's sign-off on its ECO; `make ir-sum` |
-| Power | reported | top 168.9 mW, partition 35.2 mW, at TT on the workload run | both recorded sign-offs |
-| Flat timing, both levels | no negative slack at SS and FF in both modes | func SS setup -106.6 ps (884 endpoints, inside the partitions); hold +5.3 ps at SS, met at FF; shift passes | `make flat-timing` |
+| Static IR drop, top and sum | at most 1.7% at the top, 2.5% in all | top 1.36% VDD, 1.07% VSS; sum 1.84% VDD, 1.79% VSS | the top's sign-off on its ECO; `make ir-sum` |
+| Power | reported | top 169.0 mW, partition 35.2 mW, at TT on the workload run | both recorded sign-offs |
+| Flat timing, both levels | no negative slack at SS and FF in both modes | func SS setup -55.5 ps (212 endpoints, inside the partitions); hold +5.3 ps at SS, met at FF; shift passes | `make flat-timing` |
 | Slew and clock slew, top | at most 320 ps; 60 ps at TT | 6 pins over at SS (15 before the ECO), worst 0.346 ns; clock slew 115.2 ps at 1 pin | the top's sign-off on its ECO |
 | Port skew, top | at most 42 ps | 34.3 ps at SS, 37.4 ps at TT, 40.0 ps at FF, 0 of 752 port registers over (52.5 ps at SS before the ECO) | same run |
 | Plain channels | at most 12 um | 11.976 um, no cells | `make targets` |
 | Keep-out | 20 x 20 um with a 2 um halo, no cells, no M1 to M4 | no cells and no M1 to M4 shapes on the finished top | same run |
-| SLVT share | at most 32% of cells | 10.5% in the partition, 6.8% in the top | `make targets` |
+| SLVT share | at most 32% of cells | 12.4% in the partition, 6.8% in the top | `make targets` |
 | Scan chains | at most 500 flops | partition 20 chains of 333 to 337 (6,736 flops); top 28 chains, longest 402, every flop on a chain; all 108 chains of both levels flushed through the final netlists (502 cycles) | `scan_chains.rpt` of `make part-place` at d221273; `make targets` at 53a31e3; `make top-scan-flush SCAN_STAGE=6_final` at 961599a |
 | Four-state reset | no control output unknown after reset | known from cycle 1 at the top ports and cycle 4 at the partition ports | `make xstate` |
 | Cells | about 25,000 a partition, 15,000 top | partition synthesis 28,312 at depth 4; top 26,155 in synthesis | sign-off figure `synth_cells` |
@@ -134,7 +139,8 @@ Python 3 with pytest, and the ASAP7 kit of the flow.
 |---|---|
 | `make test` | The CI run: lock, model tests, unit tests, holding-queue depth runs, the four-state reset simulation, the bench with coverage and mutants on both levels, the partition through placement with the flow and floorplan checks and its scan flush, and the early sign-off of both levels |
 | `make part-place`, `make part` | The partition through placement, or to GDS and its abstract views |
-| `make part-eco`, `make part-eco-views` | The partition's ECO round on its routed database, timed on the base route's sign-off extraction and on global routes for the nets it changes, routed again in a session of its own, to GDS as the variant eco; the Liberty views written from it, with its LEF checked against the base's |
+| `make part-eco`, `make part-eco2` | The partition's ECO rounds on a routed database (the base route, then the first round's), timed on that route's sign-off extraction and on global routes for the nets they change, routed again in a session of their own, to GDS as the variants eco and eco2 |
+| `make part-vt PART_VT_START=...`, `make part-final-views` | The partition's threshold round on a routed variant (LVT and SLVT twins only, every wire kept), to GDS as the variant START_vt; the Liberty views of the variant of record, with its LEF checked against the base's |
 | `make top-eco` | The top's threshold round on its routed database (LVT and SLVT twins only, every wire kept), on the partition's final views, to GDS as the variant eco; `TOP_ECO_WIRES=1` puts the wire round first |
 | `make mutant-proofs`, `make mutant-proofs-fails` | Formal proofs that the partition's surviving mutants 12 and 29 change no output in mode func, and their failing twins (about 10 minutes, outside CI) |
 | `make top-place`, `make top` | The top through placement, or to GDS |
@@ -159,17 +165,18 @@ integration notes in `doc/integration.rst`. Run records are in `runs/`.
 
 ## Open work
 
-- The partition's setup and slew. The base misses by 110.5 ps at SS on the
-  shared write data net into banks 1 and 3. The ECO round of this flow
-  buffers that net, and its routed result, signed off unrecorded, misses by
-  40.1 ps on another write data bit into bank 0 and on `u_output`, keeps 30
-  slew pins at SS and one router marker at bank 3's west edge, and misses
-  hold by 2.4 ps at FF (`runs/cee_part_eco.rst`). The cause is the same
-  synthesis sharing of write data between the timer wheel and the banks.
-- Each partition route takes over three hours, and the ECO round routes the
-  whole block again, because kept wires end on pin bars away from the
-  access points that the router computes afresh (DRT-1231). The top's wire
-  round met the same error.
+- The partition's setup and slew. Its variant of record misses setup by
+  55.5 ps at SS on the hash lane and on the shared write data net into banks
+  1 and 3, whose far pins keep 0.83 ns of slew. The ECO round buffers that
+  net and, with its threshold round, meets setup, but its route keeps one
+  router marker at bank 3's west edge, hold misses by 2.4 ps at FF on three
+  scanner shift paths and 16 slew pins remain (`runs/cee_part_eco.rst`).
+  The cause is the synthesis sharing of write data between the timer wheel
+  and the banks.
+- Each partition route takes over three hours, and an ECO round that adds
+  cells routes the whole block again, because kept wires end on pin bars
+  away from the access points that the router computes afresh (DRT-1231).
+  The top's wire round met the same error.
 - The top's own misses need new wires: 6 slew pins at the end of long
   `scan_in` wires and one transmit port net, and one egress FIFO register's
   clock pin at 115 ps of slew on a branch net of the tree. The wire round
