@@ -111,8 +111,8 @@ Ports                                                  Kind   Setup budget  Hold
 ``scan_en``                                            input  held at 0     held at 0    scan enable of every flop
 ``scan_in``                                            input  378 ps (45%)  0 ps         port buffer, chain head
 ``scan_out``                                           output 378 ps (45%)  0 ps         port buffer, chain end
-``clk``                                                clock  --            --           272.8 ps insertion delay at
-                                                                                         SS, 180.9 ps at FF
+``clk``                                                clock  --            --           223.9 ps insertion delay at
+                                                                                         SS, 142.8 ps at FF
 ====================================================== ====== ============= ============ ===============================
 
 * Side A's hold budget of 0 ps holds because the edge station launches at
@@ -121,9 +121,10 @@ Ports                                                  Kind   Setup budget  Hold
 * Side B's 20 ps cover the return station's clock, which flat timing of the
   same top put up to 11.6 ps after a copy's mean arrival at SS (south-west
   copy).
-* The insertion delay is the view's ``min_clock_tree_path``, written from the
-  merged-grid partition's global routing (the views the top of this round was
-  built on). The top's tree holds the partitions' branch back until the top's
+* The insertion delay is the view's ``min_clock_tree_path`` (rise), written
+  from the partition's variant of record, the threshold round on its routed
+  base (``build/cee_part/abstract_base_vt``), whose clock tree is the base
+  route's. The top's tree holds the partitions' branch back until the top's
   registers meet the partitions' registers at SS.
 * In mode ``shift`` every port has 40% of the 10 ns period either way, and
   ``scan_en`` is held at 1.
@@ -166,12 +167,12 @@ Clock and reset
 * ``clk`` runs at 840 ps in ``func`` and 10 ns in ``shift``. The macro is
   timed with 25 ps of setup and 8 ps of hold uncertainty, so the chip's clock
   must fit within them at the ``clk`` pin.
-* The insertion delay from ``clk`` to the macro's registers is 308.1 to
-  446.7 ps at the slow corner on the routed partition with its sign-off
-  parasitics, 6,729 registers (``make targets`` on the partition of b2673d9).
-  In flat timing of the routed top, where the top's tree comes first, the
-  registers of both levels see the clock from 465.7 to 615.8 ps at the slow
-  corner and 260.2 to 390.3 ps at the fast one.
+* The insertion delay from ``clk`` to the macro's registers is 305.4 to
+  464.4 ps at the slow corner on the routed partition with its sign-off
+  parasitics, 6,768 registers (``make targets`` on the sign-offs recorded at 39267d9
+  and e2d8b48). In flat timing of the routed top, where the top's tree comes
+  first, the registers of both levels see the clock from 451.3 to 633.8 ps
+  at the slow corner and 255.8 to 383.6 ps at the fast one.
 * There is no other clock and no asynchronous input. Every input is sampled on
   the rising edge of ``clk``.
 * ``scan_en`` is held at 0 in ``func``, and at 1 through the whole of a shift.
