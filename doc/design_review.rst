@@ -174,7 +174,10 @@ Runs after 53a31e3 (only the partition's at 08fc4fb is recorded):
   -55.5 ps at SS (21 endpoints) and from 29 to 9 slew pins, recorded as the
   partition's variant of record base_vt; on the ECO's route it met setup
   (+5.9 ps at SS, unrecorded) but kept the ECO's router marker and its hold
-  miss (runs/cee_part_eco.rst).
+  miss. A second ECO round on that route with its threshold round passes
+  setup and hold at every corner (+7.1 ps at SS, +2.0 ps at FF, unrecorded),
+  but ends with one router marker at bank 2's east edge, 27 slew pins and
+  three clock pins 1.4 ps over the clock slew limit (runs/cee_part_eco.rst).
 
 Before the RTL of C-1 and C-2 was written, one reader with only the
 requirements and the changed sections of the specification (Pipeline,

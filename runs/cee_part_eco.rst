@@ -528,3 +528,73 @@ Verdict        SIGNOFF OPEN, 26 passed; open slack and electrical
 
 Its abstract LEF equals the base's (``make part-final-views``), so the top
 stays routed on the base's abstract and takes the variant's Liberty views.
+
+Second round, on the first round's route (eco2)
+-----------------------------------------------
+
+``make part-eco2 NUM_CORES=11`` runs the same round on the first round's
+routed result and its own extraction (``build/signoff/cee_part_eco``), with
+the hold margin at 10 ps and the slew and capacitance margins at 25%, for
+the hold and slew misses that the first round's global routes had not
+shown. The ECO round's make rules are now one template for both rounds.
+On that database the first repair stopped with EST-0104 (inconsistent
+parasitics state) until the fillers were removed and ``global_route`` ran
+once before the estimate, which took 3 s and reported nothing; the round now
+does so for both starts. The first round was not run again after that
+change.
+
+The round's timer (``5_4_eco2.log``): setup -40.1 ps at WC and hold -2.4 ps
+at BC on the extraction; +9.3 ps and +10.0 ps after repair_design (6 slew
+pins left), sizing and the hold repair, with no useful skew needed; then,
+in its routing session, -10.4 ps and +4.2 ps on fresh global routes of
+every net. Detailed routing (30 passes, 3 h 28 min on eleven threads beside
+the sign-offs above) went 20,073, 5,555, 4,824, 1,315, 658 ... 44, 4, 2 and
+1 marker from pass 18 to the end: an M2 spacing of ``net3571`` to bitmap
+bank 2 at (67.38, 84.74) um, a via on the SRAM's east edge, in the channel
+between banks 2 and 3. The whole make took 3 h 47 min.
+
+``make part-vt PART_VT_START=eco2`` then ran the threshold round on its
+extraction: -7.2 ps to +7.1 ps at WC with 34 swaps, hold +2.0 ps at BC.
+``signoff run signoff/cee_part.toml -D variant=eco2_vt -j 12`` (not
+recorded):
+
+============== ======================================================================
+Check          Result
+============== ======================================================================
+slack          pass in both modes at every corner: setup +7.1 ps at SS, +148.7 ps
+               at TT, +206.0 ps at FF; hold +2.0 ps at FF (the check fails only
+               because the pending row cee_part:slack has nothing under it)
+electrical     open: 27 pins over the slew limit at SS, 31 at TT, 38 at FF, the
+               worst 0.365 ns at ``_23931_/A2`` and, at TT and FF, the scan enable
+               pins of the side A registers (``u_station.q[2]/SE``); no
+               capacitance pin
+clocks         fail: clock slew 61.4 ps at TT at 3 pins (``u_update.q[95]``)
+               against 60 ps; port skew 37.6 ps at SS
+routing        fail: the one M2 spacing marker at bank 2 (67.38, 84.74) um
+lvs, drc, ir   pass (IR 0.48% on VDD, 0.64% on VSS)
+Verdict        SIGNOFF FAIL, 24 passed; failed routing, slack (the pending
+               row), clocks and record; open electrical
+============== ======================================================================
+
+This is the first partition whose setup and hold both pass at every
+corner. It stays unrecorded: one router marker, three clock pins 1.4 ps
+over their slew limit and 27 slew pins keep it from the record, against the
+recorded base_vt's open slack and 9 slew pins. The route moved the slew
+misses rather than removing them: the round's global routes read 4 slew
+pins, its extraction 51.
+
+What is left for the partition
+------------------------------
+
+* Every whole-block route of an ECO round has ended with one marker where a
+  wire or via meets an SRAM's edge in a channel (bank 3's west pins, bank
+  2's east edge). The base flow's corner boxes cover only the channels'
+  mouths. Routing blockages one or two tracks wide along the SRAM edges that
+  face a channel, on M2 to M4, would keep vias off them in every route.
+* The slew pins that appear only after detailed routing, most on the scan
+  enable tree and the long write data wires, need repair with the routed
+  extraction and wires that stay, which an incremental detailed route would
+  give if it did not stop on DRT-1231.
+* The threshold round closes setup on any of these routes; hold misses on
+  shift paths need a buffer, and the three clock pins need their leaf
+  driver sized, both wire changes.

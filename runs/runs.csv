@@ -91,3 +91,7 @@ cee_top,rebuilt on the final partition views (80f24bc),grt,13.8,,6.0,0,,,cee_top
 cee_top,rebuilt on the final partition views (80f24bc),route (33 passes),,,,,0,,cee_top_port_register.rst
 cee_part,threshold round on the base route (base_vt at 39267d9),sign-off,-55.5,-482.3,1.7,,0,5448.1,cee_part_eco.rst
 cee_part,threshold round on the ECO's route (eco_vt at 4bf0bbd),sign-off,5.9,0.0,-2.4,,1,5481.5,cee_part_eco.rst
+cee_part,second ECO round on the ECO's route (eco2 at 4bf0bbd),eco before routing,9.3,0.0,10.0,,,,cee_part_eco.rst
+cee_part,second ECO round on the ECO's route (eco2 at 4bf0bbd),grt,-10.4,-19.2,4.2,0,,,cee_part_eco.rst
+cee_part,second ECO round on the ECO's route (eco2 at 4bf0bbd),route (30 passes),,,,,1,,cee_part_eco.rst
+cee_part,threshold round on eco2 (eco2_vt at 4bf0bbd),sign-off,7.1,0.0,2.0,,1,5531.9,cee_part_eco.rst

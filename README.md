@@ -68,8 +68,12 @@ at 08fc4fb. Since then:
   (`eco_vt`) meets setup at every corner (+5.9 ps at SS), but both keep one
   M4 spacing marker at bank 3's pins (routing fails), hold -2.4 ps at FF on
   three scanner shift paths and 16 slew pins. A second ECO round on that
-  route (`make part-eco2`, more hold and slew margin) was routing when these
-  figures were written (`runs/cee_part_eco.rst`).
+  route (`make part-eco2`, more hold and slew margin) with its threshold
+  round (`eco2_vt`) passes setup and hold at every corner (+7.1 ps at SS,
+  +2.0 ps at FF), the first partition to do so, but its route also ends with
+  one marker at an SRAM edge (bank 2's east side), three clock pins are
+  1.4 ps over the clock slew limit and 27 pins over the slew limit, so it is
+  not recorded (`runs/cee_part_eco.rst`).
 - `cee_top` was rebuilt from synthesis at 80f24bc on the partition's final
   views and routed clean. Its ECO (`make top-eco`) swaps 80 cells between
   their LVT and SLVT twins and keeps every wire; on the views of `base_vt`
@@ -170,9 +174,12 @@ integration notes in `doc/integration.rst`. Run records are in `runs/`.
   1 and 3, whose far pins keep 0.83 ns of slew. The ECO round buffers that
   net and, with its threshold round, meets setup, but its route keeps one
   router marker at bank 3's west edge, hold misses by 2.4 ps at FF on three
-  scanner shift paths and 16 slew pins remain (`runs/cee_part_eco.rst`).
-  The cause is the synthesis sharing of write data between the timer wheel
-  and the banks.
+  scanner shift paths and 16 slew pins remain. The second round meets setup
+  and hold but ends with a marker at bank 2's east edge, 27 slew pins and
+  three clock pins just over their limit (`runs/cee_part_eco.rst`). Routing
+  blockages along the SRAM edges that face a channel would keep vias off
+  them in every route. The cause of the base's misses is the synthesis
+  sharing of write data between the timer wheel and the banks.
 - Each partition route takes over three hours, and an ECO round that adds
   cells routes the whole block again, because kept wires end on pin bars
   away from the access points that the router computes afresh (DRT-1231).
