@@ -137,6 +137,10 @@ as ``local = {local_address[31:6], index[15:10]}``,
 ``lport = {lport_base[15:10], index[9:0]}``, ``remote = remote_address`` and
 ``rport = remote_port``. Software writes the top's and every partition's address
 registers to agree, so that ``local_address[7:6]`` is the partition's own number.
+A send leaves with the tuple that its ISN was hashed from. Sends that were
+hashed before a write to ``local_address`` or ``remote_address`` keep the values
+from before it, and the partition starts no send into its holding queue until
+they have left.
 
 Keyed hash and initial sequence number
 --------------------------------------
@@ -249,11 +253,12 @@ of a silent outcome also carries the head of the partition's holding queue when
 the head is present and unreserved, and that serves one announcement too.
 
 Sends that the scanner starts in hash-lane cycles that no descriptor uses are
-held in the holding queue of ``QUEUE_DEPTH`` entries (4, accepted from 4 to 7). Such a send
-is started only while queued and in-flight items stay within the depth. The
-depth sets how many sends can wait while received traffic holds every slot. It
-does not set the send rate, since one partition alone is served one token per
-slot.
+held in the holding queue of ``QUEUE_DEPTH`` + 8 entries (a depth of 4, accepted
+from 4 to 7). Such a send is started only while the queue has an entry free,
+counting queued and in-flight items. The depth sets how many sends can wait
+while received traffic holds every slot. It does not set the send rate, since
+one partition alone is served one token per slot and every silent merge slot
+takes the queue's head.
 
 Every announced item leaves exactly once. No descriptor is lost or duplicated
 under transmit backpressure of any length, because nothing is written to the

@@ -167,13 +167,24 @@ Holding-queue depth
 
 The holding queue takes the sends that the scanner starts in hash-lane cycles
 that no descriptor uses, when no token is there to carry them. They wait until
-a token or the merge slot of a silent outcome takes them. ``QUEUE_DEPTH`` (4; the
-plan's 6 and every depth from 4 to 7 are accepted) bounds the queued and in-flight items together, so it
-sets how many hashed sends can wait while received traffic holds every slot.
-That is burst absorption. The depth does not set the send rate, because with
-receive idle every slot is grantable, the hub hands it to a partition with
-announced sends as a token, and a token always yields a send, from the queue
-or as a fresh send entering the lane at the token's stage.
+a token or the merge slot of a silent outcome takes them. The queue has
+``QUEUE_DEPTH`` + 8 entries, which queued and in-flight items share, and the
+scanner starts such a send only while an entry is free for it.
+
+The eight entries are for sends in the lane. Under receive traffic in every
+accept cycle, a send starts at most once a slot, in the free lane cycle, and
+holds its entry for about ten slots: the 16 lane stages, the digest's cycle and
+the wait for a silent merge slot. Eight entries beside a depth of at least 4
+keep a hashed send at the head for every silent slot, so the depth does not set
+the send rate under any receive traffic. With receive idle every slot is
+grantable, the hub hands it to a partition with announced sends as a token, and
+a token always yields a send, from the queue or as a fresh send entering the
+lane at the token's stage. With silent receive traffic every merge slot takes
+the queue's head.
+
+``QUEUE_DEPTH`` (4; the plan's 6 and every depth from 4 to 7 are accepted) sets
+how many hashed sends can wait while received traffic holds every slot with
+replies, ``QUEUE_DEPTH`` + 8 in all. That is burst absorption.
 
 We measured one partition sending alone at each accepted depth with the rate
 scenario of the partition testbench (``python3 tests/unit/part/part_check.py
@@ -264,11 +275,19 @@ Bits    Field          Meaning
 223:192 seq            Segment fields for transmit
 191:160 ack
 159:128 tsval
-127:96  tsecr
+127:96  tsecr          For a send, ``remote`` of its tuple
 95:80   length
 79:74   flags
-73:0    --             Zero
+73:48   local          For a send, ``local[31:6]`` of its tuple
+47:42   lport          For a send, ``lport[15:10]`` of its tuple
+41:26   rport          For a send, ``rport`` of its tuple
+25:0    --             Zero
 ======= ============== ================================================
+
+A send carries the address values that its ISN was hashed with, and the merge
+builds its tuple from them with a zero ``tsecr``. A reply's tuple comes from
+the top's registers, as the merge held them when the reply's segment was
+admitted.
 
 For a configuration answer ``[247:240]`` is the tag, ``[239:224]`` the address,
 ``[223]`` the write bit, ``[199:192]`` the status and ``[127:0]`` the data, and only

@@ -55,6 +55,12 @@ module cee_part #(
   localparam int ENTRY_WIDTH  = 183;             // {kind, payload}
   localparam int TRANSIT      = 15;              // input stage to buffer read
 
+  // The holding queue keeps eight entries for sends in the lane beside the
+  // depth, since under receive traffic a send starts at most once a slot and
+  // holds its entry through the 16 stages and its wait for a silent slot.
+  localparam int LANE_ENTRIES  = 8;
+  localparam int QUEUE_ENTRIES = QUEUE_DEPTH + LANE_ENTRIES;
+
   assign scan_out = '0;
 
   // DEPTH CHECK
@@ -181,7 +187,7 @@ module cee_part #(
   logic [15:0] lport_base;
   logic [31:0] remote_address;
   logic [15:0] remote_port;
-  logic [23:0] tick_period;
+  logic [23:0] tick_period;               // read-back copy
   logic [31:0] counter;
 
   always_ff @(posedge clk) begin
@@ -214,6 +220,36 @@ module cee_part #(
     .enable (remote_write || !reset_n),
     .d      (reset_n ? input_config_data[47:0] : 48'd0),
     .q      ({remote_port, remote_address})
+  );
+
+  // A read returns the period from the next descriptor, while the scanner
+  // takes it in the compare stage, after every earlier wheel and bitmap access.
+  cee_gated_register #(.WIDTH(24)) u_tick_period (
+    .clk    (clk),
+    .scan_en(scan_en),
+    .enable ((register_write && address_tick) || !reset_n),
+    .d      (reset_n ? input_config_data[23:0] : 24'd0),
+    .q      (tick_period)
+  );
+
+  // SEND TUPLE
+  // A send leaves with the address values that its digest used. Sends held
+  // across an address write keep the values from before it, and no send
+  // enters the queue while such sends are held, so one earlier copy serves.
+  logic        address_write;
+  logic        queue_stale;
+  logic [79:0] tuple_current;               // {local_address[31:6], lport_base[15:10], remote_address, remote_port}
+  logic [79:0] tuple_previous;
+
+  assign address_write = local_write || remote_write;
+  assign tuple_current = {local_address[31:6], lport_base[15:10], remote_address, remote_port};
+
+  cee_gated_register #(.WIDTH(80)) u_tuple_previous (
+    .clk    (clk),
+    .scan_en(scan_en),
+    .enable ((address_write && !queue_stale) || !reset_n),
+    .d      (reset_n ? tuple_current : 80'd0),
+    .q      (tuple_previous)
   );
 
   logic [127:0] register_value;
@@ -251,7 +287,7 @@ module cee_part #(
 
   assign token_reserve = is_token && queue_unreserved;
   assign token_fresh   = is_token && !queue_unreserved && send_valid;
-  assign prehash       = !is_segment && !token_fresh && prehash_allowed;
+  assign prehash       = !is_segment && !token_fresh && prehash_allowed && !queue_stale;
   assign send_take     = token_fresh || prehash;
 
   logic        lane_done;
@@ -278,7 +314,7 @@ module cee_part #(
     .remote_address(remote_address),
     .port_prefix   (lport_base[15:10]),
     .remote_port   (remote_port),
-    .address_write (local_write || remote_write),
+    .address_write (address_write),
     .compare_ack   (compare_ack),
     .offset_open   (offset_open),
     .offset_fin    (offset_fin),
@@ -293,8 +329,8 @@ module cee_part #(
   // Payload {index, request, seq, ack, tsval, tsecr, length, ACK RST SYN FIN}.
   // Configuration keeps {address, write, tag} in the first two fields and its
   // data, or the register read, in the next four. A token keeps the offered
-  // send's index, counter and kind, which only a fresh send uses, so that the
-  // data does not wait for the decision to start it.
+  // send's index, counter, address values and kind, which only a fresh send
+  // uses, so that the data does not wait for the decision to start it.
   logic [2:0]   entry_kind;
   logic [179:0] entry_payload;
 
@@ -317,7 +353,7 @@ module cee_part #(
       entry_payload = {input_address, 7'd0, input_write, input_tag,
                        input_write ? input_config_data : register_value, 20'd0};
     end else if (is_token) begin
-      entry_payload = {send_index, 16'd0, counter, 115'd0, send_kind};
+      entry_payload = {send_index, 16'd0, counter, tuple_current, 35'd0, send_kind};
       if (token_reserve) begin
         entry_kind = KIND_RESERVED;
       end else if (token_fresh) begin
@@ -502,22 +538,23 @@ module cee_part #(
     .visit_word     (visit_word)
   );
 
-  logic [2:0]  occupancy;
+  logic [3:0]  occupancy;
   logic        allocate_report;
   logic [6:0]  report_timeouts;
 
-  cee_timer_scan #(.QUEUE_DEPTH(QUEUE_DEPTH)) u_scan (
+  cee_timer_scan #(.QUEUE_ENTRIES(QUEUE_ENTRIES)) u_scan (
     .clk              (clk),
     .rst_n              (reset_n),
     .scan_en          (scan_en),
     .initializing     (initializing),
     .sweep_row        (sweep_row),
-    .tick_period_write(register_write && address_tick),
     .counter_write    (register_write && address_counter),
     .write_data       (input_config_data[30:0]),
     .select           (select),
-    .tick_period      (tick_period),
     .counter          (counter),
+    .period_write     (compare_valid && (compare_kind == KIND_REGISTER) && compare_write
+                       && (compare_index == 16'h003)),
+    .period_data      (compare_data[23:0]),
     .wheel_access     (compare_valid && (compare_kind == KIND_WHEEL)),
     .wheel_write      (compare_write),
     .wheel_slot       (compare_index[7:0]),
@@ -717,8 +754,9 @@ module cee_part #(
   logic [15:0] head_index;
   logic [31:0] head_count;
   logic [31:0] head_value;
+  logic        head_stale;
 
-  cee_tx_queue #(.QUEUE_DEPTH(QUEUE_DEPTH)) u_queue (
+  cee_tx_queue #(.QUEUE_DEPTH(QUEUE_DEPTH), .LANE_ENTRIES(LANE_ENTRIES)) u_queue (
     .clk            (clk),
     .rst_n            (reset_n),
     .scan_en        (scan_en),
@@ -730,6 +768,8 @@ module cee_part #(
     .report_timeouts(report_timeouts),
     .complete       (lane_done && !(update_segment || (update_valid && (update_kind == KIND_FRESH)))),
     .complete_digest(lane_digest),
+    .address_write  (address_write),
+    .stale          (queue_stale),
     .reserve        (is_token),
     .unreserved     (queue_unreserved),
     .pop_reserved   (update_valid && (update_kind == KIND_RESERVED)),
@@ -740,6 +780,7 @@ module cee_part #(
     .head_index     (head_index),
     .head_count     (head_count),
     .head_value     (head_value),
+    .head_stale     (head_stale),
     .occupancy      (occupancy)
   );
 
@@ -755,6 +796,7 @@ module cee_part #(
   logic [31:0]  supply_isn;
   logic [31:0]  supply_count;
   logic [6:0]   supply_timeouts;
+  logic [79:0]  supply_tuple;
   logic [255:0] silent_out;
   logic [255:0] answer_out;
   logic [127:0] answer_data;
@@ -767,19 +809,22 @@ module cee_part #(
     supply_index  = head_index;
     supply_isn    = head_value;
     supply_count  = head_count;
+    supply_tuple  = head_stale ? tuple_previous : tuple_current;
     if (update_kind == KIND_FRESH) begin
       supply_report = 1'b0;
       supply_kind   = update_flags[0];
       supply_index  = update_index;
       supply_isn    = lane_digest;
       supply_count  = update_slot_a;
+      supply_tuple  = {update_ack, update_tsval, update_tsecr[31:16]};
     end
     supply_timeouts = supply_report ? head_value[6:0] : 7'd0;
 
     if (supply) begin
       silent_out = {!supply_report, 1'b1, 1'b0, update_kind == KIND_SEGMENT, 4'd0,
                     supply_kind, supply_timeouts, supply_index,
-                    supply_isn, 32'd0, supply_count, 32'd0, 16'd0, 6'b000010, 74'd0};
+                    supply_isn, 32'd0, supply_count, supply_tuple[47:16], 16'd0, 6'b000010,
+                    supply_tuple[79:48], supply_tuple[15:0], 26'd0};
     end else begin
       silent_out = {3'b000, update_kind == KIND_SEGMENT, 252'd0};
     end

@@ -1,6 +1,6 @@
 // Timer wheel scanner: ticks, due groups, bitmap visits, send starts and announcements.
 module cee_timer_scan #(
-  parameter int QUEUE_DEPTH = 6
+  parameter int QUEUE_ENTRIES = 12
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -8,13 +8,15 @@ module cee_timer_scan #(
   input  logic         initializing,
   input  logic [7:0]   sweep_row,
 
-  // Registers, written in the input stage
-  input  logic         tick_period_write,
+  // Counter, written in the input stage
   input  logic         counter_write,
   input  logic [30:0]  write_data,
   input  logic         select,           // key select bit, bit 31 of the counter
-  output logic [23:0]  tick_period,
   output logic [31:0]  counter,
+
+  // Tick period, written in the compare stage
+  input  logic         period_write,
+  input  logic [23:0]  period_data,
 
   // Configuration access to a wheel slot in the compare stage
   input  logic         wheel_access,
@@ -31,7 +33,7 @@ module cee_timer_scan #(
   input  logic [127:0] visit_word,
 
   // Holding queue
-  input  logic [2:0]   occupancy,
+  input  logic [3:0]   occupancy,
   output logic         allocate_report,
   output logic [6:0]   report_timeouts,
 
@@ -45,6 +47,7 @@ module cee_timer_scan #(
   output logic         seg_out_req
 );
 
+  logic [23:0] tick_period;
   logic [23:0] tick_remaining;
   logic        tick;
   logic        tick_held;
@@ -116,8 +119,8 @@ module cee_timer_scan #(
       tick_remaining <= '0;
       tick_held      <= 1'b0;
     end else begin
-      if (tick_period_write) begin
-        tick_period <= write_data[23:0];
+      if (period_write) begin
+        tick_period <= period_data;
       end
 
       if (tick_period == 24'd0) begin
@@ -253,7 +256,7 @@ module cee_timer_scan #(
 
   assign visit_request = due_stable && group_any && !initializing && !next_valid
                          && !visit_read && !visit_loaded && !visit_counted
-                         && (occupancy < 3'(QUEUE_DEPTH));
+                         && (occupancy < 4'(QUEUE_ENTRIES));
   assign visit_bank    = word[1:0];
   assign visit_row     = {group, word[3:2]};
 
@@ -378,8 +381,8 @@ module cee_timer_scan #(
 
   assign send_valid      = ready_valid[0];
   assign prehash_allowed = ready_valid[0] && !visit_counted
-                           && ({1'b0, occupancy} + 4'(visit_request || visit_read || visit_loaded)
-                               < 4'(QUEUE_DEPTH));
+                           && ({1'b0, occupancy} + 5'(visit_request || visit_read || visit_loaded)
+                               < 5'(QUEUE_ENTRIES));
   assign {send_kind, send_index} = ready[0];
   assign counter         = {select, count};
 

@@ -1,6 +1,7 @@
 // Holding queue of sends and timeout reports with token reservation.
 module cee_tx_queue #(
-  parameter int QUEUE_DEPTH = 6
+  parameter int QUEUE_DEPTH  = 6,
+  parameter int LANE_ENTRIES = 8      // entries for sends still in the lane
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -18,6 +19,10 @@ module cee_tx_queue #(
   input  logic        complete,
   input  logic [31:0] complete_digest,
 
+  // Address registers written at the end of this cycle
+  input  logic        address_write,
+  output logic        stale,             // a send hashed before the last address write is held
+
   // Tokens and silent slots
   input  logic        reserve,           // a token asks for an item
   output logic        unreserved,        // an item is queued or in flight and not reserved
@@ -31,24 +36,29 @@ module cee_tx_queue #(
   output logic [15:0] head_index,
   output logic [31:0] head_count,
   output logic [31:0] head_value,        // digest, or the timeout count of a report
-  output logic [2:0]  occupancy          // queued and in-flight items
+  output logic        head_stale,
+  output logic [3:0]  occupancy          // queued and in-flight items
 );
 
-  localparam logic [2:0] LAST  = 3'(QUEUE_DEPTH - 1);
-  localparam int         INDEX = $clog2(QUEUE_DEPTH);   // entry index bits of a pointer
+  localparam int         ENTRIES = QUEUE_DEPTH + LANE_ENTRIES;
+  localparam logic [3:0] LAST    = 4'(ENTRIES - 1);
+  localparam int         INDEX   = $clog2(ENTRIES);     // entry index bits of a pointer
 
-  logic [2:0]             write_pointer;
-  logic [2:0]             read_pointer;
-  logic [2:0]             reserved;
-  logic [QUEUE_DEPTH-1:0] present;
-  logic [QUEUE_DEPTH-1:0] allocate_entry;
-  logic [QUEUE_DEPTH-1:0] value_entry;
-  logic                   reserve_granted;
-  logic                   silent_popped;      // a silent slot took the head in the last cycle
-  logic                   pop;
+  logic [3:0]         write_pointer;
+  logic [3:0]         read_pointer;
+  logic [3:0]         reserved;
+  logic [ENTRIES-1:0] present;
+  logic [ENTRIES-1:0] held;                // allocated and not yet popped
+  logic [ENTRIES-1:0] stale_entry;
+  logic [ENTRIES-1:0] allocate_entry;
+  logic [ENTRIES-1:0] pop_entry;
+  logic [ENTRIES-1:0] value_entry;
+  logic               reserve_granted;
+  logic               silent_popped;      // a silent slot took the head in the last cycle
+  logic               pop;
 
-  logic [49:0]            entry_item [QUEUE_DEPTH];    // {report, kind, index, count}
-  logic [31:0]            entry_value [QUEUE_DEPTH];
+  logic [49:0]        entry_item [ENTRIES];    // {report, kind, index, count}
+  logic [31:0]        entry_value [ENTRIES];
 
   // RESERVATION
   // A silent slot learns late in its cycle that it is silent, so the head it
@@ -56,30 +66,30 @@ module cee_tx_queue #(
   // queue. Only a token's reservation in that cycle must already count it,
   // and the occupancy seen by the scanner then is one high, which can only
   // hold back a pre-hash send for a cycle.
-  assign unreserved      = {1'b0, occupancy} > {1'b0, reserved} + 4'(silent_popped);
+  assign unreserved      = {1'b0, occupancy} > {1'b0, reserved} + 5'(silent_popped);
   assign reserve_granted = reserve && unreserved;
 
   // A silent slot takes the head only when no token holds a reservation,
   // including one taken in this cycle, so every reservation finds its item.
-  assign head_free = (occupancy != 3'd0) && present[read_pointer[INDEX-1:0]] && (reserved == 3'd0) && !reserve_granted;
+  assign head_free = (occupancy != 4'd0) && present[read_pointer[INDEX-1:0]] && (reserved == 4'd0) && !reserve_granted;
 
   // COMPLETION
   // Sends finish in the order they entered the lane, and reports are present
   // from allocation, so the oldest allocated entry not yet present is the send
   // that finishes.
   always_comb begin
-    logic [2:0] position;
+    logic [3:0] position;
     logic       found;
 
     value_entry = '0;
     found       = 1'b0;
     position    = read_pointer;
-    for (int offset = 0; offset < QUEUE_DEPTH; offset++) begin
-      if (!found && (3'(offset) < occupancy) && !present[position[INDEX-1:0]]) begin
+    for (int offset = 0; offset < ENTRIES; offset++) begin
+      if (!found && (4'(offset) < occupancy) && !present[position[INDEX-1:0]]) begin
         value_entry[position[INDEX-1:0]] = complete;
         found                 = 1'b1;
       end
-      position = (position == LAST) ? 3'd0 : position + 3'd1;
+      position = (position == LAST) ? 4'd0 : position + 4'd1;
     end
 
     allocate_entry = '0;
@@ -90,7 +100,7 @@ module cee_tx_queue #(
   end
 
   // ENTRIES
-  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
     cee_gated_register #(.WIDTH(50)) u_item (
       .clk    (clk),
       .scan_en(scan_en),
@@ -109,7 +119,8 @@ module cee_tx_queue #(
   end
 
   // POINTERS AND COUNTS
-  assign pop = pop_reserved || silent_popped;
+  assign pop       = pop_reserved || silent_popped;
+  assign pop_entry = ENTRIES'(pop) << read_pointer[INDEX-1:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -118,23 +129,46 @@ module cee_tx_queue #(
       occupancy     <= '0;
       reserved      <= '0;
       present       <= '0;
+      held          <= '0;
       silent_popped <= 1'b0;
     end else begin
       if (allocate_send || allocate_report) begin
-        write_pointer <= (write_pointer == LAST) ? 3'd0 : write_pointer + 3'd1;
+        write_pointer <= (write_pointer == LAST) ? 4'd0 : write_pointer + 4'd1;
       end
       if (pop) begin
-        read_pointer <= (read_pointer == LAST) ? 3'd0 : read_pointer + 3'd1;
+        read_pointer <= (read_pointer == LAST) ? 4'd0 : read_pointer + 4'd1;
       end
-      occupancy     <= occupancy + 3'(allocate_send || allocate_report) - 3'(pop);
-      reserved      <= reserved + 3'(reserve_granted) - 3'(pop_reserved);
+      occupancy     <= occupancy + 4'(allocate_send || allocate_report) - 4'(pop);
+      reserved      <= reserved + 4'(reserve_granted) - 4'(pop_reserved);
       present       <= (present & ~allocate_entry) | value_entry;
+      held          <= (held | allocate_entry) & ~pop_entry;
       silent_popped <= silent_slot && head_free;
     end
   end
 
+  // STALE SENDS
+  // An address write marks every send then held, and one entering the lane
+  // in the same cycle, since their digests use the values before the write.
+  // Reports carry no tuple and are never marked.
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_stale
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        stale_entry[entry] <= 1'b0;
+      end else if (allocate_entry[entry]) begin
+        stale_entry[entry] <= address_write && allocate_send;
+      end else if (pop_entry[entry]) begin
+        stale_entry[entry] <= 1'b0;
+      end else if (address_write && held[entry] && !entry_item[entry][49]) begin
+        stale_entry[entry] <= 1'b1;
+      end
+    end
+  end
+
+  assign stale = |(stale_entry & held);
+
   // HEAD
   assign {head_report, head_kind, head_index, head_count} = entry_item[read_pointer[INDEX-1:0]];
   assign head_value = entry_value[read_pointer[INDEX-1:0]];
+  assign head_stale = stale_entry[read_pointer[INDEX-1:0]];
 
 endmodule

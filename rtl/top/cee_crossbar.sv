@@ -330,8 +330,34 @@ module cee_crossbar #(
   assign answer_pop = merge_top_config;
 
   // TRANSMIT DESCRIPTOR
-  assign segment_word = {1'b0, merge_local_base, merge_record.partition, merged[239:234], merge_remote_address,
-                         merge_lport_base, merged[233:224], merge_remote_port, merged[223:74], 8'd0};
+  // A send carries the address values that its ISN was hashed with, and its
+  // remote address comes in the field of the echoed timestamp, which a SYN
+  // leaves zero. A reply takes the merge copy of the top's registers.
+  logic        merged_send;
+  logic [25:0] tuple_local;                 // local address, bits 31:6
+  logic [5:0]  tuple_lport;                 // local port, bits 15:10
+  logic [31:0] tuple_remote_address;
+  logic [15:0] tuple_remote_port;
+  logic [31:0] tuple_tsecr;
+
+  assign merged_send = merged[255] && merged[254];
+
+  always_comb begin
+    if (merged_send) begin
+      {tuple_local, tuple_lport, tuple_remote_port} = merged[73:26];
+      tuple_remote_address = merged[127:96];
+      tuple_tsecr          = 32'd0;
+    end else begin
+      tuple_local          = {merge_local_base, merge_record.partition};
+      tuple_lport          = merge_lport_base;
+      tuple_remote_port    = merge_remote_port;
+      tuple_remote_address = merge_remote_address;
+      tuple_tsecr          = merged[127:96];
+    end
+  end
+
+  assign segment_word = {1'b0, tuple_local, merged[239:234], tuple_remote_address, tuple_lport, merged[233:224],
+                         tuple_remote_port, merged[223:128], tuple_tsecr, merged[95:74], 8'd0};
   assign part_answer_word = {1'b1, merged[223], 1'b0, 2'b01, merge_record.partition, merged[247:224], 24'd0,
                              merged[199:192], 64'd0, merged[127:0]};
   assign top_answer_data = counter_answer_pending ? {64'd0, counter_answer_data} : head_data;
