@@ -86,6 +86,11 @@ $(PART_RESULTS)/5_route.odb: $(PART_RESULTS)/5_1_grt.odb $(S)/detailed.mk
 $(PART_RESULTS)/6_final.odb: $(PART_RESULTS)/5_route.odb $(S)/finishing.mk
 	$(part_orfs) do-finish
 
+# The finishing step writes the filled database beside the final one, and
+# the threshold round starts from it.
+$(PART_RESULTS)/6_1_fill.odb: $(PART_RESULTS)/6_final.odb
+	test -s $@
+
 $(PART_RESULTS)/6_final.gds: $(PART_RESULTS)/6_final.odb
 	$(part_orfs) do-gds
 
