@@ -28,7 +28,9 @@ Port            Dir   Width Function
 =============== ===== ===== ======================================================
 
 A transfer happens in a cycle in which valid and ready are both high at the
-rising edge. ``rx_ready`` and ``tx_valid`` are driven from registers.
+rising edge. Once ``tx_valid`` is high, ``tx_valid`` and ``tx_data`` hold until
+a cycle in which ``tx_ready`` is high, unless a reset clears ``tx_valid``.
+``rx_ready`` and ``tx_valid`` are driven from registers.
 ``tx_ready`` acts in the cycle it is sampled. ``rx_ready`` does not depend on
 ``rx_valid`` in the same cycle. The scan width N is fixed by the scan plan in the
 specification.
@@ -216,6 +218,12 @@ cycles, and each tick lets the scanner read the next slot, in order and
 wrapping. A tick that comes while the scanner is still busy is held, and at most
 one tick is held, so a slow scan slows the wheel and never skips a slot.
 
+Writing 0 stops the ticks and keeps the slot pointer, so a new nonzero period
+goes on from the next slot. Only reset returns the pointer to slot 0. A scan in
+progress finishes its slot. A new nonzero period applies when the count in
+progress ends. A held tick is kept when the period changes to another nonzero
+value and dropped when 0 is written.
+
 For each due group, in ascending order, the scanner visits its 16 bitmap words.
 Each visit is one read-modify-write of the word that no received segment can
 interleave with, and it acts on every connection of the word from the phase it
@@ -280,13 +288,15 @@ Profile SRAM, target 1
 Address bits 6:1 select profile g and bit 0 the half, 0 for bits 127:0 and 1
 for bits 255:128. A write changes only its half. Bits 15:0 of a profile are the
 request length R. The other bits are stored and read back and have no effect.
+Addresses 128 and above are missing.
 
 Statistics, targets 2 and 3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each statistics SRAM holds 256 counters of 64 bits at address
 ``{partition[1:0], 2'b00, event[3:0]}``. A write sets a counter. Events that
-belong to no partition use partition 0.
+belong to no partition use partition 0. All 256 addresses can be read and
+written, also those that no event uses. Addresses 256 and above are missing.
 
 ===== ================== =========================================
 Event Receive (target 2) Transmit (target 3)
@@ -322,7 +332,7 @@ Address           Name               Bits  Function
 0x000             ``key``            64    Write-only, reads as zero. A write rotates the keys.
 0x001             ``local_address``  32    Bits 31:6 used, and ``lport_base`` in data bits 47:32
 0x002             ``remote_address`` 32    Remote address, and ``remote_port`` in data bits 47:32
-0x003             ``tick_period``    24    Cycles per tick, 0 stops the scanner
+0x003             ``tick_period``    24    Cycles per tick, 0 stops the ticks
 0x004             ``counter``        32    Segment counter. A write sets bits 30:0.
 0x100 to 0x1FF    wheel slot         64    Timer-wheel slot ``address[7:0]``
 0x400 to 0x7FF    bitmap word        128   Row ``address[9:2]``, bank ``address[1:0]``
@@ -357,13 +367,14 @@ every register to zero (both keys, the addresses, the tick period and the
 counter), and then starts the initialization sweep that clears the bitmaps, the
 timer wheels, the profiles and the statistics counters. ``rst_n`` is registered
 next to its pin, so ``rx_ready`` is low from the second cycle after ``rst_n`` is
-sampled low, and stays low until 281 cycles after the last edge that samples it
-low, when the sweep has ended. ``tx_valid`` is low from the same second cycle
-until the first answer or reply. No logic behind the receive port is in reset
-while ``rx_ready`` is high. A reset pulse of a single cycle has the same effect
-as a long one. Descriptors admitted before the reset, including one taken in the
-first cycle after ``rst_n`` is sampled low, are lost and no output of them
-appears after it.
+sampled low. It is then sampled low at every edge up to the 281st after the
+last edge that samples ``rst_n`` low, and high at the 282nd, an accept cycle,
+where the first descriptor after the reset can be taken. ``tx_valid`` is low
+from the same second cycle until the first answer or reply. No logic behind
+the receive port is in reset while ``rx_ready`` is high. A reset pulse of a
+single cycle has the same effect as a long one. Descriptors admitted before
+the reset, including one taken in the first cycle after ``rst_n`` is sampled
+low, are lost and no output of them appears after it.
 
 No port takes a transfer while the logic behind it is in reset. At the receive
 port, ``rx_ready`` is a register that the registered ``rst_n`` clears, and the
@@ -385,11 +396,10 @@ alone (``tests/unit/part/part_check.py --scenario reset``).
 
 A partition has no ready of its own, so it must be given nothing until its
 sweep has ended, 256 cycles after its reset. The receive port's count covers
-this at the top. A descriptor given to a partition alone in the first cycle after its
-reset ends is answered, but the sweep then writes the descriptor's fields into
-the bitmap rows and wheel slots that it has not yet cleared (scenario
-``reset_first_cycle`` of the partition testbench, which fails for this
-reason).
+this at the top. A descriptor given to a partition alone in the first cycle
+after its reset ends is dropped and has no output, because the partition's
+reset pin register holds its input valid register clear for that cycle
+(scenario ``reset_first_cycle`` of the partition testbench).
 
 Latency
 -------
