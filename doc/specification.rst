@@ -295,7 +295,6 @@ the interface leaves to the implementation or states only by its outcome:
 * A send takes the counter's present value, and the counter then advances.
   The first send after a counter write therefore carries the value written,
   with the key-select bit in bit 31.
-* The wheel's slot pointer is cleared by reset, so the first tick reads slot 0.
 * CLOSED and FIN_SENT check against the same offset, ``2 + R``, and share one
   compare in the hash lane.
 * The address and tick registers store their full width and read back what
@@ -344,16 +343,17 @@ tree of their own clocked well ahead of the registers. Their clock pins are
 therefore taken off the clock net before the tree is built:
 
 * In the partition each SRAM then joins the nearest ungated leaf of the
-  register tree, and after the tree moves to the ungated clock net within
-  80 um whose driver's arrival best splits the difference between its input
-  and read slack, because its read data leaves 240 ps after its clock. The
-  routed partition showed that the wire to a far net adds up to 230 ps, so
-  this step must count the wire or buffer the pin.
-* At the top each SRAM does the same. The four partition clock pins are driven
-  from one buffer at the hub, and delay buffers are added at the root of
-  whichever side is earlier until the partitions' registers (pin arrival plus
-  the view's insertion delay) and the top's registers arrive within 10 ps of
-  each other at the slow corner.
+  register tree. Its read data leaves 240 ps after its clock, so after the
+  tree it may move to another ungated clock net within 30 um. It tries the
+  four nets whose drivers' arrivals come closest to splitting the difference
+  between its input and read slack, and moves to the one that brings the
+  arrival at its own pin, wire included, closest to that point, if that is
+  closer than on its own net and the slew at the pin stays under 80 ps.
+* At the top each SRAM joins the nearest ungated leaf of the top's register
+  tree. The four partition clock pins are driven from one buffer at the hub,
+  and delay buffers are added at the root of whichever side is earlier until
+  the partitions' registers (pin arrival plus the view's insertion delay) and
+  the top's registers arrive within 10 ps of each other at the slow corner.
 
 On the routed partition the registers' clock arrivals at SS run from 312.0 to
 606.8 ps (``make targets``), a spread of 294.7 ps that one leaf of the tree
@@ -434,8 +434,8 @@ partitions and a spine of 60 um, rounded down to whole rows (0.27 um):
 ========= ============================ ================ =================
 Level     Rule                         Planned          Built
 ========= ============================ ================ =================
-cee_part  54% of measured cell area    135 x 117 um     129.600 x 142.560 um
-cee_top   width 2 x part + 12 um       282 um           271.188 um
+cee_part  54% of measured cell area    135 x 117 um     127.440 x 142.560 um
+cee_top   width 2 x part + 12 um       282 um           266.868 um
 cee_top   height 2 x part + 60 um      289 um           345.060 um
 ========= ============================ ================ =================
 
@@ -443,7 +443,7 @@ The first top floorplan was built on the planned partition at
 281.988 x 289.170 um, and the top on the partition's first abstract at
 298.836 x 303.210 um (run records *Top floorplan, first build* and *Top
 placement on the partition's first abstract*). With the taller partition the
-top is 271.188 x 345.060 um, no longer near square: its height is 1.27 times
+top is 266.868 x 345.060 um and no longer near square, its height 1.29 times
 its width. We accept this, because the plan's near-square die rested on a
 partition outline that cannot be routed on M1 to M5. With this partition the
 monitor keep-out needs a horizontal spine of at least 50 um or a vertical one
@@ -521,14 +521,12 @@ cee_top   the same and the        10,639 um2 of    271.188 x 351.000 um
           second partition row    spine rows
 ========= ======================= ================ ======================
 
-The built partition of 129.600 x 142.560 um lies between its two rows, at
-52.1% placed and 56.0% routed. Its height is set by the 52 um band that carries
-the east-west wiring, so we keep it. The built top of 271.188 x 345.060 um has
-the 60 um spine, and its cells take 59.9% of the spine's rows once routed,
-with the tree and hold buffers (``make top-utilization
-TOP_UTILIZATION_STAGE=5_2_route`` on the routed top of 438307e). On the
-earlier 55 um spine they took 61.2% already at placement, and detailed routing
-did not converge (run record *Top with a 60 um spine*).
+The partition built at freeze, 129.600 x 142.560 um, lay between its two
+rows, at 52.1% placed and 56.0% routed. Its height is set by the 52 um band
+that carries the east-west wiring, so we keep it. The built top has the 60 um
+spine, and the floorplan note gives the utilization of its rows. On the
+earlier 55 um spine the top's cells took 61.2% already at placement, and
+detailed routing did not converge (run record *Top with a 60 um spine*).
 
 Pins
 ----
@@ -566,7 +564,7 @@ levels add, so the limit is shared: at most 0.8% inside a partition and 1.7%
 at the top. For the analysis each 256x128 or 64x256 SRAM draws 3 mW and each
 256x64 SRAM 2 mW.
 
-The partition's grid has M1 and M2 rails on every row, M3 straps at 10.8 um,
+The partition's grid has M1 and M2 rails on every row, M3 straps every 5.4 um,
 M4 straps at 10.368 um that keep clear of the SRAM pin tracks, and M5 straps at
 5.4 um that are its supply pins. The top adds M5 straps over the spine, M6
 straps at 5.4 um and M7 straps at 10.8 um over the spine and the arms, an M8
@@ -583,16 +581,15 @@ against 13% before, where the top's signals use under 1%.
 
 The bumps of one rail must stand at most 50 um apart. Each rail has one bump in
 every cell of an even grid with the fewest columns and rows that keep the pitch
-within 50 um, six columns by seven rows on the 271.188 x 345.060 um die, so the
-pitch is 45.198 um in x and 49.294 um in y. The VSS array is offset from the VDD
-array by half a pitch in both directions. Pads are 16 um squares, and each
-column of bumps has an M9 strap of its rail half a pad wide beneath it. For the analysis each bump is given as
-points every 2 um along its strap where the strap crosses its pad, because the
-thin M9 spreads a bump's current only over the strap beneath it. The routed
-partition drops 0.79% (its sign-off of b2673d9). The top's sign-off read
-2.95% on the routed top built with the earlier grid, at the north-east
-partition. The present grid is estimated at 1.00% on the floorplan (run record
-*Top IR drop at the partitions*) and has not been routed or signed off.
+within 50 um, six columns by seven rows on the 266.868 x 345.060 um die, so
+the pitch is 44.478 um in x and 49.294 um in y (computed). The VSS array is
+offset from the VDD array by half a pitch in both directions. Pads are 16 um
+squares, and each column of bumps has an M9 strap of its rail half a pad wide
+beneath it. For the analysis each bump is given as points every 2 um along its
+strap where the strap crosses its pad, because the thin M9 spreads a bump's
+current only over the strap beneath it. The ir checks of both levels' sign-off
+runs of record pass on these grids, and the README gives their drops and sum
+(Targets and results).
 
 Threshold voltages
 ------------------
@@ -615,7 +612,8 @@ cee_top   Placement on the partition's first abstract       29,316    5.5%
           (run record of that placement)
 ========= ================================================= ========= =====
 
-The shares after the clock tree, hold repair and routing are not measured yet.
+The shares of the finished levels, after the clock tree, repair and the
+threshold rounds, are those of record in the README (Targets and results).
 
 Scan plan
 ---------
@@ -630,21 +628,16 @@ comes from a flop on the same branch of the tree. Chains stitched by location
 alone needed thousands of hold buffers on scan inputs (run record *First clock
 tree of the partition*).
 
-========= ====== ====== ======= ==================================================
-Level     Flops  Chains Longest Ports
-========= ====== ====== ======= ==================================================
-cee_part  6,297  20     315     ``scan_in[19:0]``, ``scan_out[19:0]``
-cee_top   12,251 28     438     ``scan_in[27:0]``, ``scan_out[27:0]``, own flops
-========= ====== ====== ======= ==================================================
+========= ====== ==================================================
+Level     Chains Ports
+========= ====== ==================================================
+cee_part  20     ``scan_in[19:0]``, ``scan_out[19:0]``
+cee_top   28     ``scan_in[27:0]``, ``scan_out[27:0]``, own flops
+========= ====== ==================================================
 
-The partition's figures are the flow's chain report of its placement on the
-143.424 x 124.2 um outline
-(``build/cee_part/reports/asap7/cee_part/base/scan_chains.rpt``). The top's
-chains have not been stitched in any run yet, so its flop count is that of the
-placement on the partition's first abstract, and its longest chain is computed
-from it. The latest synthesis of the partition has 6,426 flops, which gives
-chains of at most 322 once stitched (computed). Both levels keep well below
-the limit of 500.
+The flow's chain report of each level (``scan_chains.rpt``) gives its flops
+and chain lengths. The README gives those of record (Targets and results),
+well below the limit of 500 at both levels.
 
 The top's ``scan_in`` and ``scan_out`` are 108 bits wide. Bits 27:0 are the
 top's own chains. Bits ``28+20p`` to ``47+20p`` carry partition p's chains,
