@@ -104,7 +104,7 @@ still capture (side B).
 ====================================================== ====== ============= ============ ===============================
 Ports                                                  Kind   Setup budget  Hold budget  Behind the pin
 ====================================================== ====== ============= ============ ===============================
-``seg_in_valid``, ``seg_in_data`` (side A)             input  378 ps (45%)  0 ps         input register, no logic
+``seg_in_valid``, ``seg_in_data`` (side A)             input  378 ps (45%)  0 ps         type decode, input registers
 ``seg_out_req``, ``seg_out_valid``, ``seg_out_data``   output 378 ps (45%)  20 ps        output register
 (side B)
 ``rst_n``                                              input  504 ps (60%)  0 ps         the reset register alone
@@ -115,6 +115,10 @@ Ports                                                  Kind   Setup budget  Hold
                                                                                          SS, 142.8 ps at FF
 ====================================================== ====== ============= ============ ===============================
 
+* Side A has logic ahead of its registers. ``seg_in_valid`` and
+  ``seg_in_data[255:254]`` are decoded into four type flags before their
+  registers, and ``seg_in_valid`` enables the clock gate of the 254-bit input
+  register that takes the rest of ``seg_in_data``.
 * Side A's hold budget of 0 ps holds because the edge station launches at
   most 36.3 ps before a copy's mean arrival at FF, which its own
   clock-to-output covers (flat timing of the top of fcbcfd5, north-west copy).
@@ -210,14 +214,16 @@ statistics. We configure in this order:
 7. Each partition's wheel: slot s at 0x100 + s, with bit g set when group g is
    due in that slot.
 8. Last, each partition's tick period (0x003). A nonzero value starts the
-   scanner, and its first tick reads slot 0. A turn of the wheel is 256 ticks
-   and must be longer than a connection's life. At the register's largest
-   value, 2^24 - 1 cycles a tick, a turn takes about 3.61 s at 840 ps
+   ticks, and the first tick after reset reads slot 0. A turn of the wheel is
+   256 ticks and must be longer than a connection's life. At the register's
+   largest value, 2^24 - 1 cycles a tick, a turn takes about 3.61 s at 840 ps
    (computed).
 
 In service, a key write rotates the keys, and connections opened two key
 writes ago then fail their checks until the scanner times them out and opens
-them again. Writing 0 to a tick period stops that partition's scanner.
+them again. Writing 0 to a tick period stops that partition's ticks, and
+section Timer wheel of the interface specification gives what a stop and a
+restart do.
 
 Known limits
 ------------
