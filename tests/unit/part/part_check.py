@@ -10,6 +10,7 @@ sys.path.insert(0, str(ROOT))
 
 from model.descriptors import ACK, FIN, PSH, RST, SYN, Segment  # noqa: E402
 from model.engine import RECEIVE_EVENTS, Partition, Phase  # noqa: E402
+from model.halfsiphash import initial_sequence  # noqa: E402
 
 MASK32 = 0xFFFFFFFF
 LATENCY = 20
@@ -21,6 +22,15 @@ LPORT_BASE = 0x8400
 REMOTE = 0xC0A80101
 RPORT = 80
 COUNTER = 0x00000123
+
+# Address values written while sends are held, every field unlike the first
+NEW_LOCAL = 0x5D63F280
+NEW_LPORT_BASE = 0x2C00
+NEW_REMOTE = 0x0AFE2233
+NEW_RPORT = 443
+
+SPECIFIED_DEPTH = 4      # the partition's QUEUE_DEPTH when the build leaves it alone
+LANE_ENTRIES = 8         # queue entries beside the depth for sends in the lane
 
 # ADDRESSES
 ADDRESS_KEY = 0x000
@@ -88,7 +98,8 @@ class Scenario:
         self.slots.append(Reset(0, 0, kind=4))
         self.model.reset()
 
-    def configure(self, write, address, data=0):
+    def configure(self, write, address, data=0, open_bits=0):
+        """Returns the index of the answer in expected. Answer bits set in open_bits are not compared."""
         self.tag = (self.tag + 1) & 0xFF
         status, value = self.model.configure(write, address, data)
         answer = data if write else value
@@ -97,7 +108,11 @@ class Scenario:
         if write and address == ADDRESS_TICK and data != 0:
             self.scan_starts.add(len(self.expected))
         self.slots.append(word)
-        self.expected.append(((1 << 256) - 1, expected, f"configuration {write} {address:#x}"))
+        self.expected.append((((1 << 256) - 1) & ~open_bits, expected, f"configuration {write} {address:#x}"))
+        return len(self.expected) - 1
+
+    def address_registers(self):
+        return (self.model.local_address, self.model.lport_base, self.model.remote_address, self.model.remote_port)
 
     def segment(self, connection, request, segment):
         phase = self.model.phase(connection)
@@ -221,6 +236,7 @@ def scan_scenario(seed, idle_share=0.5):
         scenario.set_phases(row, bank)
     connections = [row << 8 | bank << 6 | position for row, bank in words for position in range(64)]
     counter_start = scenario.model.counter
+    registers = scenario.address_registers()
     scenario.configure(1, ADDRESS_TICK, 300)
 
     for _ in range(6000):
@@ -252,7 +268,7 @@ def scan_scenario(seed, idle_share=0.5):
         scenario.model.bitmap[row << 2 | bank] = after
         scenario.configure(0, word_address(row, bank))
     return scenario, {"sends": expected_sends, "timeouts": timeouts, "reports": reports,
-                      "counter_start": counter_start}
+                      "counter_start": counter_start, "registers": registers}
 
 
 def busy_scenario(seed):
@@ -285,6 +301,7 @@ def sparse_scenario(seed):
 
     scenario.configure(1, ADDRESS_WHEEL + 0, 1 << group)
     counter_start = scenario.model.counter
+    registers = scenario.address_registers()
     scenario.configure(1, ADDRESS_TICK, 100)
     for _ in range(1500):
         connection = scenario.random.choice(connections)
@@ -297,7 +314,7 @@ def sparse_scenario(seed):
     scenario.configure(1, ADDRESS_TICK, 0)
     scenario.idle(100)
     return scenario, {"sends": expected_sends, "timeouts": 16 * 63, "reports": 16,
-                      "counter_start": counter_start}
+                      "counter_start": counter_start, "registers": registers}
 
 
 def rate_scenario(seed):
@@ -315,6 +332,7 @@ def rate_scenario(seed):
             scenario.model.bitmap[row << 2 | bank] = int("01" * 64, 2)
     scenario.configure(1, ADDRESS_WHEEL + 0, 1 << 9 | 1 << 10)
     counter_start = scenario.model.counter
+    registers = scenario.address_registers()
     scenario.configure(1, ADDRESS_TICK, 50)
     scenario.idle(4400)
     scenario.configure(1, ADDRESS_TICK, 0)
@@ -323,7 +341,47 @@ def rate_scenario(seed):
         for word in range(16):
             scenario.configure(0, word_address(group << 2 | word >> 2, word & 3))
     return scenario, {"sends": expected_sends, "timeouts": 0, "reports": 0,
-                      "counter_start": counter_start, "rate": 0.98}
+                      "counter_start": counter_start, "registers": registers, "rate": 0.98}
+
+
+def address_scenario(seed):
+    """Address writes while the holding queue is full of sends. Counter reads take every slot, so no token
+    and no silent slot carries a send. The reads just before and after the writes give the counter that
+    divides the sends hashed with the earlier values from those hashed with the new ones."""
+    scenario = Scenario(seed)
+    scenario.setup()
+    group = 12
+    expected_sends = {}
+    for word in range(16):
+        row, bank = group << 2 | word >> 2, word & 3
+        scenario.set_phases(row, bank, [Phase.CLOSED] * 64)
+        for position in range(64):
+            expected_sends[row << 8 | bank << 6 | position] = Phase.CLOSED
+        scenario.model.bitmap[row << 2 | bank] = int("01" * 64, 2)
+    scenario.configure(1, ADDRESS_WHEEL + 0, 1 << group)
+    counter_start = scenario.model.counter
+    registers = scenario.address_registers()
+    scenario.configure(1, ADDRESS_TICK, 40)
+
+    # Queue filled behind counter reads
+    fill_reads = [scenario.configure(0, ADDRESS_COUNTER, open_bits=MASK32) for _ in range(100)]
+    local_write = scenario.configure(1, ADDRESS_LOCAL, NEW_LPORT_BASE << 32 | NEW_LOCAL)
+    scenario.configure(1, ADDRESS_REMOTE, NEW_RPORT << 32 | NEW_REMOTE)
+    after_read = scenario.configure(0, ADDRESS_COUNTER, open_bits=MASK32)
+    for _ in range(20):
+        scenario.configure(0, ADDRESS_COUNTER, open_bits=MASK32)
+    new_registers = scenario.address_registers()
+
+    # Tokens drain the queue and the scan goes on with the new values
+    scenario.idle(1300)
+    scenario.configure(1, ADDRESS_TICK, 0)
+    scenario.idle(20)
+    for word in range(16):
+        scenario.configure(0, word_address(group << 2 | word >> 2, word & 3))
+    return scenario, {"sends": expected_sends, "timeouts": 0, "reports": 0,
+                      "counter_start": counter_start, "registers": registers,
+                      "held": {"fill_reads": fill_reads, "write": local_write, "after_read": after_read,
+                               "registers": new_registers}}
 
 
 # RESETS
@@ -439,6 +497,7 @@ def reset_scenario(seed):
             scenario.set_phases(row, bank)
     scenario.configure(1, ADDRESS_WHEEL + 0, 1 << group)
     counter_start = scenario.model.counter
+    registers = scenario.address_registers()
     scenario.configure(1, ADDRESS_TICK, 100)
     for _ in range(600):
         traffic(scenario, 1, connections)
@@ -449,7 +508,7 @@ def reset_scenario(seed):
     for word in range(16):
         scenario.configure(0, word_address(group << 2 | word >> 2, word & 3))
     return scenario, {"sends": expected_sends, "timeouts": 16 * 63, "reports": 16,
-                      "counter_start": counter_start}
+                      "counter_start": counter_start, "registers": registers}
 
 
 def reset_first_cycle_scenario(seed):
@@ -480,7 +539,15 @@ def reset_first_cycle_scenario(seed):
 
 
 # CHECK
-def check(scenario, scan, log_path):
+def send_tuple(registers, connection):
+    """The tuple a partition rebuilds from its address registers for a connection."""
+    local_address, lport_base, remote_address, remote_port = registers
+    local = (local_address & ~0x3F & MASK32) | (connection >> 10)
+    lport = (lport_base & 0xFC00) | (connection & 0x3FF)
+    return local, remote_address, lport, remote_port
+
+
+def check(scenario, scan, log_path, depth=SPECIFIED_DEPTH):
     """Pairs every output with the input LATENCY cycles before it. A reset starts a new epoch: the first two
     cycles of a reset may still show what was in flight, and after them no output may belong to an input
     from before the reset. An input offered in the first cycle after a reset may be refused, and then has no
@@ -534,6 +601,12 @@ def check(scenario, scan, log_path):
             scan_start.setdefault(epoch_of(cycle), cycle)
     by_cycle = {cycle: kind for kind, cycle, _ in inputs}
     last_epoch = len(resets)
+    input_cycle = {index: cycle for index, (kind, cycle) in enumerate(stream) if kind == "in"}
+    output_at = dict(outputs)
+
+    def counter_answer(index):
+        out = output_at.get(input_cycle.get(index, -1) + LATENCY)
+        return None if out is None else field(out, 31, 0)
 
     answered = set()
     sends = []
@@ -613,13 +686,48 @@ def check(scenario, scan, log_path):
         if len(reports) != scan["reports"] or sum(reports) != scan["timeouts"]:
             errors.append(f"reports {len(reports)} with {sum(reports)} timeouts, expected "
                           f"{scan['reports']} with {scan['timeouts']}")
+        start = scan["counter_start"]
+
+        # Address values by the counter of the first send hashed with them
+        tuples = [(start, scan["registers"])]
+        if "held" in scan:
+            held = scan["held"]
+            filled = counter_answer(held["fill_reads"][-1])
+            after = counter_answer(held["after_read"])
+            if filled is None or after is None:
+                errors.append("no answer to the counter reads around the address writes")
+            elif filled != after:
+                errors.append(f"counter {filled:#x} before the address writes and {after:#x} after them, so sends "
+                              f"started while they were held")
+            elif filled - start != depth + LANE_ENTRIES:
+                errors.append(f"{filled - start} sends hashed while every slot was taken, expected "
+                              f"{depth + LANE_ENTRIES} for depth {depth}")
+            else:
+                tuples.append((filled, held["registers"]))
+            write_cycle = input_cycle.get(held["write"], 1 << 62)
+            earlier = [(cycle, out) for cycle, out in zip(send_cycles, sends) if field(out, 159, 128) < tuples[-1][0]]
+            before_write = sum(1 for cycle, _ in earlier if cycle - LATENCY <= write_cycle)
+            print(f"{len(earlier)} sends hashed before the address writes, {len(earlier) - before_write} of them "
+                  f"left after the writes")
+            if before_write or len(earlier) != depth + LANE_ENTRIES:
+                errors.append(f"{len(earlier) - before_write} of {len(earlier)} sends hashed before the address writes "
+                              f"left after them, expected all {depth + LANE_ENTRIES}")
+
         seen = set()
         counters = []
         for out in sends:
             connection = field(out, 239, 224)
             tsval = field(out, 159, 128)
             counters.append(tsval)
-            isn = scenario.model.isn(connection, tsval)
+            registers = next((values for first, values in reversed(tuples) if first <= tsval), tuples[0][1])
+            local, remote, lport, rport = send_tuple(registers, connection)
+            carried = (field(out, 73, 48) << 6 | connection >> 10, field(out, 127, 96),
+                       field(out, 47, 42) << 10 | (connection & 0x3FF), field(out, 41, 26))
+            isn = initial_sequence(scenario.model.key_for(tsval), *carried, tsval)
+            if carried != (local, remote, lport, rport):
+                errors.append(f"connection {connection:#06x} counter {tsval:#x} tuple "
+                              f"{carried[0]:#010x} {carried[1]:#010x} {carried[2]:#06x} {carried[3]:#06x}, expected "
+                              f"{local:#010x} {remote:#010x} {lport:#06x} {rport:#06x}")
             if connection in seen:
                 errors.append(f"connection {connection:#06x} sent twice")
             seen.add(connection)
@@ -631,12 +739,11 @@ def check(scenario, scan, log_path):
                 errors.append(f"connection {connection:#06x} send kind {field(out, 247, 247)} in phase {phase}")
             if field(out, 223, 192) != isn:
                 errors.append(f"connection {connection:#06x} seq {field(out, 223, 192):#010x} expected ISN {isn:#010x}")
-            if field(out, 191, 160) or field(out, 127, 96) or field(out, 95, 80) or field(out, 79, 74) != SYN:
+            if field(out, 191, 160) or field(out, 95, 80) or field(out, 79, 74) != SYN or field(out, 25, 0):
                 errors.append(f"connection {connection:#06x} send fields {out:064x}")
         missing = set(scan["sends"]) - seen
         if missing:
             errors.append(f"{len(missing)} due connections not sent, first {min(missing):#06x}")
-        start = scan["counter_start"]
         if sorted(counters) != [start + offset for offset in range(len(counters))]:
             errors.append("send counters are not consecutive from the counter written")
         if "rate" in scan and send_cycles:
@@ -648,7 +755,8 @@ def check(scenario, scan, log_path):
 
 
 SCENARIOS = {"basic": basic_scenario, "scan": scan_scenario, "busy": busy_scenario, "sparse": sparse_scenario,
-             "rate": rate_scenario, "reset": reset_scenario, "reset_first_cycle": reset_first_cycle_scenario}
+             "rate": rate_scenario, "address": address_scenario, "reset": reset_scenario,
+             "reset_first_cycle": reset_first_cycle_scenario}
 
 
 def build(work, depth):
@@ -682,7 +790,7 @@ def run(name, simulator, work, seed, depth):
                 handle.write(f"1 {slot:064x} 0\n")
     result = subprocess.run([str(simulator), f"+stimulus={stimulus}", f"+log={log}", "+drain=2000"],
                             capture_output=True, text=True, check=False)
-    errors = check(scenario, scan, log)
+    errors = check(scenario, scan, log, depth or SPECIFIED_DEPTH)
     if depth and f"holding queue depth {depth}\n" not in result.stdout:
         errors.append(f"the partition was not built at depth {depth}: " + result.stdout.strip().split("\n")[0])
     if "DONE" not in result.stdout or "FAIL" in result.stdout:
