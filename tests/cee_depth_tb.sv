@@ -20,8 +20,8 @@ module cee_depth_tb;
   );
 
   // DEPTH IN THE HIERARCHY
-  // The depth is read from each partition's queue, where it sets the entries, and the largest occupancy seen
-  // shows that the queue really holds that many items.
+  // The depth is read from each partition's queue, where it sets the entries with the eight for sends in the
+  // lane, and the largest occupancy seen shows that the queue really holds that many items.
   int depth [4];
   int most_occupied [4];
 

@@ -42,17 +42,25 @@ for depth in $depths; do
   done <<< "$runs"
 
   # DEPTH SEEN
-  # Every partition of every run must report the depth asked for, and the queues must fill to it in some run.
+  # Every partition of every run must report the depth asked for. The queue has the depth plus eight entries
+  # for sends in the lane, so its occupancy must reach that in some run and never exceed it.
+  entries=$((depth + 8))
   wrong=$(cat "$dir"/*.log | sed -n 's/^holding queue depth \([0-9]*\) in partition .*/\1/p' | grep -cvx "$depth")
   reported=$(cat "$dir"/*.log | grep -c "^holding queue depth ")
-  most=$(cat "$dir"/*.log | sed -n 's/^holding queue occupancy at most \([0-9]*\) in partition .*/\1/p' | sort -n | tail -n 1)
+  occupancies=$(cat "$dir"/*.log | sed -n 's/^holding queue occupancy at most \([0-9]*\) in partition .*/\1/p')
+  occupancy_reports=$(echo "$occupancies" | grep -c "^[0-9]")
+  over=$(echo "$occupancies" | awk -v entries="$entries" '$1 > entries' | grep -c "^[0-9]")
+  most=$(echo "$occupancies" | sort -n | tail -n 1)
   measured=$(grep -h -m1 "^send_alone:" "$dir"/*.log || echo "send_alone: no measurement")
 
-  if [ "$passed" -eq "$count" ] && [ "$reported" -eq $((4 * count)) ] && [ "$wrong" -eq 0 ] && [ "${most:-0}" -eq "$depth" ]; then
-    echo "depth $depth: PASS, $passed of $count runs pass, depth $depth in every partition, queues filled to $most, $measured"
+  if [ "$passed" -eq "$count" ] && [ "$reported" -eq $((4 * count)) ] && [ "$wrong" -eq 0 ] \
+      && [ "$occupancy_reports" -eq $((4 * count)) ] && [ "$over" -eq 0 ] && [ "${most:-0}" -eq "$entries" ]; then
+    echo "depth $depth: PASS, $passed of $count runs pass, depth $depth in every partition," \
+      "queues filled to $most of $entries entries, $measured"
   else
     echo "depth $depth: FAIL, $passed of $count runs pass${bad_runs:+ (failed:$bad_runs)}," \
-      "$reported depth reports of which $wrong differ from $depth, queues filled to ${most:-none}, $measured"
+      "$reported depth reports of which $wrong differ from $depth, $occupancy_reports occupancy reports of which" \
+      "$over exceed $entries entries, queues filled to ${most:-none} of $entries, $measured"
     failed=1
   fi
 done
