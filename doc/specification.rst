@@ -207,9 +207,10 @@ partition and the top's own synthesis never define it, so the partitions stand
 at 4 as a hardened block must; the top-level depth run (``tests/run_depth.sh``)
 defines it for its bench build alone.
 
-An entry holds 82 bits rather than a descriptor: the report flag, the send
-kind, the index, the counter value, and the digest or a report's timeout
-count. Each step of depth therefore costs 82 flops. The plan's estimate of
+An entry holds 84 bits rather than a descriptor: the report flag, the send
+kind, the index, the counter value, the digest or a report's timeout count,
+and the flags that mark it held and hashed before an address write. Each step
+of depth therefore costs 84 flops. The plan's estimate of
 25,000 cells a partition came nearest at depth 4, and the rate runs above read
 one send a slot at 4 as at 6, so the default is 4. That is two fewer sends
 that can wait while received traffic holds every slot; no bench run measures
@@ -278,9 +279,9 @@ Bits    Field          Meaning
 127:96  tsecr          For a send, ``remote`` of its tuple
 95:80   length
 79:74   flags
-73:48   local          For a send, ``local[31:6]`` of its tuple
-47:42   lport          For a send, ``lport[15:10]`` of its tuple
-41:26   rport          For a send, ``rport`` of its tuple
+73:48   local          For a send, ``local[31:6]`` of its tuple, else undefined
+47:42   lport          For a send, ``lport[15:10]`` of its tuple, else undefined
+41:26   rport          For a send, ``rport`` of its tuple, else undefined
 25:0    --             Zero
 ======= ============== ================================================
 
