@@ -207,10 +207,10 @@ partition and the top's own synthesis never define it, so the partitions stand
 at 4 as a hardened block must; the top-level depth run (``tests/run_depth.sh``)
 defines it for its bench build alone.
 
-An entry holds 84 bits rather than a descriptor: the report flag, the send
-kind, the index, the counter value, the digest or a report's timeout count,
-and the flags that mark it held and hashed before an address write. Each step
-of depth therefore costs 84 flops. The plan's estimate of
+An entry holds 82 bits rather than a descriptor: the report flag, the send
+kind, the index, the counter value, and the digest or a report's timeout
+count. Three flags mark it held, its value present and its digest hashed
+before an address write. Each step of depth therefore costs 85 flops. The plan's estimate of
 25,000 cells a partition came nearest at depth 4, and the rate runs above read
 one send a slot at 4 as at 6, so the default is 4. That is two fewer sends
 that can wait while received traffic holds every slot; no bench run measures
