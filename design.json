@@ -38,14 +38,11 @@
       "+test=latency",
       "+test=send_alone",
       "+test=silent_mix",
-      "+test=backpressure",
-      "+test=long_backpressure",
-      "+test=key_change",
-      "+test=lost_segments",
+      "+test=backpressure,long_backpressure",
+      "+test=key_change,lost_segments",
       "+test=counters",
       "+test=reset",
-      "+test=scan_race",
-      "+test=token_race"
+      "+test=scan_race,token_race"
     ]
   },
   "spec": "doc/specification.rst",

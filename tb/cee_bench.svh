@@ -1488,18 +1488,41 @@ task automatic read_pool_words();
   end
 endtask
 
+// A run may name several tests, which then follow one another, each from its own reset.
+string  run_tests [$];
+int     run_position;
+int     checks_before;
+int     errors_before;
+
 task automatic finish_run(bit passed_own_checks, string reason);
+  bit judged;
   settle(40000);
   read_pool_words();
   read_all_statistics();
   settle(40000);
   wait_cycles(64);
+  judged = 0;
+  if (run_tests.size() > 1) begin
+    if (errors == errors_before && checks - checks_before < 20) begin
+      fail($sformatf("too few checks in %s", run_tests[run_position]));
+    end
+    if (!passed_own_checks) begin
+      fail(reason);
+    end
+    $display("test %s: checks %0d, errors %0d, back-to-back pairs %0d, cycles %0d", run_tests[run_position],
+             checks - checks_before, errors - errors_before, back_to_back, cycle);
+    if (run_position + 1 < run_tests.size()) begin
+      start_next_test();
+      return;
+    end
+    judged = 1;
+  end
   finishing = 1;
   $display("checks %0d, errors %0d, back-to-back pairs %0d, cycles %0d", checks, errors, back_to_back, cycle);
-  if (errors == 0 && checks < 20) begin
+  if (!judged && errors == 0 && checks < 20) begin
     fail("too few checks");
   end
-  if (!passed_own_checks) begin
+  if (!judged && !passed_own_checks) begin
     fail(reason);
   end
   if (errors == 0) begin

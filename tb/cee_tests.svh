@@ -1222,6 +1222,59 @@ endtask
 // RUN SELECTION
 int selected_test;
 
+function automatic int test_number(string name);
+  case (name)
+    "workload": return 1;
+    "latency": return 2;
+    "send_alone": return 3;
+    "silent_mix": return 4;
+    "backpressure": return 5;
+    "long_backpressure": return 6;
+    "key_change": return 7;
+    "lost_segments": return 8;
+    "counters": return 9;
+    "reset": return 10;
+    "scan_race": return 11;
+    "token_race": return 12;
+    default: return 0;
+  endcase
+endfunction
+
+// The bench state that a test leaves behind and the next test of the run must not see. The engine's reset
+// at the next test's start clears the model.
+task automatic start_next_test();
+  run_position++;
+  checks_before = checks;
+  errors_before = errors;
+  cycle_limit = cycle + 80000;
+  check_latency = 0;
+  full_rate = 0;
+  recording = 0;
+  stray_percent = 0;
+  last_generated_key = -1;
+  for (int id = 0; id < 8; id++) pool[id].delete();
+  rx_segment_cycles.delete();
+  tx_reply_cycles.delete();
+  tx_send_cycles.delete();
+  observed_counter.delete();
+  reply_latency_min = 1 << 30;
+  reply_latency_max = 0;
+  for (int p = 0; p < partition_count; p++) begin
+    partition_latency_min[p] = 1 << 30;
+    partition_latency_max[p] = 0;
+  end
+  back_to_back = 0;
+  lost_at_reset = 0;
+  lost_after_reset = 0;
+  reset_accesses_served = 0;
+  highest_word_seen = -1;
+  race_partition = -1;
+  race_group = -1;
+  for (int e = 0; e < receive_event_count; e++) event_tally[e] = 0;
+  $display("test %s from cycle %0d", run_tests[run_position], cycle);
+  selected_test = test_number(run_tests[run_position]);
+endtask
+
 initial begin
   selected_test = 0;
   partition_count = 4;
@@ -1287,21 +1340,25 @@ initial begin
   end
   check_hash_vectors();
 
-  case (test_name)
-    "workload": selected_test = 1;
-    "latency": selected_test = 2;
-    "send_alone": selected_test = 3;
-    "silent_mix": selected_test = 4;
-    "backpressure": selected_test = 5;
-    "long_backpressure": selected_test = 6;
-    "key_change": selected_test = 7;
-    "lost_segments": selected_test = 8;
-    "counters": selected_test = 9;
-    "reset": selected_test = 10;
-    "scan_race": selected_test = 11;
-    "token_race": selected_test = 12;
-    default: abort($sformatf("no test named %s", test_name));
-  endcase
+  // tests named in the run, separated by commas
+  run_tests.delete();
+  run_position = 0;
+  checks_before = 0;
+  errors_before = 0;
+  begin
+    int start;
+    start = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        run_tests.push_back(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  end
+  foreach (run_tests[i]) begin
+    if (test_number(run_tests[i]) == 0) abort($sformatf("no test named %s", run_tests[i]));
+  end
+  selected_test = test_number(run_tests[0]);
 end
 
 // Each test runs from its own process, which keeps the generated model in pieces that compile in parallel.
