@@ -42,7 +42,10 @@
       "+test=key_change,lost_segments",
       "+test=counters",
       "+test=reset",
-      "+test=scan_race,token_race"
+      "+test=scan_race,token_race",
+      "+test=held_send_tuple",
+      "+test=silent_rate",
+      "+test=tick_order"
     ]
   },
   "spec": "doc/specification.rst",

@@ -44,6 +44,11 @@ logic [31:0]  part_local [4];
 logic [15:0]  part_lport [4];
 logic [31:0]  part_remote [4];
 logic [15:0]  part_rport [4];
+bit           former_valid [4];    // a send may still carry the tuple of the address registers before a write
+logic [31:0]  former_local [4];
+logic [15:0]  former_lport [4];
+logic [31:0]  former_remote [4];
+logic [15:0]  former_rport [4];
 logic [23:0]  tick_period [4];
 logic [63:0]  wheel [4][256];
 logic [1:0]   phase [4][65536];
@@ -60,6 +65,7 @@ localparam int GEN_DATA = 4;
 
 localparam int ACTION_NONE = 0;
 localparam int ACTION_VISIT = 1;
+longint action_cycle;              // admission cycle of the last descriptor with an action
 
 typedef struct {
   logic [255:0] data;
@@ -112,6 +118,9 @@ expected_t expected [$];
 // EXPECTED SENDS
 bit     send_wanted [longint];     // partition * 65536 + connection
 logic [31:0] observed_counter [longint];
+logic [255:0] observed_syn [longint];
+longint counter_reads [$];         // values of counter reads answered while sends were pending
+int     unexpected_syns;
 int     send_kind_of [longint];
 bit     send_optional [longint];
 bit     racing [longint];
@@ -275,6 +284,7 @@ function automatic void reset_model();
     part_lport[p] = 0;
     part_remote[p] = 0;
     part_rport[p] = 0;
+    former_valid[p] = 0;
     tick_period[p] = 0;
     counter_base[p] = 0;
     timeout_pending[p] = 0;
@@ -716,6 +726,7 @@ function automatic void admit(rx_item_t item);
   end
   if (item.action == ACTION_VISIT) begin
     apply_visit(item.action_partition, item.action_mask);
+    action_cycle = cycle;
   end
 endfunction
 
@@ -877,6 +888,13 @@ function automatic void observe_send(logic [255:0] word);
       partition = p;
     end
   end
+  for (int p = 0; p < partition_count; p++) begin
+    if (partition < 0 && former_valid[p] && local_address[31:6] == former_local[p][31:6] &&
+        lport[15:10] == former_lport[p][15:10] && word[221:190] == former_remote[p] &&
+        word[173:158] == former_rport[p]) begin
+      partition = p;
+    end
+  end
   if (partition < 0) begin
     fail($sformatf("SYN with a tuple of no partition: %s", describe(word)));
     return;
@@ -884,6 +902,7 @@ function automatic void observe_send(logic [255:0] word);
   connection = int'({local_address[5:0], lport[9:0]});
   key = key_of(partition, connection);
   if (!send_wanted.exists(key)) begin
+    unexpected_syns++;
     fail($sformatf("unexpected or repeated SYN for partition %0d connection %04x: %s", partition, connection,
                    describe(word)));
     return;
@@ -916,6 +935,7 @@ function automatic void observe_send(logic [255:0] word);
 
   kind = send_kind_of[key];
   observed_counter[key] = tsval;
+  observed_syn[key] = word;
   transmit_count(partition, kind, 1);
   if (!send_optional[key]) begin
     required_sends_pending--;
@@ -993,6 +1013,7 @@ function automatic void observe_ordered(logic [255:0] word);
       if (value < item.low || value > item.high) begin
         fail($sformatf("counter read %0d, expected %0d to %0d", value, item.low, item.high));
       end
+      counter_reads.push_back(value);
       wanted[30:0] = word[30:0];
     end
     default: ;

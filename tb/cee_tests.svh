@@ -1219,6 +1219,312 @@ task automatic test_token_race();
   finish_run(1, "");
 endtask
 
+// SENDS HELD ACROSS ADDRESS WRITES
+localparam logic [31:0] NEW_LOCAL_BASE = 32'h0BA5_6F00;
+localparam logic [31:0] NEW_REMOTE_ADDRESS = 32'hC0A8_0202;
+
+// The ISN of the tuple that a SYN carries, under the key its counter names.
+function automatic logic [31:0] isn_of_syn(int partition, logic [255:0] word, logic [31:0] local_address,
+                                          logic [31:0] remote_address);
+  return halfsiphash13(key_for(partition, word[93]), local_address, remote_address, {word[189:174], word[173:158]},
+                       word[93:62]);
+endfunction
+
+task automatic write_addresses(logic [31:0] local_base, logic [31:0] remote_address);
+  write_config(TARGET_TOP, 0, {96'd0, local_base});
+  write_config(TARGET_TOP, 1, {112'd0, LPORT_BASE});
+  write_config(TARGET_TOP, 2, {96'd0, remote_address});
+  write_config(TARGET_TOP, 3, {112'd0, REMOTE_PORT});
+  for (int p = 0; p < partition_count; p++) begin
+    write_partition(p, ADDRESS_LOCAL, {80'd0, LPORT_BASE, local_base[31:8], 2'(p), 6'd0});
+    write_partition(p, ADDRESS_REMOTE, {80'd0, REMOTE_PORT, remote_address});
+  end
+endtask
+
+// Every slot is owned by a counter read, so no token comes, and the sends that the scanner starts wait in the
+// holding queue while the top and every partition take new address registers. A SYN may then leave with either
+// tuple, but its seq must be the ISN of the tuple it carries.
+task automatic test_held_send_tuple();
+  int          partition;
+  int          group;
+  longint      started_before;
+  int          held;
+  int          old_tuple;
+  int          new_tuple;
+  int          wrong_isn;
+  int          mixed;
+  int          answered;
+  int          opened;
+  check_latency = 1;
+  full_rate = 1;
+  start_run();
+  partition = 1;
+  group = 3;
+  for (int p = 0; p < partition_count; p++) begin
+    former_local[p] = local_of(p, 0);
+    former_lport[p] = LPORT_BASE;
+    former_remote[p] = REMOTE_ADDRESS;
+    former_rport[p] = REMOTE_PORT;
+    former_valid[p] = 1;
+  end
+
+  arm(partition, 0, 64'd1 << group);
+  for (int g = 0; g < group_count; g++) armed_slot[partition][g] = -1;
+  write_partition(partition, ADDRESS_TICK_PERIOD, 128'd50);
+  for (int i = 0; i < 100; i++) read_partition(partition, ADDRESS_COUNTER);
+  write_addresses(NEW_LOCAL_BASE, NEW_REMOTE_ADDRESS);
+  for (int i = 0; i < 40; i++) read_partition(partition, ADDRESS_COUNTER);
+  write_partition(partition, ADDRESS_TICK_PERIOD, 128'd0);
+  wait_quiet(4000);
+  settle(20000);
+
+  // each SYN against its own tuple
+  // The hundredth counter read is the last before the address writes, so its value counts the sends started
+  // before them.
+  started_before = (counter_reads.size() >= 100) ? counter_reads[99] : 0;
+  held = 0;
+  old_tuple = 0;
+  new_tuple = 0;
+  wrong_isn = 0;
+  mixed = 0;
+  for (int c = group << 10; c < (group + 1) << 10; c++) begin
+    longint      key;
+    logic [255:0] word;
+    bit          is_new;
+    logic [31:0] other_local;
+    logic [31:0] other_remote;
+    key = key_of(partition, c);
+    if (!observed_syn.exists(key)) continue;
+    word = observed_syn[key];
+    is_new = word[253:230] == NEW_LOCAL_BASE[31:8];
+    if (is_new) new_tuple++;
+    else old_tuple++;
+    if (longint'(word[92:62]) < started_before) held++;
+    if (word[157:126] != isn_of_syn(partition, word, word[253:222], word[221:190])) begin
+      wrong_isn++;
+      other_local = {is_new ? LOCAL_BASE[31:8] : NEW_LOCAL_BASE[31:8], word[229:222]};
+      other_remote = is_new ? REMOTE_ADDRESS : NEW_REMOTE_ADDRESS;
+      if (word[157:126] == isn_of_syn(partition, word, other_local, other_remote)) mixed++;
+    end
+  end
+  $display("held_send_tuple: %0d sends started before the address writes, %0d SYNs with the old tuple and %0d with the new",
+           started_before, old_tuple, new_tuple);
+  $display("held_send_tuple: %0d SYNs whose seq is not the ISN of their tuple, %0d of them the ISN of the other tuple",
+           wrong_isn, mixed);
+  expect_true(held > 0, "held_send_tuple: no send was started before the address writes, so none was held across them");
+  expect_true(wrong_isn == 0,
+              $sformatf("held_send_tuple: %0d SYNs held across the address writes left with a seq that is not the ISN of the tuple they carry (%0d with the ISN of the other tuple)",
+                        wrong_isn, mixed));
+
+  // The far end answers the first word's SYNs at the tuple each carried. Those with the new tuple must open at
+  // once; a SYN with the old tuple is answered at an address the classifier no longer takes.
+  answered = 0;
+  for (int c = group << 10; c < (group << 10) + connections_per_word; c++) begin
+    longint      key;
+    logic [255:0] word;
+    key = key_of(partition, c);
+    if (!observed_syn.exists(key)) continue;
+    word = observed_syn[key];
+    if (word[253:230] == NEW_LOCAL_BASE[31:8]) begin
+      answered++;
+      push(segment_word(word[253:222], word[221:190], word[189:174], word[173:158], $urandom, word[157:126] + 32'd1,
+                        $urandom, word[93:62], 16'd0, FLAG_SYN | FLAG_ACK, 8'($urandom)));
+    end else begin
+      push_expecting(segment_word(word[253:222], word[221:190], word[189:174], word[173:158], $urandom,
+                                  word[157:126] + 32'd1, $urandom, word[93:62], 16'd0, FLAG_SYN | FLAG_ACK,
+                                  8'($urandom)), EVENT_STRAY);
+    end
+  end
+  wait_quiet(4000);
+  opened = 0;
+  for (int c = group << 10; c < (group << 10) + connections_per_word; c++) begin
+    if (phase[partition][c] == PHASE_OPEN) opened++;
+  end
+  $display("held_send_tuple: %0d of %0d SYN-ACKs to SYNs with the new tuple opened their connection", opened, answered);
+  expect_true(opened == answered,
+              $sformatf("held_send_tuple: %0d of %0d SYN-ACKs to SYNs with the new tuple failed their check, so those connections wait a wheel turn for a resend",
+                        answered - opened, answered));
+  read_group(partition, group);
+  disarm(partition, 0);
+  finish_run(held > 0 && wrong_isn == 0 && opened == answered,
+             "held_send_tuple: a SYN's seq is not the ISN of its tuple, or its SYN-ACK did not open the connection");
+endtask
+
+// SEND RATE UNDER SILENT TRAFFIC
+// A segment without ACK fails its check in every phase, so its outcome is silent and its merge slot can carry
+// the head of its partition's holding queue.
+function automatic logic [255:0] silent_segment(int partition, logic [63:0] busy_groups);
+  int connection;
+  do begin
+    connection = $urandom % connection_count;
+  end while (busy_groups[connection >> 10]);
+  return segment_for(partition, connection, $urandom, $urandom, $urandom, {select_bit[partition], 31'($urandom)},
+                     16'(1 + $urandom % 1000), FLAG_PSH);
+endfunction
+
+// Sends leave in the merge slots of the segments, REPLY_LATENCY cycles after each admission, so the window
+// counts the SYNs in the merge slots of the stream's last 1,300 segments.
+function automatic real silent_window_rate(string name, output longint count);
+  longint first;
+  longint last;
+  longint slots;
+  first = rx_segment_cycles[200] + REPLY_LATENCY;
+  last = rx_segment_cycles[1499] + REPLY_LATENCY;
+  slots = (last - first) / 2 + 1;
+  count = count_between(tx_send_cycles, first, last);
+  $display("silent_rate: %s, %0d SYNs in %0d slots, %.3f a slot, %.1f Mpps", name, count, slots,
+           real'(count) / real'(slots), mpps(count, 2 * slots));
+  return real'(count) / real'(slots);
+endfunction
+
+task automatic silent_stream(int partition, logic [63:0] busy_groups);
+  recording = 1;
+  for (int i = 0; i < 1500; i++) begin
+    int p;
+    p = (partition >= 0) ? partition : $urandom % partition_count;
+    push_expecting(silent_segment(p, busy_groups), EVENT_CLOSED_DROP);
+  end
+  wait_drained(10000);
+  wait_quiet(2000);
+  recording = 0;
+endtask
+
+task automatic test_silent_rate();
+  logic [63:0] groups;
+  longint      count_one;
+  longint      count_all;
+  real         rate_one;
+  real         rate_all;
+  check_latency = 1;
+  full_rate = 1;
+  start_run();
+
+  // one partition sends and receives every segment
+  groups = (64'd1 << 4) | (64'd1 << 5);
+  arm(0, 0, groups);
+  for (int g = 0; g < group_count; g++) armed_slot[0][g] = -1;
+  write_partition(0, ADDRESS_TICK_PERIOD, 128'd50);
+  silent_stream(0, groups);
+  rate_one = silent_window_rate("one partition", count_one);
+  expect_true(rx_segment_cycles.size() == 1500 && rx_segment_cycles[1499] - rx_segment_cycles[0] == 2998,
+              "silent_rate: the segments did not come one a slot");
+  write_partition(0, ADDRESS_TICK_PERIOD, 128'd0);
+  settle(20000);
+  disarm(0, 0);
+
+  // silent segments to every partition, each with sends pending
+  start_run();
+  rx_segment_cycles.delete();
+  tx_send_cycles.delete();
+  groups = 64'd1 << 4;
+  for (int p = 0; p < partition_count; p++) begin
+    arm(p, 0, groups);
+    for (int g = 0; g < group_count; g++) armed_slot[p][g] = -1;
+  end
+  set_ticks(50);
+  silent_stream(-1, groups);
+  rate_all = silent_window_rate("four partitions", count_all);
+  expect_true(rx_segment_cycles.size() == 1500 && rx_segment_cycles[1499] - rx_segment_cycles[0] == 2998,
+              "silent_rate: the segments did not come one a slot");
+  set_ticks(0);
+  settle(20000);
+  for (int p = 0; p < partition_count; p++) disarm(p, 0);
+
+  expect_true(rate_one >= 0.95,
+              $sformatf("silent_rate: one partition under silent traffic sent %.3f SYNs a slot (%.1f Mpps), below 0.95",
+                        rate_one, 595.2 * rate_one));
+  expect_true(rate_all >= 0.95,
+              $sformatf("silent_rate: four partitions under silent traffic sent %.3f SYNs a slot (%.1f Mpps), below 0.95",
+                        rate_all, 595.2 * rate_all));
+  finish_run(rate_one >= 0.95 && rate_all >= 0.95,
+             $sformatf("silent_rate: %.3f and %.3f SYNs a slot under silent traffic, one a slot is 595.2 Mpps",
+                       rate_one, rate_all));
+endtask
+
+// TICK PERIOD AFTER WHEEL AND BITMAP WRITES
+// The tick period write carries the model's visit, so the model reads the slot and the words as every earlier
+// write left them, which is what the first tick must see.
+task automatic start_ticks(int partition, int period, logic [63:0] mask);
+  rx_item_t item;
+  item = plain_item(config_word(1, TARGET_PARTITION + partition, take_tag(), 16'(ADDRESS_TICK_PERIOD), 128'(period)));
+  item.action = ACTION_VISIT;
+  item.action_partition = partition;
+  item.action_mask = mask;
+  rx_queue.push_back(item);
+  for (int g = 0; g < group_count; g++) begin
+    if (mask[g]) armed_slot[partition][g] = 0;
+  end
+endtask
+
+// A wheel turn at period 1 is at least 256 cycles, so a first SYN later than that came from a later read of
+// slot 0 than the first.
+task automatic first_tick_sends(string name, int partition, logic [63:0] mask, int between);
+  longint delay;
+  longint start;
+  tx_send_cycles.delete();
+  recording = 1;
+  write_partition(partition, ADDRESS_WHEEL + 0, {64'd0, mask});
+  for (int i = 0; i < between; i++) read_config(TARGET_TOP, i % 4);
+  start_ticks(partition, 1, mask);
+  start = cycle;
+  while (tx_send_cycles.size() == 0) begin
+    if (cycle - start > 4000) abort($sformatf("tick_order: %s, no SYN left within 4,000 cycles", name));
+    @(negedge clk);
+  end
+  delay = tx_send_cycles[0] - action_cycle;
+  $display("tick_order: %s, first SYN %0d cycles after the tick period write", name, delay);
+  expect_true(delay < 256,
+              $sformatf("tick_order: %s, the first SYN left %0d cycles after the tick period write, a wheel turn late: the first tick did not read slot 0 as the wheel write left it",
+                        name, delay));
+  settle(20000);
+  recording = 0;
+  write_partition(partition, ADDRESS_TICK_PERIOD, 128'd0);
+  wait_quiet(2000);
+endtask
+
+task automatic test_tick_order();
+  int partition;
+  int group;
+  check_latency = 1;
+  full_rate = 1;
+  start_run();
+
+  // wheel slot then tick period, in consecutive slots and with four descriptors between
+  first_tick_sends("wheel write in the slot before", 1, (64'd1 << 8) | (64'd1 << 9), 0);
+  first_tick_sends("wheel write four descriptors before", 3, (64'd1 << 8) | (64'd1 << 9), 4);
+
+  // bitmap word then tick period, in consecutive slots
+  partition = 2;
+  group = 6;
+  write_partition(partition, ADDRESS_WHEEL + 0, {64'd0, 64'd1 << group});
+  wait_quiet(4000);
+  unexpected_syns = 0;
+  write_word(partition, group * 16, phase_word(PHASE_OPEN));
+  start_ticks(partition, 1, 64'd1 << group);
+  begin
+    longint start;
+    start = cycle;
+    while (!(receive_idle() && expected.size() == 0 && required_sends_pending == 0)) begin
+      if (cycle - start > 20000) abort("tick_order: the visit's sends never left");
+      @(negedge clk);
+    end
+  end
+  wait_cycles(400);
+  read_timeouts(partition);
+  wait_quiet(2000);
+  $display("tick_order: word written OPEN before the tick period, %0d SYNs for it and %0d of 64 timeouts missing",
+           unexpected_syns, timeout_pending[partition]);
+  expect_true(unexpected_syns == 0 && timeout_pending[partition] == 0,
+              $sformatf("tick_order: the first visit read the word written OPEN in the slot before the tick period write as it was before (%0d SYNs sent, %0d of 64 timeouts missing)",
+                        unexpected_syns, timeout_pending[partition]));
+  // The model then reads the word back as the visit should have left it.
+  timeout_pending[partition] = 0;
+  read_group(partition, group);
+  write_partition(partition, ADDRESS_TICK_PERIOD, 128'd0);
+  wait_quiet(2000);
+  finish_run(1, "");
+endtask
+
 // RUN SELECTION
 int selected_test;
 
@@ -1236,6 +1542,9 @@ function automatic int test_number(string name);
     "reset": return 10;
     "scan_race": return 11;
     "token_race": return 12;
+    "held_send_tuple": return 13;
+    "silent_rate": return 14;
+    "tick_order": return 15;
     default: return 0;
   endcase
 endfunction
@@ -1257,6 +1566,9 @@ task automatic start_next_test();
   tx_reply_cycles.delete();
   tx_send_cycles.delete();
   observed_counter.delete();
+  observed_syn.delete();
+  counter_reads.delete();
+  unexpected_syns = 0;
   reply_latency_min = 1 << 30;
   reply_latency_max = 0;
   for (int p = 0; p < partition_count; p++) begin
@@ -1345,6 +1657,8 @@ initial begin
   run_position = 0;
   checks_before = 0;
   errors_before = 0;
+  unexpected_syns = 0;
+  action_cycle = -1;
   begin
     int start;
     start = 0;
@@ -1420,4 +1734,19 @@ end
 initial begin
   wait (selected_test == 12);
   test_token_race();
+end
+
+initial begin
+  wait (selected_test == 13);
+  test_held_send_tuple();
+end
+
+initial begin
+  wait (selected_test == 14);
+  test_silent_rate();
+end
+
+initial begin
+  wait (selected_test == 15);
+  test_tick_order();
 end
