@@ -24,7 +24,7 @@ start depth       bash -c 'for depth in 4 5 6 7; do python3 tests/unit/part/part
 start top_depth   bash tests/run_depth.sh
 start part_reset  python3 tests/unit/part/part_check.py --scenario reset --work build/ci/part_reset
 start top_function  signoff run signoff/cee_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top_function
-start part_function signoff run signoff/cee_part.toml --only lock,design,bench --out build/ci/part_function
+start part_function signoff run signoff/cee_part.toml --only lock,design,bench,coverage,mutants --out build/ci/part_function
 # The top's synthesis reads the partition's abstract views, here written from the placed partition,
 # so it follows the partition's flow.
 start flow        bash -c 'make ci-flow NUM_CORES=6 && make part-scan-flush &&
