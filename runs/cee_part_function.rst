@@ -1,5 +1,5 @@
-Partition function checks in CI
-===============================
+Partition function checks in CI and pending rows by item
+========================================================
 
 Coverage and mutants on the partition
 -------------------------------------
@@ -59,3 +59,33 @@ partition's function job: ``make part-place NUM_CORES=3`` took 590 s here,
 and the job then writes the partition's views and synthesizes the top. The
 function job adds its 805 s of processor time to the cores that the other
 jobs use.
+
+Pending rows by item
+--------------------
+
+The pending rows of the partition's slack and electrical checks and of the
+top's electrical, clocks and levels checks were keyed by check alone. Such a
+row covers every failing item of its check, in every mode and corner, for
+every variant, and also an item that fails because the check cannot run.
+Each row is now keyed by the items its text names, in the sign-off's own
+item names: ``setup/MODE/CORNER`` for slack, ``slew/MODE/CORNER`` for
+electrical and for the clock pins' slew, and the block's name for levels.
+The mode stands as ``*`` where a row's figure is given per corner only.
+
+With no database in this checkout, each of these checks fails on its item
+``run``. We ran ``signoff run signoff/cee_part.toml --only slack,electrical``
+and ``signoff run signoff/cee_top.toml --only clocks,electrical,levels``
+under both sets of rows:
+
+=========== ============================ ============= ==============
+Level       Checks                       Rows by check Rows by item
+=========== ============================ ============= ==============
+cee_part    slack, electrical            OPEN          ERROR
+cee_top     clocks, electrical, levels   OPEN          ERROR
+=========== ============================ ============= ==============
+
+Under the old rows both runs ended SIGNOFF PARTIAL with the missing
+database taken as open; now both end SIGNOFF FAIL. Whether each new row
+has a failing item under it on the recorded databases was not run, since
+those databases are not in this checkout; the rows follow the recorded
+runs' figures (``runs/cee_part_eco.rst``, ``runs/cee_top_eco.rst``).
