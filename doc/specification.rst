@@ -188,7 +188,7 @@ replies, ``QUEUE_DEPTH`` + 8 in all. That is burst absorption.
 
 We measured one partition sending alone at each accepted depth with the rate
 scenario of the partition testbench (``python3 tests/unit/part/part_check.py
---scenario rate --depth N`` on commit 85a673e). The scenario makes two groups
+--scenario rate --depth N`` on commit bef79b6). The scenario makes two groups
 of CLOSED connections due and leaves every slot free.
 
 ===== ======= ======= ==============
@@ -200,6 +200,12 @@ Depth Sends   Slots   Sends per slot
 7     2,048   2,048   1.000
 ===== ======= ======= ==============
 
+Under silent receive traffic the bench's ``silent_rate`` run gives the same
+rate at every depth from 4 to 7 (``tests/run_depth.sh`` on commit 0331cb2):
+0.982 SYNs a slot (584.7 Mpps) over 1,300 slots when every segment goes to the
+sending partition, and 0.989 (588.8 Mpps) when the segments are spread at
+random over four partitions that all have sends due.
+
 At the top, the bench's ``send_alone`` run sends 2,048 in 4,096 cycles at the
 default depth, 595.2 Mpps. The partition's default comes from the macro
 ``CEE_QUEUE_DEPTH``, which is 4 unless the build defines it. The hardened
@@ -207,10 +213,14 @@ partition and the top's own synthesis never define it, so the partitions stand
 at 4 as a hardened block must; the top-level depth run (``tests/run_depth.sh``)
 defines it for its bench build alone.
 
-An entry holds 82 bits rather than a descriptor: the report flag, the send
-kind, the index, the counter value, and the digest or a report's timeout
-count. Three flags mark it held, its value present and its digest hashed
-before an address write. Each step of depth therefore costs 85 flops. The plan's estimate of
+An entry holds 50 bits rather than a descriptor: the report flag, the send
+kind, the index, and the digest or a report's timeout count. Three flags mark
+it held, its value present and its digest hashed before an address write.
+Each step of depth therefore costs 53 flops. The held sends carry consecutive
+counter values, so the queue keeps the oldest one's value once and counts it
+up as sends leave. A send started by a token, a counter write or a key write
+while sends are held breaks that sequence, and then the scanner starts no
+send into the queue until they have left. The plan's estimate of
 25,000 cells a partition came nearest at depth 4, and the rate runs above read
 one send a slot at 4 as at 6, so the default is 4. That is two fewer sends
 that can wait while received traffic holds every slot; no bench run measures

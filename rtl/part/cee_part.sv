@@ -238,6 +238,7 @@ module cee_part #(
   // enters the queue while such sends are held, so one earlier copy serves.
   logic        address_write;
   logic        queue_stale;
+  logic        queue_hold;                  // no send may enter the holding queue
   logic [79:0] tuple_current;               // {local_address[31:6], lport_base[15:10], remote_address, remote_port}
   logic [79:0] tuple_previous;
 
@@ -287,7 +288,7 @@ module cee_part #(
 
   assign token_reserve = is_token && queue_unreserved;
   assign token_fresh   = is_token && !queue_unreserved && send_valid;
-  assign prehash       = !is_segment && !token_fresh && prehash_allowed && !queue_stale;
+  assign prehash       = !is_segment && !token_fresh && prehash_allowed && !queue_hold;
   assign send_take     = token_fresh || prehash;
 
   logic        lane_done;
@@ -769,7 +770,10 @@ module cee_part #(
     .complete       (lane_done && !(update_segment || (update_valid && (update_kind == KIND_FRESH)))),
     .complete_digest(lane_digest),
     .address_write  (address_write),
+    .count_write    (key_write || (register_write && address_counter)),
+    .fresh_send     (token_fresh),
     .stale          (queue_stale),
+    .hold_sends     (queue_hold),
     .reserve        (is_token),
     .unreserved     (queue_unreserved),
     .pop_reserved   (update_valid && (update_kind == KIND_RESERVED)),

@@ -10,7 +10,7 @@ module cee_tx_queue #(
   // Allocation, at most one a cycle
   input  logic        allocate_send,     // a send enters the lane
   input  logic [15:0] send_index,
-  input  logic [31:0] send_count,
+  input  logic [31:0] send_count,        // the counter, taken only by a send that finds no send held
   input  logic        send_kind,         // 0 syn, 1 syn_resend
   input  logic        allocate_report,
   input  logic [6:0]  report_timeouts,
@@ -19,9 +19,12 @@ module cee_tx_queue #(
   input  logic        complete,
   input  logic [31:0] complete_digest,
 
-  // Address registers written at the end of this cycle
+  // Writes at the end of this cycle, and sends started by tokens
   input  logic        address_write,
+  input  logic        count_write,       // counter or key write
+  input  logic        fresh_send,
   output logic        stale,             // a send hashed before the last address write is held
+  output logic        hold_sends,        // no send may enter the queue
 
   // Tokens and silent slots
   input  logic        reserve,           // a token asks for an item
@@ -50,6 +53,10 @@ module cee_tx_queue #(
   logic [ENTRIES-1:0] present;
   logic [ENTRIES-1:0] held;                // allocated and not yet popped
   logic [ENTRIES-1:0] stale_entry;
+  logic [ENTRIES-1:0] send_entry;          // held and a send
+  logic               sends_held;
+  logic               chain_broken;        // the held sends' counts do not lead on to the counter
+  logic [31:0]        next_count;          // count of the oldest held send
   logic [ENTRIES-1:0] allocate_entry;
   logic [ENTRIES-1:0] pop_entry;
   logic [ENTRIES-1:0] value_entry;
@@ -57,7 +64,7 @@ module cee_tx_queue #(
   logic               silent_popped;      // a silent slot took the head in the last cycle
   logic               pop;
 
-  logic [49:0]        entry_item [ENTRIES];    // {report, kind, index, count}
+  logic [17:0]        entry_item [ENTRIES];    // {report, kind, index}
   logic [31:0]        entry_value [ENTRIES];
 
   // RESERVATION
@@ -101,11 +108,11 @@ module cee_tx_queue #(
 
   // ENTRIES
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
-    cee_gated_register #(.WIDTH(50)) u_item (
+    cee_gated_register #(.WIDTH(18)) u_item (
       .clk    (clk),
       .scan_en(scan_en),
       .enable (allocate_entry[entry]),
-      .d      ({allocate_report, send_kind, send_index, send_count}),
+      .d      ({allocate_report, send_kind, send_index}),
       .q      (entry_item[entry])
     );
 
@@ -158,16 +165,42 @@ module cee_tx_queue #(
         stale_entry[entry] <= address_write && allocate_send;
       end else if (pop_entry[entry]) begin
         stale_entry[entry] <= 1'b0;
-      end else if (address_write && held[entry] && !entry_item[entry][49]) begin
+      end else if (address_write && held[entry] && !entry_item[entry][17]) begin
         stale_entry[entry] <= 1'b1;
+      end
+    end
+
+    assign send_entry[entry] = held[entry] && !entry_item[entry][17];
+  end
+
+  assign sends_held = |send_entry;
+  assign stale      = |(stale_entry & held);
+
+  // COUNTS
+  // Held sends carry consecutive counts, so an entry keeps no count and the
+  // oldest held send's count is kept once. A send started by a token, a
+  // counter write or a key write breaks that sequence, and then no send may
+  // enter the queue until the held sends have left.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      chain_broken <= 1'b0;
+      next_count   <= '0;
+    end else begin
+      chain_broken <= (chain_broken && sends_held)
+                      || ((count_write || fresh_send) && (sends_held || allocate_send));
+      if (allocate_send && !sends_held) begin
+        next_count <= send_count;
+      end else if (pop && !head_report) begin
+        next_count <= {next_count[31], next_count[30:0] + 31'd1};   // bit 31 is the key select
       end
     end
   end
 
-  assign stale = |(stale_entry & held);
+  assign hold_sends = stale || (chain_broken && sends_held);
 
   // HEAD
-  assign {head_report, head_kind, head_index, head_count} = entry_item[read_pointer[INDEX-1:0]];
+  assign {head_report, head_kind, head_index} = entry_item[read_pointer[INDEX-1:0]];
+  assign head_count = next_count;
   assign head_value = entry_value[read_pointer[INDEX-1:0]];
   assign head_stale = stale_entry[read_pointer[INDEX-1:0]];
 
