@@ -32,8 +32,9 @@ signoff: levels-built
 
 # HAND-OFF
 # The views that chip integration takes, copied from the builds and sign-off
-# runs of make signoff, which runs first where its results are missing. A
-# missing view stops the target.
+# runs of make signoff, which runs first where its results are missing, and
+# the top's abstract and Liberty views, written from its final database and
+# checked against it. A missing view stops the target.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_PART_SIGNOFF := $(BUILD)/signoff/cee_part
 HANDOFF_TOP_SIGNOFF  := $(BUILD)/signoff/cee_top
@@ -44,6 +45,7 @@ handoff_copy = test -s $(1) || { echo "handoff: $(1) missing"; exit 1; }; mkdir 
 .PHONY: handoff
 handoff:
 	test -s $(HANDOFF_TOP_SIGNOFF)/report.json -a -s $(FLAT_BUILD)/flat_timing.rpt || $(MAKE) signoff
+	$(MAKE) top-abstract top-abstract-check TOP_ABSTRACT_SOURCE=$(TOP_FINAL_VARIANT)/6_final
 	rm -rf $(HANDOFF)
 	@$(call handoff_copy,$(PART_FINAL)/6_final.gds,$(HANDOFF)/cee_part)
 	@$(call handoff_copy,$(PART_FINAL_VIEWS)/cee_part.lef,$(HANDOFF)/cee_part)
@@ -56,6 +58,8 @@ handoff:
 	@$(call handoff_copy,$(TOP_FINAL)/6_final.gds,$(HANDOFF)/cee_top)
 	@$(call handoff_copy,$(TOP_FINAL)/6_final.odb,$(HANDOFF)/cee_top)
 	@$(call handoff_copy,$(HANDOFF_TOP_SIGNOFF)/layout/final.v,$(HANDOFF)/cee_top)
+	@$(call handoff_copy,$(TOP_ABSTRACT)/cee_top.lef,$(HANDOFF)/cee_top)
+	@$(foreach corner,WC TC BC,$(call handoff_copy,$(TOP_ABSTRACT)/cee_top_$(corner).lib,$(HANDOFF)/cee_top))
 	@$(foreach corner,SS TT FF,$(call handoff_copy,$(HANDOFF_TOP_SIGNOFF)/parasitics/$(corner).spef,$(HANDOFF)/cee_top/spef))
 	@$(foreach mode,func shift,$(call handoff_copy,constraints/cee_top.$(mode).sdc,$(HANDOFF)/cee_top))
 	@$(call handoff_copy,$(HANDOFF_TOP_SIGNOFF)/ir/VDD.voltage.csv,$(HANDOFF)/cee_top/ir)

@@ -149,6 +149,53 @@ $(TOP_ECO)/6_final.gds: $(TOP_ECO)/6_final.odb $(TOP_ECO_MERGE_GDS)
 $(TOP_ECO_MERGE_GDS): $(PART_FINAL)/6_final.gds $(TF)/cee_top/part_gds.py
 	$(PYTHON_EXE) $(TF)/cee_top/part_gds.py $< $@
 
+# ABSTRACT
+# The top's own views for chip integration, written as the partition's are:
+# the LEF with every blockage widened to the outline, and each Liberty view
+# in a session of its own corner from the functional SDC without
+# set_driving_cell. They come from the database named here, relative to the
+# flow's results, and time the partitions by the views that database was
+# built on: the base on the partition's first views, the ECO round on its
+# final ones.
+TOP_ABSTRACT_SOURCE ?= $(TOP_FINAL_VARIANT)/6_final
+TOP_ABSTRACT        := $(TOP_BUILD)/abstract
+TOP_ABSTRACT_ODB    := $(TOP_BUILD)/results/asap7/cee_top/$(TOP_ABSTRACT_SOURCE).odb
+TOP_ABSTRACT_PART   := $(if $(filter base/%,$(TOP_ABSTRACT_SOURCE)),$(TOP_PART_VIEWS),$(TOP_FINAL_VIEWS))
+TOP_ABSTRACT_STAMP  := $(call stamp_text,$(TOP_BUILD)/settings/abstract.txt,'TOP_ABSTRACT_SOURCE=$(TOP_ABSTRACT_SOURCE) TOP_ABSTRACT_PART=$(TOP_ABSTRACT_PART)')
+top_abstract_run = $(top_orfs) TOP_PART_VIEWS=$(TOP_ABSTRACT_PART) run RUN_SCRIPT=$(TF)/lib/abstract.tcl RUN_LOG_NAME_STEM=$(1) \
+  ABSTRACT_ODB=$(TOP_ABSTRACT_ODB) $(2)
+.PHONY: top-abstract top-abstract-check top-abstract-check-fails
+top-abstract: $(TOP_ABSTRACT)/cee_top.lef $(TOP_ABSTRACT)/cee_top_WC.lib $(TOP_ABSTRACT)/cee_top_TC.lib $(TOP_ABSTRACT)/cee_top_BC.lib
+
+$(TOP_ABSTRACT)/cee_top.lef: $(TOP_ABSTRACT_ODB) $(TS)/abstract.txt $(TF)/lib/abstract.tcl
+	mkdir -p $(TOP_ABSTRACT)
+	$(call top_abstract_run,abstract_lef,ABSTRACT_LEF=$@)
+
+$(TOP_ABSTRACT)/cee_top_%.lib: $(TOP_ABSTRACT_ODB) $(TS)/abstract.txt $(TOP_ABSTRACT_PART)/cee_part_%.lib \
+    $(TOP_SRC)/constraints/cee_top.func.sdc $(TF)/lib/abstract.tcl
+	mkdir -p $(TOP_ABSTRACT)
+	$(call top_abstract_run,abstract_$*,ABSTRACT_LIB=$@ ABSTRACT_CORNER=$* \
+	  ABSTRACT_SDC=$(TOP_SRC)/constraints/cee_top.func.sdc TC_LIB_FILES='$(call top_tc_libs,$(TOP_ABSTRACT_PART))')
+
+# The LEF must give the database's size and ports and block every routing
+# layer up to M9 over the whole outline (check_abstract.tcl).
+top-abstract-check: $(TOP_ABSTRACT)/cee_top.lef $(TOP_ABSTRACT_ODB) $(TF)/lib/check_abstract.tcl
+	$(call top_run,$(TF)/lib/check_abstract.tcl,abstract_check,CHECK_ODB=$(TOP_ABSTRACT_ODB) CHECK_LEF=$<)
+
+# The check must reject a LEF with one pin moved by one track and the M3
+# blockage cut back to half the outline.
+top-abstract-check-fails: $(TOP_ABSTRACT)/cee_top.lef $(TOP_ABSTRACT_ODB) $(TF)/lib/check_abstract.tcl
+	mkdir -p $(TOP_CHECKS)
+	awk '/^  PIN tx_valid/ { pin = 1 } pin && /^ *RECT / && !moved { $$3 = sprintf("%.3f", $$3 + 0.144); \
+	  $$5 = sprintf("%.3f", $$5 + 0.144); moved = 1 } /^ *OBS/ { obs = 1 } obs && /^ *LAYER M3 / { m3 = 1 } \
+	  m3 && /^ *RECT / && !cut { $$5 = sprintf("%.3f", $$5 / 2); cut = 1 } { print }' $< > $(TOP_CHECKS)/cee_top_bad.lef
+	if $(call top_run,$(TF)/lib/check_abstract.tcl,abstract_check_bad,CHECK_ODB=$(TOP_ABSTRACT_ODB) \
+	  CHECK_LEF=$(TOP_CHECKS)/cee_top_bad.lef) > $(TOP_CHECKS)/abstract_bad.log 2>&1; then \
+	  echo "check_abstract passed a LEF with a moved pin and a short blockage"; exit 1; \
+	else grep FAIL $(TOP_CHECKS)/abstract_bad.log; fi
+	grep -q '^FAIL pin_shapes .*tx_valid' $(TOP_CHECKS)/abstract_bad.log
+	grep -q '^FAIL blockages .*(M3)' $(TOP_CHECKS)/abstract_bad.log
+
 # FLOORPLAN PICTURE
 $(TOP_BUILD)/floorplan.png: $(TOP_RESULTS)/2_floorplan.odb $(TF)/cee_top/picture.tcl $(TF)/cee_top/picture.py
 	$(call top_run,$(TF)/cee_top/picture.tcl,2_5_picture,STAGE_ODB=2_floorplan.odb PICTURE_RECTS=$(TOP_BUILD)/floorplan.rects)
@@ -171,7 +218,8 @@ top-picture: $(TOP_RESULTS)/$(TOP_PICTURE_STAGE).odb $(PART_FINAL)/$(TOP_PICTURE
 
 .PHONY: clean-top
 clean-top:
-	rm -rf $(TOP_BUILD)/results $(TOP_BUILD)/logs $(TOP_BUILD)/reports $(TOP_BUILD)/objects $(TOP_CHECKS)
+	rm -rf $(TOP_BUILD)/results $(TOP_BUILD)/logs $(TOP_BUILD)/reports $(TOP_BUILD)/objects $(TOP_CHECKS) \
+	  $(TOP_ABSTRACT)
 
 # CHECKS
 .PHONY: top-check-floorplan top-check-floorplan-fails

@@ -1,16 +1,16 @@
 # ABSTRACT VIEWS
-# The LEF blocks every layer that the partition uses, so the top can route
-# over it only above M5. A Liberty view is written in a session of one corner
-# from the committed SDC without set_driving_cell: with several corners loaded
-# every view gets the slow clock-to-output, and a port's driving cell would be
-# counted into every arc.
+# The LEF blocks every layer that the block uses, so its parent can route over
+# it only above them: M5 for the partition, M9 for the top. A Liberty view is
+# written in a session of one corner from the committed SDC without
+# set_driving_cell: with several corners loaded every view gets the slow
+# clock-to-output, and a port's driving cell would be counted into every arc.
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 set database $::env(ABSTRACT_ODB)
 set parasitics [file rootname $database].spef
 
 # The tool's blockage on each layer ends at the bounding box of that layer's
-# shapes, which grows as the partition is routed: the top routed on the global
+# shapes, which grows as the block is routed: the top routed on the global
 # routing view put wires into the margin that the routed partition's wires
 # reach, two LVS shorts. Each blockage is widened to the whole outline, so that
 # every stage gives the same LEF.
@@ -74,6 +74,6 @@ if {[info exists ::env(ABSTRACT_LIB)]} {
   read_sdc $sdc
   set_propagated_clock [all_clocks]
   set_clock_latency -source 0 [all_clocks]
-  write_timing_model -library_name cee_part_$corner $::env(ABSTRACT_LIB)
+  write_timing_model -library_name $::env(DESIGN_NAME)_$corner $::env(ABSTRACT_LIB)
   puts "abstract: $::env(ABSTRACT_LIB) at $corner from $database"
 }
