@@ -75,5 +75,33 @@ if {[info exists ::env(ABSTRACT_LIB)]} {
   set_propagated_clock [all_clocks]
   set_clock_latency -source 0 [all_clocks]
   write_timing_model -library_name $::env(DESIGN_NAME)_$corner $::env(ABSTRACT_LIB)
+
+  # The tool ends the latest clock tree path at the clock pin of a macro that
+  # has a tree of its own and leaves that tree out, so the top's view put the
+  # partitions' registers before its own earliest register. The clock pin's
+  # tree paths are written again from the clock latency with each macro's own
+  # insertion delay, without derates, as the tool writes them.
+  set_timing_derate -early 1.0
+  set_timing_derate -late 1.0
+  sta::redirect_string_begin
+  report_clock_latency -include_internal_latency -digits 5
+  set latency [regexp -all -inline -line {^\s*([-\d.]+)\s+([-\d.]+)\s+latency$} [sta::redirect_string_end]]
+  if {[llength $latency] != 6} {
+    error "abstract: no rise and fall clock latency in the report ($latency)"
+  }
+  lassign $latency -> rise(min) rise(max) -> fall(min) fall(max)
+  set source [open $::env(ABSTRACT_LIB)]
+  set library [read $source]
+  close $source
+  foreach bound {min max} {
+    set pattern [format {(timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")[^"]*("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")[^"]*("\);)} $bound]
+    if {[regsub $pattern $library "\\1$rise($bound)\\2$fall($bound)\\3" library] != 1} {
+      error "abstract: no ${bound}_clock_tree_path on the clock pin of $::env(ABSTRACT_LIB)"
+    }
+  }
+  set target [open $::env(ABSTRACT_LIB) w]
+  puts -nonewline $target $library
+  close $target
+  puts "abstract: clock tree paths $rise(min) to $rise(max) ps rising, $fall(min) to $fall(max) ps falling"
   puts "abstract: $::env(ABSTRACT_LIB) at $corner from $database"
 }
