@@ -30,9 +30,11 @@ Folder                          From                                       Conte
                                                                            ``cee_part.func.sdc``, ``cee_part.shift.sdc``
 ``cee_part/spef/``              the partition's sign-off extraction        ``SS.spef``, ``TT.spef``, ``FF.spef``
 ``cee_part/ir/``                the partition's sign-off ir check          ``VDD.voltage.csv``, ``VSS.voltage.csv``
-``cee_top/``                    the top's final database                   ``6_final.gds`` (partitions merged),
+``cee_top/``                    the top's final database and views         ``6_final.gds`` (partitions merged),
                                                                            ``6_final.odb`` (routed, four ``cee_part``
-                                                                           instances), ``final.v``,
+                                                                           instances), ``cee_top.lef``,
+                                                                           ``cee_top_WC.lib``, ``cee_top_TC.lib``,
+                                                                           ``cee_top_BC.lib``, ``final.v``,
                                                                            ``cee_top.func.sdc``, ``cee_top.shift.sdc``
 ``cee_top/spef/``               the top's sign-off extraction              ``SS.spef``, ``TT.spef``, ``FF.spef``
 ``cee_top/ir/``                 the top's sign-off ir check                ``VDD.voltage.csv``, ``VSS.voltage.csv``
@@ -40,15 +42,32 @@ Folder                          From                                       Conte
                                                                            ``func`` and ``shift`` at SS and FF
 =============================== ========================================== ==========================================
 
-* The LEF blocks M1 to M5 and their cuts over the whole outline of the
-  partition, so a parent routes over it on M6 and above only. Every stage of
-  the partition gives the same LEF, so a parent can be floorplanned and
-  routed on an early abstract.
-* Each Liberty view is written in a session of its own corner (slow WC,
-  typical TC, fast BC) from the committed functional SDC without
-  ``set_driving_cell``. With several corners loaded the fast view gets the
-  slow clock-to-output, and a driving cell at the clock port is counted into
-  every arc.
+* The partition's LEF blocks M1 to M5 over its whole outline, so a parent
+  routes over it on M6 and above only. Every stage of the partition gives
+  the same LEF, so a parent can be floorplanned and routed on an early
+  abstract.
+* The top's LEF blocks M1 to M9 over its whole outline, so the chip routes
+  nothing across the macro. Its signal pins are the ports as placed, on M4
+  at the west and east edges and on M3 for scan at the north and south
+  edges. Its VDD and VSS pins are the ends of the supply straps at the die
+  edges (M1, M2, M6 and M8 on the west and east edges, M7 on the south
+  edge). The bumps land on the M9 straps, which the LEF covers with its
+  blockage and gives no pins. ``make top-abstract-check`` holds the LEF to
+  the database it was written from: its size, the shapes of every port and
+  the blockages on M1 to M9.
+* Each Liberty view of either level is written in a session of its own
+  corner (slow WC, typical TC, fast BC) from the committed functional SDC
+  without ``set_driving_cell``. With several corners loaded the fast view
+  gets the slow clock-to-output, and a driving cell at the clock port is
+  counted into every arc. The views take the flow's own extraction of the
+  database that they are written from (``6_final.spef``), and the top's
+  views time the four partitions by the partition's final views of the
+  same corner.
+* The clock pin's ``min_clock_tree_path`` and ``max_clock_tree_path`` give
+  the earliest and latest register, the partitions' registers included
+  through their own views, without derates. The tool itself ends the
+  latest path at a partition's clock pin, so the script writes these arcs
+  again from the clock latency.
 * The netlists and SPEF are the sign-off's: the netlist it writes from the
   final database and its own extraction at each corner. The top's netlist and
   SPEF hold the partitions as instances of ``cee_part``, which the partition's
@@ -224,6 +243,10 @@ Known limits
 
 * The macro is not signed off. The open items, each with its figure and
   cause, are in ``signoff/pending`` and the README's Open work.
+* The top's LEF and Liberty views have been written only from a top built
+  to its clock tree on the partition's abstract from its tree, not from the
+  routed top that ``make handoff`` takes (run record *Top views on an early
+  top*).
 * The top is built on the partition's views from its global routing. Every
   stage writes the same LEF, so the top's layout stands on the final
   partition, but its own timing repair saw the global-routing Liberty views;

@@ -34,4 +34,6 @@ Detailed route, rebuilt      route     --       --     --        --         0   
 ECO, wire round              route     stopped  --     --        --         --    --           cee_top_eco.rst
 ECO, threshold round         routed    -0.6     -0.9   +12.1     --         0     6,427        cee_top_eco.rst
 ECO on base_vt views         routed    -0.6     -0.9   +12.1     --         0     6,427        cee_top_eco.rst
+Views, placed part abstract  cts       failed   --     -2969.7   --         --    --           cee_top_views.rst
+Views, tree part abstract    cts       +0.13    --     +5.81     --         --    --           cee_top_views.rst
 ============================ ========= ======== ====== ========= ========== ===== ============ ==============================

@@ -95,3 +95,5 @@ cee_part,second ECO round on the ECO's route (eco2 at 4bf0bbd),eco before routin
 cee_part,second ECO round on the ECO's route (eco2 at 4bf0bbd),grt,-10.4,-19.2,4.2,0,,,cee_part_eco.rst
 cee_part,second ECO round on the ECO's route (eco2 at 4bf0bbd),route (30 passes),,,,,1,,cee_part_eco.rst
 cee_part,threshold round on eco2 (eco2_vt at 4bf0bbd),sign-off,7.1,0.0,2.0,,1,5531.9,cee_part_eco.rst
+cee_top,views test on the partition's placed abstract (c3b3e00),cts (stopped in hold repair),,,-2969.7,,,,cee_top_views.rst
+cee_top,views test on the partition's tree abstract (64f63ab),cts,0.13,,5.81,,,,cee_top_views.rst

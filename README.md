@@ -148,13 +148,14 @@ Python 3 with pytest, and the ASAP7 kit of the flow.
 | `make top-eco` | The top's threshold round on its routed database (LVT and SLVT twins only, every wire kept), on the partition's final views, to GDS as the variant eco; `TOP_ECO_WIRES=1` puts the wire round first |
 | `make mutant-proofs`, `make mutant-proofs-fails` | Formal proofs that the partition's surviving mutants 12 and 29 change no output in mode func, and their failing twins (about 10 minutes, outside CI) |
 | `make top-place`, `make top` | The top through placement, or to GDS |
+| `make top-abstract`, `make top-abstract-check` | The top's abstract LEF and its Liberty views at WC, TC and BC from its final database (`TOP_ABSTRACT_SOURCE` names another stage), and the check of that LEF against the database |
 | `make xstate`, `make part-scan-flush`, `make top-scan-flush` | Four-state reset simulation; scan flush through every chain (`SCAN_STAGE` names the database) |
 | `make top-ir-estimate`, `make top-ir-floorplan` | The top's static IR drop by our own analysis on the routed top or its floorplan, a diagnostic beside the sign-off's ir check |
 | `make depth`, `make part-unit` | The top-level bench at holding-queue depths 4 to 7; every partition testbench scenario |
 | `make part-sram-grid-drc` | The kit's deck on the grid around one bitmap SRAM drawn empty, failing on any M4.W.3 marker |
 | `make top-egress-report` | Timing, slew and clock slew of the egress FIFO and transmit port on a top database |
 | `make signoff` | Both levels from RTL to GDS with their ECO rounds and the partition's views, the top's feed points, each level's `signoff run` on the variants of record and every own script (flat timing, IR sum, scan flush of both levels, four-state reset, targets); `build/release.rpt` lists each step |
-| `make handoff` | The hand-off views of both levels into `build/handoff/` from the results of `make signoff` (`doc/integration.rst`, Views) |
+| `make handoff` | The hand-off views of both levels into `build/handoff/` from the results of `make signoff`, with the top's abstract and Liberty views written from its final database (`doc/integration.rst`, Views) |
 | `make flat-timing`, `make ir-sum`, `make targets` | Flat timing of both levels, the IR sum of both levels, and the targets that `signoff` does not measure, from the sign-off runs' outputs |
 | `python3 -m pytest tests` | The reference model and its HalfSipHash vectors |
 
@@ -196,5 +197,9 @@ integration notes in `doc/integration.rst`. Run records are in `runs/`.
 - The top stays 1.29:1 (`signoff/pending`, `top_aspect`).
 - `make signoff` from a clean checkout has not run; `make handoff` ran on the
   release build's results, not from a clean checkout.
+- The top's abstract and Liberty views (`make top-abstract`) have been
+  written only from a top built to its clock tree, not from its final
+  database, and `make handoff` has not run since it takes them (run record
+  *Top views on an early top*).
 
 Open items with their figures are listed in `signoff/pending`.
