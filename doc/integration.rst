@@ -268,6 +268,7 @@ Known limits
   stops when its credits run out, so no descriptor is lost.
 * Continuous segment traffic in one bitmap bank holds back the scanner's
   visits to that bank, which slows the wheel. It never skips a slot.
-* The holding queue of the hardened partition has 4 entries. The bench can
+* The holding queue of the hardened partition has a depth of 4, 12 entries
+  with the eight for sends in the hash lane. The bench can
   build the partition at another depth through the macro ``CEE_QUEUE_DEPTH``;
   the hardened partition changes only when it is built again.

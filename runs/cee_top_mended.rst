@@ -1,0 +1,42 @@
+Top on the mended RTL, to global routing
+========================================
+
+The mended merge builds a send's tuple from the address values that the
+partition sends with it (specification, Partition ports), a 2:1 select on the
+egress FIFO's write data. We built the top of 0331cb2 from synthesis on the
+abstract of the first mended partition's tree (runs/cee_part_mended.rst,
+first attempt) to see its timing before any partition was routed::
+
+   make part-abstract PART_ABSTRACT_SOURCE=base/4_cts NUM_CORES=4
+   make top-grt PART_ABSTRACT_SOURCE=base/4_cts TOP_CORES=8 NUM_CORES=8
+
+================= ==========================================================
+Stage             Result (flow's own estimates at SS)
+================= ==========================================================
+Placement         setup +50.0 ps after repair
+Clock tree        setup +0.68 ps, hold +5.85 ps after 4,637 hold buffers
+Global routing    stopped in its hold repair on the buffer cap of 2%
+                  (RSZ-0060 after 740 buffers), hold still -17.9 ps on egress
+                  FIFO shift paths (``u_crossbar.u_egress.g_entry[9].word[161]``
+                  into its SI pin)
+================= ==========================================================
+
+After the tree, before its repair, the worst setup endpoints were the egress
+FIFO entries' clock gate enables (-53.0 ps at entry 4's gate); we did not
+report the paths through the new select on their own. The hold misses are scan shift paths between egress FIFO entries,
+which the top of record also missed by 1.6 ps at FF before its ECO; on the
+tree views of an unrouted partition the tree needed 4,637 hold buffers
+(3,273 on the views of the RTL of f2a86f7, run record *Top views on an early
+top*).
+
+Scan flush
+----------
+
+``make top-scan-flush SCAN_STAGE=3_place`` on this top's placement, through
+the second mended partition's placement (f064343), flushed all 108 chains
+(the top's 28 and 20 in each partition) in 502 cycles, 358 to 402 flops a
+chain, 11,394 flops on chains. ``make part-scan-flush`` on that partition
+flushed its 20 chains of 356 to 361 flops (7,215) in 461 cycles. A first
+try of the top's flush read the partition's database while the second
+attempt was still placing it, and stopped because the chain lengths did not
+match the partition's new report; the check worked as it should.
