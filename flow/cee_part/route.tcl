@@ -77,6 +77,10 @@ proc ::repair_design_helper {args} {
 # pass, not the stage.
 proc ::repair_timing_helper {args} {
   log_cmd repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -verbose
+  if {!$::env(GRT_HOLD_REPAIR)} {
+    puts "route: hold pass off (GRT_HOLD_REPAIR)"
+    return
+  }
   if {[catch {log_cmd repair_timing -hold -hold_margin 6 -max_buffer_percent 4 -skip_buffer_removal -verbose} message]} {
     puts "route: hold repair stopped: $message"
   }
