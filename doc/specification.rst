@@ -188,7 +188,7 @@ replies, ``QUEUE_DEPTH`` + 8 in all. That is burst absorption.
 
 We measured one partition sending alone at each accepted depth with the rate
 scenario of the partition testbench (``python3 tests/unit/part/part_check.py
---scenario rate --depth N`` on commit bef79b6). The scenario makes two groups
+--scenario rate --depth N`` on commit 52209bb). The scenario makes two groups
 of CLOSED connections due and leaves every slot free.
 
 ===== ======= ======= ==============
@@ -201,7 +201,7 @@ Depth Sends   Slots   Sends per slot
 ===== ======= ======= ==============
 
 Under silent receive traffic the bench's ``silent_rate`` run gives the same
-rate at every depth from 4 to 7 (``tests/run_depth.sh`` on commit 0331cb2):
+rate at every depth from 4 to 7 (``tests/run_depth.sh`` on commit 52209bb):
 0.982 SYNs a slot (584.7 Mpps) over 1,300 slots when every segment goes to the
 sending partition, and 0.989 (588.8 Mpps) when the segments are spread at
 random over four partitions that all have sends due.

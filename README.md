@@ -89,6 +89,32 @@ at 08fc4fb. Since then:
   SS (+5.3 ps) and FF. `make targets` fails 4 rows: those and the
   partition's routed utilization (59.5%).
 
+**The RTL of both levels changed again after these layouts**, to mend three
+defects (specification, Holding-queue depth and Partition ports; interface,
+Connection index and Timer wheel):
+
+- A send leaves with the tuple that its ISN was hashed from. Each partition
+  sends its address values with every send, sends hashed before an address
+  write keep the earlier values, and the merge builds a send's tuple from
+  them. Before, a send held across an address write left with the new tuple
+  and the old ISN.
+- The holding queue has `QUEUE_DEPTH` + 8 entries, eight of them for sends in
+  the hash lane, and keeps one counter value for all its sends. Before, a
+  send counted against the depth through its 16 lane stages, so under silent
+  receive traffic one partition sent about `QUEUE_DEPTH` / 10 a slot.
+- The scanner takes a tick-period write in the compare stage, in order with
+  earlier wheel and bitmap writes.
+
+The bench has a run for each (`held_send_tuple`, `silent_rate`,
+`tick_order`), which failed on the RTL before the mends and passes now.
+**Neither level has been signed off on the mended RTL.** With one counter
+value for the queue the mends add 7.6% to the partition's cell area; its
+rebuild routed globally without overflow (`runs/cee_part_mended.rst`, where a
+first form with a counter value in each entry did not). The top was built to
+global routing on an early partition view (`runs/cee_top_mended.rst`). The
+figures of the layouts above, the table below and `signoff/pending` belong to
+the RTL of f2a86f7, unless a row names a later run.
+
 ## Targets and results
 
 Figures come from `signoff run signoff/NAME.toml --record` on the finished
@@ -103,9 +129,9 @@ unless a row names another run.
 | Receive rate | at least 595.2 Mpps | 595.2 Mpps (2,400 segments in 4,800 cycles) | the top's sign-off on its rebuild at 80f24bc, bench `+test=workload` |
 | Transmit rate | at least 595.2 Mpps | 595.2 Mpps (3,424 segments in 6,848 cycles) | same run |
 | Reply latency | at most 29 cycles, equal for every partition | 28 cycles at each of the four partitions (min = max) | same run, `+test=latency`; `make targets` |
-| Send rate of one partition alone | 595.2 Mpps at queue depths 4 to 7 | 2,048 sends in 2,048 slots at each depth; at the top, `send_alone` 2,048 sends in 4,096 cycles at depths 4 to 7 | `tests/unit/part/part_check.py --scenario rate`; `tests/run_depth.sh` at bbc3e3d |
-| Coverage | 90% of lines and branches | top 99.9% of lines, 99.4% of branches; partition 99.8% and 98.9% | both recorded sign-offs |
-| Mutants | 85% of 30 and 70% of 20 caught | top 100% and 95% (one control mutant proved equivalent); partition 93.3% and 100%, survivors 12 and 30 (the pending rows' 12 and 29) proved equivalent in mode func | both recorded sign-offs; `make mutant-proofs` |
+| Send rate | 595.2 Mpps at queue depths 4 to 7 | one partition alone 2,048 sends in 2,048 slots at each depth; at the top, `send_alone` 2,048 sends in 4,096 cycles; under silent receive traffic in every slot, 0.982 SYNs a slot (584.7 Mpps) from one partition and 0.989 (588.8 Mpps) spread over four, at each depth | `tests/unit/part/part_check.py --scenario rate` and `tests/run_depth.sh` (`send_alone`, `silent_rate`) at 52209bb |
+| Coverage | 90% of lines and branches | partition 99.8% of lines, 98.98% of branches on the mended RTL; top 99.9% and 99.4% on the RTL of f2a86f7 | `signoff run signoff/cee_part.toml --only lock,design,bench,coverage,mutants` at f064343; the top's recorded sign-off |
+| Mutants | 85% of 30 and 70% of 20 caught | partition 96.7% and 100% on the mended RTL, survivor 12 (proved equivalent in mode func); top 100% and 95% on the RTL of f2a86f7 (one control mutant proved equivalent) | same runs; `make mutant-proofs` |
 | Partition sign-off | SIGNOFF PASS | OPEN: 26 checks pass; slack and electrical open | `signoff run signoff/cee_part.toml --record` on `base_vt` at 39267d9 |
 | Clock, partition, routed | 840 ps at SS and FF, setup and hold | setup -55.5 ps at SS (21 endpoints; -110.5 ps on 253 before the threshold round), +78.7 ps at TT, +146.6 ps at FF; hold met, +1.7 ps at FF | same run |
 | Clock, partition, placed | within about 5% (-42 ps) at SS | +8.2 ps after the placement repair | `make part-place` at d221273, `runs/cee_part_grid_route.rst` |
@@ -128,9 +154,9 @@ unless a row names another run.
 | Plain channels | at most 12 um | 11.976 um, no cells | `make targets` |
 | Keep-out | 20 x 20 um with a 2 um halo, no cells, no M1 to M4 | no cells and no M1 to M4 shapes on the finished top | same run |
 | SLVT share | at most 32% of cells | 12.4% in the partition, 6.8% in the top | `make targets` |
-| Scan chains | at most 500 flops | partition 20 chains of 333 to 337 (6,736 flops); top 28 chains, longest 402, every flop on a chain; all 108 chains of both levels flushed through the final netlists (502 cycles) | `scan_chains.rpt` of `make part-place` at d221273; `make targets` at 53a31e3; `make top-scan-flush SCAN_STAGE=6_final` at 961599a |
+| Scan chains | at most 500 flops | mended partition 20 chains of 356 to 361 (7,215 flops); all 108 chains of both levels flushed through the placed netlists of the mended RTL in 502 cycles, longest 402. No flush has run on the netlists of the layouts of record; the last flush of both levels' final netlists ran at 961599a, before the RTL of both levels changed | `make part-scan-flush` and `make top-scan-flush SCAN_STAGE=3_place` on the partition of f064343 and the top of 0331cb2 (`runs/cee_top_mended.rst`) |
 | Four-state reset | no control output unknown after reset | known from cycle 1 at the top ports and cycle 4 at the partition ports | `make xstate` |
-| Cells | about 25,000 a partition, 15,000 top | partition synthesis 28,312 at depth 4; top 26,155 in synthesis | sign-off figure `synth_cells` |
+| Cells | about 25,000 a partition, 15,000 top | partition synthesis 30,873 on the mended RTL at depth 4 (28,312 before); top 26,155 in synthesis on the RTL of f2a86f7 | `synth_cells.rpt` of `make part-grt` at f064343; sign-off figure `synth_cells` |
 | Die area | partition at most 18,200 um2, top at most 93,000 um2 | partition 127.44 x 142.56 um, 18,168 um2; top 266.868 x 345.060 um, 92,085 um2, 1.29:1 (a 1.10 die lost at global routing) | both recorded sign-offs (goals); `runs/cee_top_square.rst` |
 
 ## Using the repository
@@ -146,7 +172,7 @@ Python 3 with pytest, and the ASAP7 kit of the flow.
 | `make part-eco`, `make part-eco2` | The partition's ECO rounds on a routed database (the base route, then the first round's), timed on that route's sign-off extraction and on global routes for the nets they change, routed again in a session of their own, to GDS as the variants eco and eco2 |
 | `make part-vt PART_VT_START=...`, `make part-final-views` | The partition's threshold round on a routed variant (LVT and SLVT twins only, every wire kept), to GDS as the variant START_vt; the Liberty views of the variant of record, with its LEF checked against the base's |
 | `make top-eco` | The top's threshold round on its routed database (LVT and SLVT twins only, every wire kept), on the partition's final views, to GDS as the variant eco; `TOP_ECO_WIRES=1` puts the wire round first |
-| `make mutant-proofs`, `make mutant-proofs-fails` | Formal proofs that the partition's surviving mutants 12 and 29 change no output in mode func, and their failing twins (about 10 minutes, outside CI) |
+| `make mutant-proofs`, `make mutant-proofs-fails` | Formal proofs that partition mutant 12 (the survivor on the mended RTL) and mutant 29 (a survivor of the recorded draw) change no output in mode func, and their failing twins (about 10 minutes, outside CI) |
 | `make top-place`, `make top` | The top through placement, or to GDS |
 | `make top-abstract`, `make top-abstract-check` | The top's abstract LEF and its Liberty views at WC, TC and BC from its final database (`TOP_ABSTRACT_SOURCE` names another stage), and the check of that LEF against the database |
 | `make xstate`, `make part-scan-flush`, `make top-scan-flush` | Four-state reset simulation; scan flush through every chain (`SCAN_STAGE` names the database) |
