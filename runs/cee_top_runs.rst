@@ -36,4 +36,6 @@ ECO, threshold round         routed    -0.6     -0.9   +12.1     --         0   
 ECO on base_vt views         routed    -0.6     -0.9   +12.1     --         0     6,427        cee_top_eco.rst
 Views, placed part abstract  cts       failed   --     -2969.7   --         --    --           cee_top_views.rst
 Views, tree part abstract    cts       +0.13    --     +5.81     --         --    --           cee_top_views.rst
+Mended RTL, tree part views  cts       +0.68    --     +5.85     --         --    --           cee_top_mended.rst
+Mended RTL, tree part views  grt       --       --     -17.9     --         --    --           cee_top_mended.rst
 ============================ ========= ======== ====== ========= ========== ===== ============ ==============================

@@ -97,3 +97,12 @@ cee_part,second ECO round on the ECO's route (eco2 at 4bf0bbd),route (30 passes)
 cee_part,threshold round on eco2 (eco2_vt at 4bf0bbd),sign-off,7.1,0.0,2.0,,1,5531.9,cee_part_eco.rst
 cee_top,views test on the partition's placed abstract (c3b3e00),cts (stopped in hold repair),,,-2969.7,,,,cee_top_views.rst
 cee_top,views test on the partition's tree abstract (64f63ab),cts,0.13,,5.81,,,,cee_top_views.rst
+cee_part,mended RTL with a count in each queue entry (1bda4b1),synth,,,,,,4803.9,cee_part_mended.rst
+cee_part,mended RTL with a count in each queue entry (1bda4b1),cts,0.05,,5.9,,,,cee_part_mended.rst
+cee_part,mended RTL with a count in each queue entry (1bda4b1),grt,,,,"1,066 edges after 30 iterations, GRT-0183 in the third round",,,cee_part_mended.rst
+cee_part,RTL of f2a86f7 on the same flow (control),grt,,,,0 after 11 iterations,,4313.3,cee_part_mended.rst
+cee_part,mended RTL with one count for the queue (f064343),synth,,,,,,4640.2,cee_part_mended.rst
+cee_part,mended RTL with one count for the queue (f064343),cts,-13.3,-21.8,6.0,,,,cee_part_mended.rst
+cee_part,mended RTL with one count for the queue (f064343),grt,,,,0 after 31 iterations,,,cee_part_mended.rst
+cee_top,top of 0331cb2 on the first mended partition's tree views,cts,0.68,,5.85,,,,cee_top_mended.rst
+cee_top,top of 0331cb2 on the first mended partition's tree views,grt,,,-17.9,,,,cee_top_mended.rst
