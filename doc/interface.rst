@@ -256,17 +256,19 @@ A partition announces every send and every timeout report to the hub with one
 partition and hands each grantable slot to one partition with a nonzero count,
 in round-robin order, as a token. A partition serves a token with, in order of
 preference, the oldest queued or in-flight item that no earlier token has
-reserved, a fresh send started at the token's stage, or nothing. The merge slot
-of a silent outcome also carries the head of the partition's holding queue when
-the head is present and unreserved, and that serves one announcement too.
+reserved when that item is a timeout report, a fresh send started at the
+token's stage, the oldest unreserved queued or in-flight item, or nothing. The
+merge slot of a silent outcome also carries the head of the partition's holding
+queue when the oldest items, one for each outstanding reservation and one more,
+are present, and that serves one announcement too.
 
 Sends that the scanner starts in hash-lane cycles that no descriptor uses are
 held in the holding queue of ``QUEUE_DEPTH`` + 8 entries (a depth of 4, accepted
-from 4 to 7). Such a send is started only while the queue has an entry free,
-counting queued and in-flight items. The depth sets how many sends can wait
-while received traffic holds every slot. It does not set the send rate, since
-one partition alone is served one token per slot and every silent merge slot
-takes the queue's head.
+from 4 to 7). Such a send is started only while the queue keeps an entry free
+for the scanner's next timeout report, counting queued and in-flight items.
+The depth sets how many sends can wait while received traffic holds every
+slot. It does not set the send rate, since every token yields a send and
+every silent merge slot takes the queue's head.
 
 Every announced item leaves exactly once. No descriptor is lost or duplicated
 under transmit backpressure of any length, because nothing is written to the

@@ -168,23 +168,27 @@ Holding-queue depth
 The holding queue takes the sends that the scanner starts in hash-lane cycles
 that no descriptor uses, when no token is there to carry them. They wait until
 a token or the merge slot of a silent outcome takes them. The queue has
-``QUEUE_DEPTH`` + 8 entries, which queued and in-flight items share, and the
-scanner starts such a send only while an entry is free for it.
+``QUEUE_DEPTH`` + 8 entries, which queued and in-flight items share. The
+scanner starts such a send only while two entries are free, or three while a
+visit is asked for or in progress, so that the next visit always finds an
+entry for its timeout report and held sends never hold back the next word.
 
 The eight entries are for sends in the lane. Under receive traffic in every
 accept cycle, a send starts at most once a slot, in the free lane cycle, and
 holds its entry for about ten slots: the 16 lane stages, the digest's cycle and
 the wait for a silent merge slot. Eight entries beside a depth of at least 4
-keep a hashed send at the head for every silent slot, so the depth does not set
-the send rate under any receive traffic. With receive idle every slot is
-grantable, the hub hands it to a partition with announced sends as a token, and
-a token always yields a send, from the queue or as a fresh send entering the
-lane at the token's stage. With silent receive traffic every merge slot takes
-the queue's head.
+keep a hashed send at the head for nearly every silent slot. A token starts a
+fresh send at its own stage whenever the scanner offers one and takes a queued
+item only when the oldest unreserved item is a timeout report or the scanner
+has none to offer, because a reserved item holds its entry for the 17 cycles
+to the token's merge slot. A silent slot takes the head whenever the oldest
+items, one for each outstanding reservation and one more, are present. So with
+receive idle every token yields a send, with silent receive traffic every merge
+slot takes the queue's head, and with the two mixed both do, whatever the depth.
 
 ``QUEUE_DEPTH`` (4; the plan's 6 and every depth from 4 to 7 are accepted) sets
 how many hashed sends can wait while received traffic holds every slot with
-replies, ``QUEUE_DEPTH`` + 8 in all. That is burst absorption.
+replies, ``QUEUE_DEPTH`` + 7 in all. That is burst absorption.
 
 We measured one partition sending alone at each accepted depth with the rate
 scenario of the partition testbench (``python3 tests/unit/part/part_check.py
@@ -216,11 +220,13 @@ defines it for its bench build alone.
 An entry holds 50 bits rather than a descriptor: the report flag, the send
 kind, the index, and the digest or a report's timeout count. Three flags mark
 it held, its value present and its digest hashed before an address write.
-Each step of depth therefore costs 53 flops. The held sends carry consecutive
-counter values, so the queue keeps the oldest one's value once and counts it
-up as sends leave. A send started by a token, a counter write or a key write
-while sends are held breaks that sequence, and then the scanner starts no
-send into the queue until they have left. The plan's estimate of
+Each step of depth therefore costs 53 flops. An entry keeps no counter value.
+The held sends carry increasing counter values, and each entry keeps a skip of
+two bits, the number of sends that tokens started between it and the held send
+before it. The queue keeps the counter value of the last send that left and
+adds one and the head's skip. A counter write, a key write or a fourth send
+started by a token while sends are held breaks that sequence, and then the
+scanner starts no send into the queue until they have left. The plan's estimate of
 25,000 cells a partition came nearest at depth 4, and the rate runs above read
 one send a slot at 4 as at 6, so the default is 4. That is two fewer sends
 that can wait while received traffic holds every slot; no bench run measures

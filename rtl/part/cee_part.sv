@@ -272,11 +272,15 @@ module cee_part #(
   end
 
   // TOKENS AND LANE ENTRY
-  // A token takes the oldest unreserved item of the queue, queued or still in
-  // the lane, else starts the next send in the lane now, else has nothing.
+  // A token takes a timeout report at the head of the queue, else starts the
+  // next send in the lane now, else takes the oldest unreserved item of the
+  // queue, queued or still in the lane, else has nothing. The queue's sends
+  // are then left to the silent slots, since a reservation holds its item
+  // for the 17 cycles to the token's merge slot.
   // Any lane cycle left free starts a send ahead of its token while the queue
   // has room.
   logic        queue_unreserved;
+  logic        report_first;
   logic        send_valid;
   logic        prehash_allowed;
   logic [15:0] send_index;
@@ -286,8 +290,8 @@ module cee_part #(
   logic        prehash;
   logic        send_take;
 
-  assign token_reserve = is_token && queue_unreserved;
-  assign token_fresh   = is_token && !queue_unreserved && send_valid;
+  assign token_fresh   = is_token && send_valid && !report_first;
+  assign token_reserve = is_token && (report_first || !send_valid) && queue_unreserved;
   assign prehash       = !is_segment && !token_fresh && prehash_allowed && !queue_hold;
   assign send_take     = token_fresh || prehash;
 
@@ -774,11 +778,12 @@ module cee_part #(
     .fresh_send     (token_fresh),
     .stale          (queue_stale),
     .hold_sends     (queue_hold),
-    .reserve        (is_token),
+    .reserve        (is_token && (report_first || !send_valid)),
     .unreserved     (queue_unreserved),
     .pop_reserved   (update_valid && (update_kind == KIND_RESERVED)),
     .silent_slot    (silent),
     .head_free      (head_free),
+    .report_first   (report_first),
     .head_report    (head_report),
     .head_kind      (head_kind),
     .head_index     (head_index),

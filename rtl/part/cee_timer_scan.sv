@@ -339,8 +339,9 @@ module cee_timer_scan #(
   // whenever the queue has room, so that the decision to start a send reads
   // only registers. The word register takes the next word once its last byte
   // has moved. A pre-hash send needs a free queue entry, with one kept for
-  // the report of a visit asked for or in progress, and none starts in the
-  // cycle that allocates the report.
+  // the report of a visit asked for or in progress and one more for the next
+  // visit, so that held sends never hold back the next word, and none starts
+  // in the cycle that allocates the report.
   logic [7:0]  mask_bytes;               // bytes of the current word that have not moved
   logic [7:0]  mask_bytes_loaded;        // bytes of a word that the current register takes
   logic [7:0]  first_byte;               // one-hot
@@ -381,7 +382,7 @@ module cee_timer_scan #(
 
   assign send_valid      = ready_valid[0];
   assign prehash_allowed = ready_valid[0] && !visit_counted
-                           && ({1'b0, occupancy} + 5'(visit_request || visit_read || visit_loaded)
+                           && ({1'b0, occupancy} + 5'(visit_request || visit_read || visit_loaded) + 5'd1
                                < 5'(QUEUE_ENTRIES));
   assign {send_kind, send_index} = ready[0];
   assign counter         = {select, count};

@@ -31,7 +31,8 @@ module cee_tx_queue #(
   output logic        unreserved,        // an item is queued or in flight and not reserved
   input  logic        pop_reserved,      // a reserving token takes the head
   input  logic        silent_slot,       // a silent outcome may take the head, late in the cycle
-  output logic        head_free,         // the head is present and no reservation is outstanding
+  output logic        head_free,         // a silent slot may take the head
+  output logic        report_first,      // the head is an unreserved timeout report
 
   // Head
   output logic        head_report,
@@ -55,8 +56,10 @@ module cee_tx_queue #(
   logic [ENTRIES-1:0] stale_entry;
   logic [ENTRIES-1:0] send_entry;          // held and a send
   logic               sends_held;
-  logic               chain_broken;        // the held sends' counts do not lead on to the counter
-  logic [31:0]        next_count;          // count of the oldest held send
+  logic               chain_broken;        // the held sends' counts cannot be followed
+  logic [2:0]         fresh_run;           // sends started by tokens since the last send into the queue
+  logic [31:0]        last_count;          // count of the send before the oldest held one
+  logic [1:0]         head_skip;
   logic [ENTRIES-1:0] allocate_entry;
   logic [ENTRIES-1:0] pop_entry;
   logic [ENTRIES-1:0] value_entry;
@@ -64,7 +67,7 @@ module cee_tx_queue #(
   logic               silent_popped;      // a silent slot took the head in the last cycle
   logic               pop;
 
-  logic [17:0]        entry_item [ENTRIES];    // {report, kind, index}
+  logic [19:0]        entry_item [ENTRIES];    // {report, kind, index, skip}
   logic [31:0]        entry_value [ENTRIES];
 
   // RESERVATION
@@ -76,9 +79,38 @@ module cee_tx_queue #(
   assign unreserved      = {1'b0, occupancy} > {1'b0, reserved} + 5'(silent_popped);
   assign reserve_granted = reserve && unreserved;
 
-  // A silent slot takes the head only when no token holds a reservation,
-  // including one taken in this cycle, so every reservation finds its item.
-  assign head_free = (occupancy != 4'd0) && present[read_pointer[INDEX-1:0]] && (reserved == 4'd0) && !reserve_granted;
+  // A silent slot takes the head only while the items behind it are present
+  // for every reservation, including one taken in this cycle, so that each
+  // token still finds a present item when it pops the head.
+  logic [ENTRIES-1:0] present_run;        // bit k: the k+1 oldest items are present
+  logic [4:0]         needed;
+
+  always_comb begin
+    logic [3:0] position;
+    logic       run;
+
+    position = read_pointer;
+    run      = 1'b1;
+    for (int k = 0; k < ENTRIES; k++) begin
+      run            = run && (4'(k) < occupancy) && present[position[INDEX-1:0]];
+      present_run[k] = run;
+      position       = (position == LAST) ? 4'd0 : position + 4'd1;
+    end
+  end
+
+  assign needed    = {1'b0, reserved} + 5'(reserve_granted);
+  assign head_free = (needed < 5'(ENTRIES)) && present_run[needed[3:0]];
+
+  // A token serves the oldest unreserved item before a fresh send when that
+  // item is a timeout report, so that reports leave in their order among the
+  // queue's items and do not wait for the scanner to run dry.
+  logic [4:0] unreserved_offset;
+  logic [3:0] unreserved_position;
+
+  assign unreserved_offset   = {1'b0, read_pointer} + {1'b0, reserved} + 5'(silent_popped);
+  assign unreserved_position = 4'((unreserved_offset >= 5'(ENTRIES)) ? unreserved_offset - 5'(ENTRIES)
+                                                                     : unreserved_offset);
+  assign report_first = unreserved && entry_item[unreserved_position[INDEX-1:0]][19];
 
   // COMPLETION
   // Sends finish in the order they entered the lane, and reports are present
@@ -108,11 +140,11 @@ module cee_tx_queue #(
 
   // ENTRIES
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
-    cee_gated_register #(.WIDTH(18)) u_item (
+    cee_gated_register #(.WIDTH(20)) u_item (
       .clk    (clk),
       .scan_en(scan_en),
       .enable (allocate_entry[entry]),
-      .d      ({allocate_report, send_kind, send_index}),
+      .d      ({allocate_report, send_kind, send_index, fresh_run[1:0]}),
       .q      (entry_item[entry])
     );
 
@@ -165,42 +197,53 @@ module cee_tx_queue #(
         stale_entry[entry] <= address_write && allocate_send;
       end else if (pop_entry[entry]) begin
         stale_entry[entry] <= 1'b0;
-      end else if (address_write && held[entry] && !entry_item[entry][17]) begin
+      end else if (address_write && held[entry] && !entry_item[entry][19]) begin
         stale_entry[entry] <= 1'b1;
       end
     end
 
-    assign send_entry[entry] = held[entry] && !entry_item[entry][17];
+    assign send_entry[entry] = held[entry] && !entry_item[entry][19];
   end
 
   assign sends_held = |send_entry;
   assign stale      = |(stale_entry & held);
 
   // COUNTS
-  // Held sends carry consecutive counts, so an entry keeps no count and the
-  // oldest held send's count is kept once. A send started by a token, a
-  // counter write or a key write breaks that sequence, and then no send may
-  // enter the queue until the held sends have left.
+  // An entry keeps no count. Each held send knows how many sends tokens
+  // started between it and the held send before it (its skip, up to 3), so
+  // the head's count follows from the last send's. A counter write, a key
+  // write or a fourth send started by a token while sends are held breaks
+  // that sequence, and then no send may enter the queue until the held sends
+  // have left. The first send into a queue without sends takes the counter.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       chain_broken <= 1'b0;
-      next_count   <= '0;
+      fresh_run    <= '0;
+      last_count   <= '0;
     end else begin
       chain_broken <= (chain_broken && sends_held)
-                      || ((count_write || fresh_send) && (sends_held || allocate_send));
+                      || (count_write && (sends_held || allocate_send))
+                      || (fresh_send && (fresh_run >= 3'd3) && sends_held);
+      if (allocate_send) begin
+        fresh_run <= '0;
+      end else if (fresh_send && (fresh_run != 3'd4)) begin
+        fresh_run <= fresh_run + 3'd1;
+      end
       if (allocate_send && !sends_held) begin
-        next_count <= send_count;
+        last_count <= {send_count[31], send_count[30:0] - 31'd1 - 31'(fresh_run[1:0])};
       end else if (pop && !head_report) begin
-        next_count <= {next_count[31], next_count[30:0] + 31'd1};   // bit 31 is the key select
+        last_count <= head_count;
       end
     end
   end
 
+  // Bit 31 is the key select, which the count's increment leaves alone
+  assign head_count = {last_count[31], last_count[30:0] + 31'd1 + 31'(head_skip)};
+
   assign hold_sends = stale || (chain_broken && sends_held);
 
   // HEAD
-  assign {head_report, head_kind, head_index} = entry_item[read_pointer[INDEX-1:0]];
-  assign head_count = next_count;
+  assign {head_report, head_kind, head_index, head_skip} = entry_item[read_pointer[INDEX-1:0]];
   assign head_value = entry_value[read_pointer[INDEX-1:0]];
   assign head_stale = stale_entry[read_pointer[INDEX-1:0]];
 
