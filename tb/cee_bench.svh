@@ -77,6 +77,7 @@ typedef struct {
   int           expect_event;   // bench self-check of the intended outcome, -1 for none
   bit           expect_reply;
   bit           after_reset;    // offered from the first cycle after a reset ends until it is taken
+  bit           idle_slot;      // rx_valid stays low through one accept cycle
 } rx_item_t;
 
 rx_item_t rx_queue [$];
@@ -1110,6 +1111,8 @@ function automatic void monitor_edge();
       admit(presented);
     end
     presenting = 0;
+  end else if (reset_applied && rx_ready && presenting && presented.idle_slot) begin
+    presenting = 0;
   end
 
   // receive ready rules
@@ -1177,8 +1180,8 @@ endfunction
 always @(posedge clk) begin
   cycle = cycle + 1;
   monitor_edge();
-  rx_valid <= presenting;
-  rx_data <= presenting ? presented.data : 256'd0;
+  rx_valid <= presenting && !presented.idle_slot;
+  rx_data <= (presenting && !presented.idle_slot) ? presented.data : 256'd0;
   if (cycle > cycle_limit && !finishing) begin
     finishing = 1;
     $display("ERROR cycle %0d: watchdog after %0d cycles", cycle, cycle_limit);
@@ -1216,6 +1219,13 @@ task automatic push_expecting(logic [255:0] data, int event_code);
   rx_item_t item;
   item = plain_item(data);
   item.expect_event = event_code;
+  rx_queue.push_back(item);
+endtask
+
+task automatic push_idle_slot();
+  rx_item_t item;
+  item = plain_item(256'd0);
+  item.idle_slot = 1;
   rx_queue.push_back(item);
 endtask
 

@@ -1362,14 +1362,15 @@ function automatic logic [255:0] silent_segment(int partition, logic [63:0] busy
                      16'(1 + $urandom % 1000), FLAG_PSH);
 endfunction
 
-// Sends leave in the merge slots of the segments, REPLY_LATENCY cycles after each admission, so the window
-// counts the SYNs in the merge slots of the stream's last 1,300 segments.
-function automatic real silent_window_rate(string name, output longint count);
+// Sends leave in the merge slots of the stream, REPLY_LATENCY cycles after each accept cycle, so the window
+// counts the SYNs in the merge slots of the stream's slots from the 200th on. An idle slot counts like a
+// segment's, since its token can carry a send.
+function automatic real silent_window_rate(string name, int stream_slots, output longint count);
   longint first;
   longint last;
   longint slots;
-  first = rx_segment_cycles[200] + REPLY_LATENCY;
-  last = rx_segment_cycles[1499] + REPLY_LATENCY;
+  first = rx_segment_cycles[0] + 2 * 200 + REPLY_LATENCY;
+  last = rx_segment_cycles[0] + 2 * (stream_slots - 1) + REPLY_LATENCY;
   slots = (last - first) / 2 + 1;
   count = count_between(tx_send_cycles, first, last);
   $display("silent_rate: %s, %0d SYNs in %0d slots, %.3f a slot, %.1f Mpps", name, count, slots,
@@ -1377,16 +1378,65 @@ function automatic real silent_window_rate(string name, output longint count);
   return real'(count) / real'(slots);
 endfunction
 
-task automatic silent_stream(int partition, logic [63:0] busy_groups);
+// The stream's first and last slots carry segments, so their admissions bound it.
+task automatic silent_stream(int partition, logic [63:0] busy_groups, int stream_slots, int idle_period,
+                             int idle_percent, output int idle_slots, output int idle_in_window);
+  idle_slots = 0;
+  idle_in_window = 0;
   recording = 1;
-  for (int i = 0; i < 1500; i++) begin
+  for (int i = 0; i < stream_slots; i++) begin
     int p;
-    p = (partition >= 0) ? partition : $urandom % partition_count;
-    push_expecting(silent_segment(p, busy_groups), EVENT_CLOSED_DROP);
+    bit idle;
+    idle = 0;
+    if (i > 0 && i < stream_slots - 1) begin
+      if (idle_period > 0) idle = (i % idle_period == idle_period - 1);
+      if (idle_percent > 0) idle = ($urandom % 100 < idle_percent);
+    end
+    if (idle) begin
+      push_idle_slot();
+      idle_slots++;
+      if (i >= 200) idle_in_window++;
+    end else begin
+      p = (partition >= 0) ? partition : $urandom % partition_count;
+      push_expecting(silent_segment(p, busy_groups), EVENT_CLOSED_DROP);
+    end
   end
   wait_drained(10000);
   wait_quiet(2000);
   recording = 0;
+endtask
+
+// IDLE SLOTS AMONG SILENT SEGMENTS
+// The hub hands each idle slot to the partition as a send token, and each silent slot can carry the head of its
+// holding queue, so every slot of the stream can carry a send. The partition has 1,024 sends due for each group
+// in groups, more than the stream's slots.
+task automatic silent_idle_rate(int idle_period, int idle_percent, logic [63:0] groups, int stream_slots,
+                                output real rate, output string name);
+  longint      count;
+  int          idle_in_window;
+  int          idle_slots;
+  start_run();
+  rx_segment_cycles.delete();
+  tx_send_cycles.delete();
+  arm(0, 0, groups);
+  for (int g = 0; g < group_count; g++) armed_slot[0][g] = -1;
+  write_partition(0, ADDRESS_TICK_PERIOD, 128'd50);
+  silent_stream(0, groups, stream_slots, idle_period, idle_percent, idle_slots, idle_in_window);
+  if (idle_period > 0) begin
+    name = $sformatf("one partition, one slot in %0d idle", idle_period);
+  end else begin
+    name = $sformatf("one partition, %0d%% of slots idle at random (%0d in the window)", idle_percent, idle_in_window);
+  end
+  rate = silent_window_rate(name, stream_slots, count);
+  expect_true(rx_segment_cycles.size() == stream_slots - idle_slots
+              && rx_segment_cycles[stream_slots - 1 - idle_slots] - rx_segment_cycles[0] == 2 * (stream_slots - 1),
+              $sformatf("silent_rate: %s, the stream did not take one slot each", name));
+  write_partition(0, ADDRESS_TICK_PERIOD, 128'd0);
+  settle(20000);
+  disarm(0, 0);
+  expect_true(rate >= 0.95,
+              $sformatf("silent_rate: %s, the partition sent %.3f SYNs a slot (%.1f Mpps), below 0.95",
+                        name, rate, 595.2 * rate));
 endtask
 
 task automatic test_silent_rate();
@@ -1395,6 +1445,12 @@ task automatic test_silent_rate();
   longint      count_all;
   real         rate_one;
   real         rate_all;
+  int          idle_slots;
+  int          idle_in_window;
+  real         idle_rates [3];
+  string       idle_names [3];
+  bit          idle_passed;
+  string       idle_figures;
   check_latency = 1;
   full_rate = 1;
   start_run();
@@ -1404,8 +1460,8 @@ task automatic test_silent_rate();
   arm(0, 0, groups);
   for (int g = 0; g < group_count; g++) armed_slot[0][g] = -1;
   write_partition(0, ADDRESS_TICK_PERIOD, 128'd50);
-  silent_stream(0, groups);
-  rate_one = silent_window_rate("one partition", count_one);
+  silent_stream(0, groups, 1500, 0, 0, idle_slots, idle_in_window);
+  rate_one = silent_window_rate("one partition", 1500, count_one);
   expect_true(rx_segment_cycles.size() == 1500 && rx_segment_cycles[1499] - rx_segment_cycles[0] == 2998,
               "silent_rate: the segments did not come one a slot");
   write_partition(0, ADDRESS_TICK_PERIOD, 128'd0);
@@ -1422,13 +1478,25 @@ task automatic test_silent_rate();
     for (int g = 0; g < group_count; g++) armed_slot[p][g] = -1;
   end
   set_ticks(50);
-  silent_stream(-1, groups);
-  rate_all = silent_window_rate("four partitions", count_all);
+  silent_stream(-1, groups, 1500, 0, 0, idle_slots, idle_in_window);
+  rate_all = silent_window_rate("four partitions", 1500, count_all);
   expect_true(rx_segment_cycles.size() == 1500 && rx_segment_cycles[1499] - rx_segment_cycles[0] == 2998,
               "silent_rate: the segments did not come one a slot");
   set_ticks(0);
   settle(20000);
   for (int p = 0; p < partition_count; p++) disarm(p, 0);
+
+  // one partition with idle slots among its silent segments
+  // A random pattern's figure varies with the draw, so its stream is longer.
+  silent_idle_rate(2, 0, (64'd1 << 4) | (64'd1 << 5), 1500, idle_rates[0], idle_names[0]);
+  silent_idle_rate(8, 0, (64'd1 << 4) | (64'd1 << 5), 1500, idle_rates[1], idle_names[1]);
+  silent_idle_rate(0, 10, 64'hf << 4, 3500, idle_rates[2], idle_names[2]);
+  idle_passed = 1;
+  idle_figures = "";
+  foreach (idle_rates[i]) begin
+    if (idle_rates[i] < 0.95) idle_passed = 0;
+    idle_figures = {idle_figures, $sformatf(", %.3f with %s", idle_rates[i], idle_names[i])};
+  end
 
   expect_true(rate_one >= 0.95,
               $sformatf("silent_rate: one partition under silent traffic sent %.3f SYNs a slot (%.1f Mpps), below 0.95",
@@ -1436,9 +1504,9 @@ task automatic test_silent_rate();
   expect_true(rate_all >= 0.95,
               $sformatf("silent_rate: four partitions under silent traffic sent %.3f SYNs a slot (%.1f Mpps), below 0.95",
                         rate_all, 595.2 * rate_all));
-  finish_run(rate_one >= 0.95 && rate_all >= 0.95,
-             $sformatf("silent_rate: %.3f and %.3f SYNs a slot under silent traffic, one a slot is 595.2 Mpps",
-                       rate_one, rate_all));
+  finish_run(rate_one >= 0.95 && rate_all >= 0.95 && idle_passed,
+             $sformatf("silent_rate: SYNs a slot under silent traffic %.3f with one partition, %.3f with four%s, one a slot is 595.2 Mpps",
+                       rate_one, rate_all, idle_figures));
 endtask
 
 // TICK PERIOD AFTER WHEEL AND BITMAP WRITES
