@@ -210,3 +210,34 @@ R3-11 low      The reset tests are not named.               The bench's ``reset`
                                                             ``reset_first_cycle`` scenarios (interface, Reset).
 ===== ======== ============================================ =====================================================================
 
+
+Review of the send mends
+------------------------
+
+The mends for held sends' tuples, the send rate under silent traffic and the
+order of a tick-period write (specification, Holding-queue depth and
+Partition ports) changed the holding queue and the merge. One reader with
+only the requirements, the changed sections and the RTL worked cases through
+them on the partition testbench at f064343 and raised two points:
+
+===== ======== ============================================ =====================================================================
+Case  Severity Point                                        Outcome
+===== ======== ============================================ =====================================================================
+R4-1  high     Silent segments mixed with idle slots: with  Taken (f69722a): a token starts a fresh send whenever the scanner
+               one idle slot in 8 one partition sent 0.125  offers one and takes a queued item only for a timeout report or
+               SYNs a slot, 0.51 with 10% idle at random,   when the scanner has none; a silent slot takes the head past
+               at every depth, because a token's            outstanding reservations while the oldest items are present; token
+               reservation blocked every silent slot for    sends no longer stop sends into the queue; one entry stays free
+               17 cycles. Present before the mends too.     for the next visit's report. The bench's ``silent_rate`` run
+                                                            measures one idle slot in 2, in 8 and 10% at random (0.495, 0.123
+                                                            and 0.521 before, 0.989, 0.989 and 0.994 after).
+R4-2  low      "A hashed send at the head for every silent  Taken: the section now says nearly every silent slot, and its
+               slot" does not hold: a start is lost in      figures give the rate.
+               each visit's count cycle (0.982, not 1).
+===== ======== ============================================ =====================================================================
+
+The reader found no fault in the tuple of held sends, the counts of the queue
+or the tick period's order, over random streams of address, counter and key
+writes at depths 4 and 7 with a checker of every send's ISN against its tuple
+and count. The same streams, four mixes of four seeds at depth 4, ran clean on
+the RTL of f69722a, whose queue counts token sends between its own.
