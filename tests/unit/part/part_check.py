@@ -31,6 +31,12 @@ NEW_RPORT = 443
 
 SPECIFIED_DEPTH = 4      # the partition's QUEUE_DEPTH when the build leaves it alone
 LANE_ENTRIES = 8         # queue entries beside the depth for sends in the lane
+REPORT_ENTRIES = 1       # entry the scanner keeps free for its next timeout report
+
+
+def held_sends(depth):
+    """Hashed sends that can wait while received traffic holds every slot."""
+    return depth + LANE_ENTRIES - REPORT_ENTRIES
 
 # ADDRESSES
 ADDRESS_KEY = 0x000
@@ -345,8 +351,8 @@ def rate_scenario(seed):
 
 
 def address_scenario(seed):
-    """Address writes while the holding queue is full of sends. Counter reads take every slot, so no token
-    and no silent slot carries a send. The reads just before and after the writes give the counter that
+    """Address writes while the holding queue holds every send it takes. Counter reads take every slot, so no
+    token and no silent slot carries a send. The reads just before and after the writes give the counter that
     divides the sends hashed with the earlier values from those hashed with the new ones."""
     scenario = Scenario(seed)
     scenario.setup()
@@ -689,7 +695,9 @@ def check(scenario, scan, log_path, depth=SPECIFIED_DEPTH):
         start = scan["counter_start"]
 
         # Address values by the counter of the first send hashed with them
-        tuples = [(start, scan["registers"])]
+        # The reads that answered set the boundary even when the count is wrong, and a send between two reads
+        # that differ may carry either set of values. One fault then gives one error.
+        boundary = None
         if "held" in scan:
             held = scan["held"]
             filled = counter_answer(held["fill_reads"][-1])
@@ -699,19 +707,28 @@ def check(scenario, scan, log_path, depth=SPECIFIED_DEPTH):
             elif filled != after:
                 errors.append(f"counter {filled:#x} before the address writes and {after:#x} after them, so sends "
                               f"started while they were held")
-            elif filled - start != depth + LANE_ENTRIES:
+            elif filled - start != held_sends(depth):
                 errors.append(f"{filled - start} sends hashed while every slot was taken, expected "
-                              f"{depth + LANE_ENTRIES} for depth {depth}")
-            else:
-                tuples.append((filled, held["registers"]))
+                              f"{held_sends(depth)} for depth {depth}")
+            reads = [value for value in (filled, after) if value is not None]
+            boundary = (min(reads), max(reads)) if reads else (start, 1 << 32)
+
+            # Sends hashed before the writes leave after them
             write_cycle = input_cycle.get(held["write"], 1 << 62)
-            earlier = [(cycle, out) for cycle, out in zip(send_cycles, sends) if field(out, 159, 128) < tuples[-1][0]]
+            earlier = [(cycle, out) for cycle, out in zip(send_cycles, sends) if field(out, 159, 128) < boundary[0]]
             before_write = sum(1 for cycle, _ in earlier if cycle - LATENCY <= write_cycle)
             print(f"{len(earlier)} sends hashed before the address writes, {len(earlier) - before_write} of them "
                   f"left after the writes")
-            if before_write or len(earlier) != depth + LANE_ENTRIES:
+            if before_write or len(earlier) != boundary[0] - start:
                 errors.append(f"{len(earlier) - before_write} of {len(earlier)} sends hashed before the address writes "
-                              f"left after them, expected all {depth + LANE_ENTRIES}")
+                              f"left after them, expected all {boundary[0] - start}")
+
+        def register_choices(counter):
+            if boundary is None or counter < boundary[0]:
+                return [scan["registers"]]
+            if counter >= boundary[1]:
+                return [scan["held"]["registers"]]
+            return [scan["registers"], scan["held"]["registers"]]
 
         seen = set()
         counters = []
@@ -719,12 +736,12 @@ def check(scenario, scan, log_path, depth=SPECIFIED_DEPTH):
             connection = field(out, 239, 224)
             tsval = field(out, 159, 128)
             counters.append(tsval)
-            registers = next((values for first, values in reversed(tuples) if first <= tsval), tuples[0][1])
-            local, remote, lport, rport = send_tuple(registers, connection)
+            choices = [send_tuple(registers, connection) for registers in register_choices(tsval)]
+            local, remote, lport, rport = choices[0]
             carried = (field(out, 73, 48) << 6 | connection >> 10, field(out, 127, 96),
                        field(out, 47, 42) << 10 | (connection & 0x3FF), field(out, 41, 26))
             isn = initial_sequence(scenario.model.key_for(tsval), *carried, tsval)
-            if carried != (local, remote, lport, rport):
+            if carried not in choices:
                 errors.append(f"connection {connection:#06x} counter {tsval:#x} tuple "
                               f"{carried[0]:#010x} {carried[1]:#010x} {carried[2]:#06x} {carried[3]:#06x}, expected "
                               f"{local:#010x} {remote:#010x} {lport:#06x} {rport:#06x}")
