@@ -192,7 +192,7 @@ replies, ``QUEUE_DEPTH`` + 7 in all. That is burst absorption.
 
 We measured one partition sending alone at each accepted depth with the rate
 scenario of the partition testbench (``python3 tests/unit/part/part_check.py
---scenario rate --depth N`` on commit 52209bb). The scenario makes two groups
+--scenario rate --depth N`` on commit 68a3a3f). The scenario makes two groups
 of CLOSED connections due and leaves every slot free.
 
 ===== ======= ======= ==============
@@ -205,10 +205,25 @@ Depth Sends   Slots   Sends per slot
 ===== ======= ======= ==============
 
 Under silent receive traffic the bench's ``silent_rate`` run gives the same
-rate at every depth from 4 to 7 (``tests/run_depth.sh`` on commit 52209bb):
-0.982 SYNs a slot (584.7 Mpps) over 1,300 slots when every segment goes to the
-sending partition, and 0.989 (588.8 Mpps) when the segments are spread at
-random over four partitions that all have sends due.
+rates at every depth from 4 to 7 (``tests/run_depth.sh`` on commit 68a3a3f),
+as SYNs of the sending partition a slot:
+
+==================================================== ===================
+Receive traffic                                      SYNs a slot (Mpps)
+==================================================== ===================
+Silent segments to the sending partition, 1,300      0.982 (584.7)
+slots
+Silent segments spread at random over four sending   0.989 (588.8)
+partitions
+Silent segments with one slot in 2 idle              0.989 (588.8)
+Silent segments with one slot in 8 idle              0.989 (588.8)
+Silent segments with 10% of slots idle at random,    0.995 to 0.996
+3,300 slots                                          (592.4 to 592.7)
+==================================================== ===================
+
+No send starts in the cycle in which a visit counts its timeouts, and under
+silent traffic in every slot such a cycle is often the slot's only free lane
+cycle (design review, R4-2), so a silent stream stays just under one a slot.
 
 At the top, the bench's ``send_alone`` run sends 2,048 in 4,096 cycles at the
 default depth, 595.2 Mpps. The partition's default comes from the macro

@@ -99,14 +99,20 @@ Connection index and Timer wheel):
   them. Before, a send held across an address write left with the new tuple
   and the old ISN.
 - The holding queue has `QUEUE_DEPTH` + 8 entries, eight of them for sends in
-  the hash lane, and keeps one counter value for all its sends. Before, a
-  send counted against the depth through its 16 lane stages, so under silent
-  receive traffic one partition sent about `QUEUE_DEPTH` / 10 a slot.
+  the hash lane, and an entry keeps no counter value. A token starts a fresh
+  send whenever the scanner offers one, and a silent slot takes the queue's
+  head past outstanding reservations. Before, a send counted against the
+  depth through its 16 lane stages, so under silent receive traffic one
+  partition sent about `QUEUE_DEPTH` / 10 a slot, and with idle slots among
+  the silent ones a token's reservation held off every silent slot (0.123 a
+  slot with one slot in 8 idle).
 - The scanner takes a tick-period write in the compare stage, in order with
   earlier wheel and bitmap writes.
 
 The bench has a run for each (`held_send_tuple`, `silent_rate`,
-`tick_order`), which failed on the RTL before the mends and passes now.
+`tick_order`), which failed on the RTL before the mends and passes now. The
+send rate with idle slots among silent ones was found by a review of the
+first mends (`doc/design_review.rst`, R4-1).
 **Neither level has been signed off on the mended RTL.** With one counter
 value for the queue the mends add 7.6% to the partition's cell area; its
 rebuild routed globally without overflow (`runs/cee_part_mended.rst`, where a
@@ -129,7 +135,7 @@ unless a row names another run.
 | Receive rate | at least 595.2 Mpps | 595.2 Mpps (2,400 segments in 4,800 cycles) | the top's sign-off on its rebuild at 80f24bc, bench `+test=workload` |
 | Transmit rate | at least 595.2 Mpps | 595.2 Mpps (3,424 segments in 6,848 cycles) | same run |
 | Reply latency | at most 29 cycles, equal for every partition | 28 cycles at each of the four partitions (min = max) | same run, `+test=latency`; `make targets` |
-| Send rate | 595.2 Mpps at queue depths 4 to 7 | one partition alone 2,048 sends in 2,048 slots at each depth; at the top, `send_alone` 2,048 sends in 4,096 cycles; under silent receive traffic in every slot, 0.982 SYNs a slot (584.7 Mpps) from one partition and 0.989 (588.8 Mpps) spread over four, at each depth | `tests/unit/part/part_check.py --scenario rate` and `tests/run_depth.sh` (`send_alone`, `silent_rate`) at 52209bb |
+| Send rate | 595.2 Mpps at queue depths 4 to 7 | one partition alone 2,048 sends in 2,048 slots at each depth; at the top, `send_alone` 2,048 sends in 4,096 cycles; under silent receive traffic 0.982 SYNs a slot (584.7 Mpps) from one partition, 0.989 spread over four, 0.989 with one slot in 2 or in 8 idle and 0.995 to 0.996 with 10% idle at random, at each depth | `tests/unit/part/part_check.py --scenario rate` and `tests/run_depth.sh` (`send_alone`, `silent_rate`) at 68a3a3f |
 | Coverage | 90% of lines and branches | partition 99.8% of lines, 98.98% of branches on the mended RTL; top 99.9% and 99.4% on the RTL of f2a86f7 | `signoff run signoff/cee_part.toml --only lock,design,bench,coverage,mutants` at f064343; the top's recorded sign-off |
 | Mutants | 85% of 30 and 70% of 20 caught | partition 96.7% and 100% on the mended RTL, survivor 12 (proved equivalent in mode func); top 100% and 95% on the RTL of f2a86f7 (one control mutant proved equivalent) | same runs; `make mutant-proofs` |
 | Partition sign-off | SIGNOFF PASS | OPEN: 26 checks pass; slack and electrical open | `signoff run signoff/cee_part.toml --record` on `base_vt` at 39267d9 |
