@@ -223,14 +223,13 @@ them on the partition testbench at f064343 and raised two points:
 ===== ======== ============================================ =====================================================================
 Case  Severity Point                                        Outcome
 ===== ======== ============================================ =====================================================================
-R4-1  high     Silent segments mixed with idle slots: with  Taken (f69722a): a token starts a fresh send whenever the scanner
-               one idle slot in 8 one partition sent 0.125  offers one and takes a queued item only for a timeout report or
-               SYNs a slot, 0.51 with 10% idle at random,   when the scanner has none; a silent slot takes the head past
-               at every depth, because a token's            outstanding reservations while the oldest items are present; token
-               reservation blocked every silent slot for    sends no longer stop sends into the queue; one entry stays free
-               17 cycles. Present before the mends too.     for the next visit's report. The bench's ``silent_rate`` run
-                                                            measures one idle slot in 2, in 8 and 10% at random (0.495, 0.123
-                                                            and 0.521 before, 0.989, 0.989 and 0.994 after).
+R4-1  high     Silent segments mixed with idle slots: with  Taken: a token starts a fresh send whenever the scanner offers one
+               one idle slot in 8 one partition sent 0.125  and takes a queued item only for a timeout report or when the
+               SYNs a slot, 0.51 with 10% idle at random,   scanner has none, so reservations seldom hold off a silent slot;
+               at every depth, because a token's            token sends no longer stop sends into the queue; one entry stays
+               reservation blocked every silent slot for    free for the next visit's report. The bench's ``silent_rate`` run
+               17 cycles. Present before the mends too.     measures one idle slot in 2, in 8 and 10% at random (0.495, 0.123
+                                                            and 0.521 before, 0.989, 0.989 and 0.995 after).
 R4-2  low      "A hashed send at the head for every silent  Taken: the section now says nearly every silent slot, and its
                slot" does not hold: a start is lost in      figures give the rate.
                each visit's count cycle (0.982, not 1).

@@ -259,8 +259,8 @@ preference, the oldest queued or in-flight item that no earlier token has
 reserved when that item is a timeout report, a fresh send started at the
 token's stage, the oldest unreserved queued or in-flight item, or nothing. The
 merge slot of a silent outcome also carries the head of the partition's holding
-queue when the oldest items, one for each outstanding reservation and one more,
-are present, and that serves one announcement too.
+queue when the head is present and unreserved, and that serves one announcement
+too.
 
 Sends that the scanner starts in hash-lane cycles that no descriptor uses are
 held in the holding queue of ``QUEUE_DEPTH`` + 8 entries (a depth of 4, accepted

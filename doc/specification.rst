@@ -181,10 +181,10 @@ keep a hashed send at the head for nearly every silent slot. A token starts a
 fresh send at its own stage whenever the scanner offers one and takes a queued
 item only when the oldest unreserved item is a timeout report or the scanner
 has none to offer, because a reserved item holds its entry for the 17 cycles
-to the token's merge slot. A silent slot takes the head whenever the oldest
-items, one for each outstanding reservation and one more, are present. So with
-receive idle every token yields a send, with silent receive traffic every merge
-slot takes the queue's head, and with the two mixed both do, whatever the depth.
+to the token's merge slot, and a silent slot takes the head only while no
+reservation is outstanding. So with receive idle every token yields a send,
+with silent receive traffic every merge slot takes the queue's head, and with
+the two mixed both do, whatever the depth.
 
 ``QUEUE_DEPTH`` (4; the plan's 6 and every depth from 4 to 7 are accepted) sets
 how many hashed sends can wait while received traffic holds every slot with

@@ -31,7 +31,7 @@ module cee_tx_queue #(
   output logic        unreserved,        // an item is queued or in flight and not reserved
   input  logic        pop_reserved,      // a reserving token takes the head
   input  logic        silent_slot,       // a silent outcome may take the head, late in the cycle
-  output logic        head_free,         // a silent slot may take the head
+  output logic        head_free,         // the head is present and no reservation is outstanding
   output logic        report_first,      // the head is an unreserved timeout report
 
   // Head
@@ -79,27 +79,10 @@ module cee_tx_queue #(
   assign unreserved      = {1'b0, occupancy} > {1'b0, reserved} + 5'(silent_popped);
   assign reserve_granted = reserve && unreserved;
 
-  // A silent slot takes the head only while the items behind it are present
-  // for every reservation, including one taken in this cycle, so that each
-  // token still finds a present item when it pops the head.
-  logic [ENTRIES-1:0] present_run;        // bit k: the k+1 oldest items are present
-  logic [4:0]         needed;
-
-  always_comb begin
-    logic [3:0] position;
-    logic       run;
-
-    position = read_pointer;
-    run      = 1'b1;
-    for (int k = 0; k < ENTRIES; k++) begin
-      run            = run && (4'(k) < occupancy) && present[position[INDEX-1:0]];
-      present_run[k] = run;
-      position       = (position == LAST) ? 4'd0 : position + 4'd1;
-    end
-  end
-
-  assign needed    = {1'b0, reserved} + 5'(reserve_granted);
-  assign head_free = (needed < 5'(ENTRIES)) && present_run[needed[3:0]];
+  // A silent slot takes the head only when no token holds a reservation,
+  // including one taken in this cycle, so every reservation finds its item.
+  // Tokens reserve only reports, or sends when the scanner offers none.
+  assign head_free = (occupancy != 4'd0) && present[read_pointer[INDEX-1:0]] && (reserved == 4'd0) && !reserve_granted;
 
   // A token serves the oldest unreserved item before a fresh send when that
   // item is a timeout report, so that reports leave in their order among the

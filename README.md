@@ -100,8 +100,8 @@ Connection index and Timer wheel):
   and the old ISN.
 - The holding queue has `QUEUE_DEPTH` + 8 entries, eight of them for sends in
   the hash lane, and an entry keeps no counter value. A token starts a fresh
-  send whenever the scanner offers one, and a silent slot takes the queue's
-  head past outstanding reservations. Before, a send counted against the
+  send whenever the scanner offers one, so that the queue's sends are left to
+  the silent slots. Before, a send counted against the
   depth through its 16 lane stages, so under silent receive traffic one
   partition sent about `QUEUE_DEPTH` / 10 a slot, and with idle slots among
   the silent ones a token's reservation held off every silent slot (0.123 a
