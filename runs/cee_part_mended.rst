@@ -49,30 +49,47 @@ Second attempt: one count for the queue
 The held sends carry consecutive counter values, so at f064343 the queue
 keeps the oldest held send's value once and an entry drops to 50 bits. A
 send started by a token, a counter write or a key write while sends are held
-breaks the sequence, and the scanner then starts no send into the queue
-until they have left (specification, Holding-queue depth). The partition
-unit check (all eight scenarios at seeds 1 to 3) and the bench (15 of 15)
-pass on it.
+broke the sequence there, and the scanner then started no send into the queue
+until they had left. It routed globally without overflow after 31 extra
+iterations. Its global routing's hold pass placed 69 buffers for 742
+endpoints in its first 15 minutes, each rerouted under congestion, so we
+stopped it and turned the pass off (9805918); detailed routing had started
+when the RTL changed again.
 
-================= ======================= ======================= =======================
-Stage             f2a86f7 (control)       1bda4b1                 f064343
-================= ======================= ======================= =======================
-Synthesis         28,312 cells, 6,768     31,864 cells, 7,566     30,873 cells, 7,215
-                  flops, 4,313.3 um2      flops, 4,803.9 um2      flops, 4,640.2 um2
-Placement         66%, setup +1.11 ps     69%, setup +0.66 ps     68%, setup -0.03 ps
-Clock tree        not read                setup +0.05 ps, hold    setup -13.3 ps, hold
-                                          +5.9 ps, 713 hold       +6.0 ps, 2,302 hold
-                                          buffers                 buffers
-Global routing    0 overflow after 11     1,066 overflowed edges  0 overflow after 31
-                  extra iterations        after 30 extra          extra iterations,
-                                          iterations; stopped on  442,475 um of wire
-                                          GRT-0183 (heap          (390,571 um for the
-                                          underflow, net4938) in  control)
-                                          the third round
-================= ======================= ======================= =======================
+Third and fourth attempts: tokens prefer fresh sends
+----------------------------------------------------
+
+A review of the mends (design review, R4-1) found the send rate low with idle
+slots among silent ones. At f69722a a token starts a fresh send whenever the
+scanner offers one, each queue entry keeps a two-bit skip of the token sends
+since the held send before it, the scanner keeps one entry free for its next
+report, and a silent slot could take the head past outstanding reservations.
+Its cells grew by 75 um2, and its global routing did not converge (about
+1,350 overflowed edges in the second round), so we stopped it. Without the
+last rule, which gave the same rates once tokens seldom reserve (7bcb7cd), the
+partition routed globally without overflow after 15 extra iterations.
+
+================= ======================= ======================= ======================= =======================
+Stage             f2a86f7 (control)       1bda4b1                 f064343                 7bcb7cd
+================= ======================= ======================= ======================= =======================
+Synthesis         28,312 cells, 6,768     31,864 cells, 7,566     30,873 cells, 7,215     31,468 cells, 7,242
+                  flops, 4,313.3 um2      flops, 4,803.9 um2      flops, 4,640.2 um2      flops, 4,698.7 um2
+Placement         66%, setup +1.11 ps     69%, setup +0.66 ps     68%, setup -0.03 ps     69%, setup +0.21 ps
+Clock tree        not read                setup +0.05 ps, hold    setup -13.3 ps, hold    setup +0.26 ps, hold
+                                          +5.9 ps, 713 hold       +6.0 ps, 2,302 hold     +5.8 ps, 1,113 hold
+                                          buffers                 buffers                 buffers
+Global routing    0 overflow after 11     1,066 overflowed edges  0 overflow after 31     0 overflow after 15
+                  extra iterations        after 30 extra          extra iterations,       extra iterations (117 s),
+                                          iterations; stopped on  442,475 um of wire      427,286 um of wire;
+                                          GRT-0183 (heap          (390,571 um for the     setup -25.6 ps after its
+                                          underflow, net4938) in  control)                repair, one endpoint
+                                          the third round                                 (``u_output.q[2]``, the
+                                                                                          event code)
+================= ======================= ======================= ======================= =======================
 
 Utilizations are the flow's design area against the core. Slack is the
-flow's own estimate at SS after each stage's repair.
+flow's own estimate at SS after each stage's repair. f69722a (4,714.8 um2)
+is left out of the table, since it stopped in global routing.
 
 .. image:: cee_part_mended_tree.png
 
@@ -80,5 +97,5 @@ The picture is the first attempt after the tree (``make part-picture
 PART_PICTURE_STAGE=4_cts`` at 2f53a38): the band north of the SRAMs is
 full, and the channels between them are sparse.
 
-The second attempt goes on to detailed routing (``make part-finish`` on
+The fourth attempt goes on to detailed routing (``make part-finish`` on
 twelve threads from its global routing).

@@ -106,3 +106,7 @@ cee_part,mended RTL with one count for the queue (f064343),cts,-13.3,-21.8,6.0,,
 cee_part,mended RTL with one count for the queue (f064343),grt,,,,0 after 31 iterations,,,cee_part_mended.rst
 cee_top,top of 0331cb2 on the first mended partition's tree views,cts,0.68,,5.85,,,,cee_top_mended.rst
 cee_top,top of 0331cb2 on the first mended partition's tree views,grt,,,-17.9,,,,cee_top_mended.rst
+cee_part,mended RTL at f69722a (tokens prefer fresh sends),grt,,,,"about 1,350 edges in the second round, stopped",,4714.8,cee_part_mended.rst
+cee_part,mended RTL at 7bcb7cd,synth,,,,,,4698.7,cee_part_mended.rst
+cee_part,mended RTL at 7bcb7cd,cts,0.26,,5.8,,,,cee_part_mended.rst
+cee_part,mended RTL at 7bcb7cd,grt,-25.6,-757.4,,0 after 15 iterations,,,cee_part_mended.rst
