@@ -192,7 +192,7 @@ replies, ``QUEUE_DEPTH`` + 7 in all. That is burst absorption.
 
 We measured one partition sending alone at each accepted depth with the rate
 scenario of the partition testbench (``python3 tests/unit/part/part_check.py
---scenario rate --depth N`` on commit 68a3a3f). The scenario makes two groups
+--scenario rate --depth N`` on commit 7bcb7cd). The scenario makes two groups
 of CLOSED connections due and leaves every slot free.
 
 ===== ======= ======= ==============
@@ -205,7 +205,7 @@ Depth Sends   Slots   Sends per slot
 ===== ======= ======= ==============
 
 Under silent receive traffic the bench's ``silent_rate`` run gives the same
-rates at every depth from 4 to 7 (``tests/run_depth.sh`` on commit 68a3a3f),
+rates at every depth from 4 to 7 (``tests/run_depth.sh`` on commit 7bcb7cd),
 as SYNs of the sending partition a slot:
 
 ==================================================== ===================

@@ -32,6 +32,11 @@ top*).
 Scan flush
 ----------
 
+On the partition of 7bcb7cd the same two commands flushed the partition's 20
+chains of 345 to 363 flops (7,242) in 463 cycles, and all 108 chains of the
+top in 502 cycles, 347 to 402 flops a chain. The runs below were the first,
+on the partition of f064343.
+
 ``make top-scan-flush SCAN_STAGE=3_place`` on this top's placement, through
 the second mended partition's placement (f064343), flushed all 108 chains
 (the top's 28 and 20 in each partition) in 502 cycles, 358 to 402 flops a

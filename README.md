@@ -113,10 +113,11 @@ The bench has a run for each (`held_send_tuple`, `silent_rate`,
 `tick_order`), which failed on the RTL before the mends and passes now. The
 send rate with idle slots among silent ones was found by a review of the
 first mends (`doc/design_review.rst`, R4-1).
-**Neither level has been signed off on the mended RTL.** With one counter
-value for the queue the mends add 7.6% to the partition's cell area; its
-rebuild routed globally without overflow (`runs/cee_part_mended.rst`, where a
-first form with a counter value in each entry did not). The top was built to
+**Neither level has been signed off on the mended RTL.** The mends add 8.9%
+to the partition's cell area. Its rebuild at 7bcb7cd routed globally without
+overflow after 15 extra iterations and went on to detailed routing
+(`runs/cee_part_mended.rst`, where a first form with a counter value in each
+queue entry did not route globally). The top was built to
 global routing on an early partition view (`runs/cee_top_mended.rst`). The
 figures of the layouts above, the table below and `signoff/pending` belong to
 the RTL of f2a86f7, unless a row names a later run.
@@ -135,8 +136,8 @@ unless a row names another run.
 | Receive rate | at least 595.2 Mpps | 595.2 Mpps (2,400 segments in 4,800 cycles) | the top's sign-off on its rebuild at 80f24bc, bench `+test=workload` |
 | Transmit rate | at least 595.2 Mpps | 595.2 Mpps (3,424 segments in 6,848 cycles) | same run |
 | Reply latency | at most 29 cycles, equal for every partition | 28 cycles at each of the four partitions (min = max) | same run, `+test=latency`; `make targets` |
-| Send rate | 595.2 Mpps at queue depths 4 to 7 | one partition alone 2,048 sends in 2,048 slots at each depth; at the top, `send_alone` 2,048 sends in 4,096 cycles; under silent receive traffic 0.982 SYNs a slot (584.7 Mpps) from one partition, 0.989 spread over four, 0.989 with one slot in 2 or in 8 idle and 0.995 to 0.996 with 10% idle at random, at each depth | `tests/unit/part/part_check.py --scenario rate` and `tests/run_depth.sh` (`send_alone`, `silent_rate`) at 68a3a3f |
-| Coverage | 90% of lines and branches | partition 99.8% of lines, 98.98% of branches on the mended RTL; top 99.9% and 99.4% on the RTL of f2a86f7 | `signoff run signoff/cee_part.toml --only lock,design,bench,coverage,mutants` at f064343; the top's recorded sign-off |
+| Send rate | 595.2 Mpps at queue depths 4 to 7 | one partition alone 2,048 sends in 2,048 slots at each depth; at the top, `send_alone` 2,048 sends in 4,096 cycles; under silent receive traffic 0.982 SYNs a slot (584.7 Mpps) from one partition, 0.989 spread over four, 0.989 with one slot in 2 or in 8 idle and 0.995 to 0.996 with 10% idle at random, at each depth | `tests/unit/part/part_check.py --scenario rate` and `tests/run_depth.sh` (`send_alone`, `silent_rate`) at 7bcb7cd |
+| Coverage | 90% of lines and branches | partition 99.8% of lines, 99.0% of branches on the mended RTL; top 99.9% and 99.4% on the RTL of f2a86f7 | `signoff run signoff/cee_part.toml --only lock,design,bench,coverage,mutants` at 7bcb7cd; the top's recorded sign-off |
 | Mutants | 85% of 30 and 70% of 20 caught | partition 96.7% and 100% on the mended RTL, survivor 12 (proved equivalent in mode func); top 100% and 95% on the RTL of f2a86f7 (one control mutant proved equivalent) | same runs; `make mutant-proofs` |
 | Partition sign-off | SIGNOFF PASS | OPEN: 26 checks pass; slack and electrical open | `signoff run signoff/cee_part.toml --record` on `base_vt` at 39267d9 |
 | Clock, partition, routed | 840 ps at SS and FF, setup and hold | setup -55.5 ps at SS (21 endpoints; -110.5 ps on 253 before the threshold round), +78.7 ps at TT, +146.6 ps at FF; hold met, +1.7 ps at FF | same run |
@@ -160,9 +161,9 @@ unless a row names another run.
 | Plain channels | at most 12 um | 11.976 um, no cells | `make targets` |
 | Keep-out | 20 x 20 um with a 2 um halo, no cells, no M1 to M4 | no cells and no M1 to M4 shapes on the finished top | same run |
 | SLVT share | at most 32% of cells | 12.4% in the partition, 6.8% in the top | `make targets` |
-| Scan chains | at most 500 flops | mended partition 20 chains of 356 to 361 (7,215 flops); all 108 chains of both levels flushed through the placed netlists of the mended RTL in 502 cycles, longest 402. No flush has run on the netlists of the layouts of record; the last flush of both levels' final netlists ran at 961599a, before the RTL of both levels changed | `make part-scan-flush` and `make top-scan-flush SCAN_STAGE=3_place` on the partition of f064343 and the top of 0331cb2 (`runs/cee_top_mended.rst`) |
+| Scan chains | at most 500 flops | mended partition 20 chains of 345 to 363 (7,242 flops); all 108 chains of both levels flushed through the placed netlists of the mended RTL in 502 cycles, longest 402. No flush has run on the netlists of the layouts of record; the last flush of both levels' final netlists ran at 961599a, before the RTL of both levels changed | `make part-scan-flush` and `make top-scan-flush SCAN_STAGE=3_place` on the partition of 7bcb7cd and the top of 0331cb2 (`runs/cee_top_mended.rst`) |
 | Four-state reset | no control output unknown after reset | known from cycle 1 at the top ports and cycle 4 at the partition ports | `make xstate` |
-| Cells | about 25,000 a partition, 15,000 top | partition synthesis 30,873 on the mended RTL at depth 4 (28,312 before); top 26,155 in synthesis on the RTL of f2a86f7 | `synth_cells.rpt` of `make part-grt` at f064343; sign-off figure `synth_cells` |
+| Cells | about 25,000 a partition, 15,000 top | partition synthesis 31,468 on the mended RTL at depth 4 (28,312 before); top 26,155 in synthesis on the RTL of f2a86f7 | `synth_cells.rpt` of `make part-finish` at 7bcb7cd; sign-off figure `synth_cells` |
 | Die area | partition at most 18,200 um2, top at most 93,000 um2 | partition 127.44 x 142.56 um, 18,168 um2; top 266.868 x 345.060 um, 92,085 um2, 1.29:1 (a 1.10 die lost at global routing) | both recorded sign-offs (goals); `runs/cee_top_square.rst` |
 
 ## Using the repository
