@@ -203,6 +203,16 @@ integration notes in `doc/integration.rst`. Run records are in `runs/`.
 
 ## Open work
 
+- Both levels on the mended RTL. The partition of 7bcb7cd routes globally
+  without overflow only after 15 extra iterations, with its cells at 69% of
+  the core, and global routing's hold pass is off because each buffer was
+  rerouted under congestion, so hold is left to the rounds on the routed
+  database. The top has to be built again on the routed partition's views,
+  and both levels signed off, flushed and timed flat on their new netlists.
+  On the mended partition's early views the top's global routing stopped at
+  its hold buffer cap on egress FIFO shift paths (`runs/cee_top_mended.rst`).
+- Mutant 12's proof of equivalence was undecided at 7bcb7cd within its limit
+  of 1,200 s.
 - The partition's setup and slew. Its variant of record misses setup by
   55.5 ps at SS on the hash lane and on the shared write data net into banks
   1 and 3, whose far pins keep 0.83 ns of slew. The ECO round buffers that
