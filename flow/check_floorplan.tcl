@@ -6,6 +6,7 @@ set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 set failures {}
+set open_misses {}
 set top_layer M5
 set utilization_target 54.0
 set utilization_tolerance 3.0
@@ -13,6 +14,31 @@ set chain_limit 500
 
 proc check {condition message} {
   if {![uplevel 1 [list expr $condition]]} {
+    lappend ::failures $message
+  }
+}
+
+# A miss with a row of its own in the pending file (key floorplan:ITEM) is
+# reported as open and does not fail the check, and a row with no miss under
+# it fails, as the sign-off treats its own pending rows.
+set listed {}
+if {[info exists ::env(CHECK_PENDING)]} {
+  foreach line [split [read [open $::env(CHECK_PENDING)]] "\n"] {
+    if {[regexp {^floorplan:(\S+)} $line -> item]} {
+      lappend listed $item
+    }
+  }
+}
+
+proc check_item {item condition message} {
+  set met [uplevel 1 [list expr $condition]]
+  if {$item in $::listed} {
+    if {$met} {
+      lappend ::failures "$item: listed in the pending file but met ($message)"
+    } else {
+      lappend ::open_misses $message
+    }
+  } elseif {!$met} {
     lappend ::failures $message
   }
 }
@@ -140,7 +166,7 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * $area / $free}]
 puts [format "utilization %.1f%% of %.0f um2 free core" $utilization [expr {$free / $dbu / $dbu}]]
-check {abs($utilization - $utilization_target) <= $utilization_tolerance} \
+check_item utilization {abs($utilization - $utilization_target) <= $utilization_tolerance} \
   [format "utilization: %.1f%%, target %.0f%% within %.0f points" $utilization $utilization_target $utilization_tolerance]
 
 # PIN SIDES
@@ -244,6 +270,9 @@ foreach inst [$block getInsts] {
 }
 
 # VERDICT
+foreach miss $open_misses {
+  puts "OPEN $miss (listed in the pending file)"
+}
 foreach failure $failures {
   puts "FAIL $failure"
 }

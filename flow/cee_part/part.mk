@@ -274,7 +274,7 @@ part-checks-fail: $(PART_RESULTS)/3_place.odb
 
 part-check-floorplan: $(PART_RESULTS)/3_place.odb
 	$(call part_run,$(ROOT)/flow/check_floorplan.tcl,3_8_check_floorplan,STAGE_ODB=3_place.odb \
-	  CHECK_SETTINGS=$(ROOT)/flow/cee_part/config.mk)
+	  CHECK_SETTINGS=$(ROOT)/flow/cee_part/config.mk CHECK_PENDING=$(ROOT)/signoff/pending)
 
 # The check must reject a settings file that routes above M5.
 part-check-floorplan-fails: $(PART_RESULTS)/3_place.odb

@@ -145,7 +145,7 @@ unless a row names another run.
 | Clock, partition, tree | 840 ps at SS | -0.8 ps setup, +4.8 ps hold (1,119 hold buffers) | same record |
 | Partition global routing | no overflow | 0 at 8% and 5% layer adjustments, setup -78.9 ps on 4 endpoints, hold met after 874 buffers | `make part-grt` at 4d9549b, `runs/cee_part_grid_route.rst` |
 | Partition detailed routing | no violations | 3 markers after 26 passes (3 h 20 min on twelve threads), spacings of one root clock net that sign-off's routing check passes | `make part-route` at 52fb285, `runs/cee_part_closure.rst` |
-| Partition utilization | 54% | 52.9% placed, 59.5% routed | `make part-check-floorplan` at 7e33319; `make targets` |
+| Partition utilization | 54% | 52.9% placed, 59.5% routed on the RTL of f2a86f7; 57.5% placed on the mended RTL, a listed miss (`floorplan:utilization` in `signoff/pending`, which the check reports as open) | `make part-check-floorplan` at 7e33319 and at 7bcb7cd; `make targets` |
 | Static IR drop, partition | at most 0.8% | 0.480% VDD, 0.711% VSS | same run |
 | Clock skew at the partition ports | at most 42 ps | 41.0 ps at SS, 32.1 ps at TT, 33.0 ps at FF; 0 of 555 port registers over | same run |
 | Slew, partition | at most 320 ps | 9 pins over at SS (29 before the threshold round), worst 0.832 ns; clock slew 56.1 ps at TT | same run |
