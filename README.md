@@ -211,8 +211,9 @@ integration notes in `doc/integration.rst`. Run records are in `runs/`.
   and both levels signed off, flushed and timed flat on their new netlists.
   On the mended partition's early views the top's global routing stopped at
   its hold buffer cap on egress FIFO shift paths (`runs/cee_top_mended.rst`).
-- Mutant 12's proof of equivalence was undecided at 7bcb7cd within its limit
-  of 1,200 s.
+- Mutant 12's proof of equivalence, and the twin that must fail for mutant
+  29's proof, were undecided at 7bcb7cd within their limit of 1,200 s, on a
+  machine loaded by a detailed route; both settled at f064343.
 - The partition's setup and slew. Its variant of record misses setup by
   55.5 ps at SS on the hash lane and on the shared write data net into banks
   1 and 3, whose far pins keep 0.83 ns of slew. The ECO round buffers that
