@@ -1241,25 +1241,26 @@ task automatic write_addresses(logic [31:0] local_base, logic [31:0] remote_addr
   end
 endtask
 
-// Every slot is owned by a counter read, so no token comes, and the sends that the scanner starts wait in the
-// holding queue while the top and every partition take new address registers. A SYN may then leave with either
-// tuple, but its seq must be the ISN of the tuple it carries.
+// Every slot is owned by a counter read, so no token comes, and the sends that the scanner starts in every
+// partition wait in their holding queues while the top and every partition take new address registers. A SYN
+// may then leave with either tuple, but its seq must be the ISN of the tuple it carries.
 task automatic test_held_send_tuple();
-  int          partition;
   int          group;
-  longint      started_before;
-  int          held;
-  int          old_tuple;
-  int          new_tuple;
-  int          wrong_isn;
-  int          mixed;
-  int          answered;
-  int          opened;
+  int          rounds_before;
+  longint      started_before [4];
+  int          held [4];
+  int          old_tuple [4];
+  int          new_tuple [4];
+  int          wrong_isn [4];
+  int          mixed [4];
+  int          answered [4];
+  int          opened [4];
+  bit          passed;
   check_latency = 1;
   full_rate = 1;
   start_run();
-  partition = 1;
   group = 3;
+  rounds_before = 25;
   for (int p = 0; p < partition_count; p++) begin
     former_local[p] = local_of(p, 0);
     former_lport[p] = LPORT_BASE;
@@ -1268,86 +1269,106 @@ task automatic test_held_send_tuple();
     former_valid[p] = 1;
   end
 
-  arm(partition, 0, 64'd1 << group);
-  for (int g = 0; g < group_count; g++) armed_slot[partition][g] = -1;
-  write_partition(partition, ADDRESS_TICK_PERIOD, 128'd50);
-  for (int i = 0; i < 100; i++) read_partition(partition, ADDRESS_COUNTER);
+  for (int p = 0; p < partition_count; p++) begin
+    arm(p, 0, 64'd1 << group);
+    for (int g = 0; g < group_count; g++) armed_slot[p][g] = -1;
+  end
+  set_ticks(50);
+  for (int i = 0; i < rounds_before; i++) begin
+    for (int p = 0; p < partition_count; p++) read_partition(p, ADDRESS_COUNTER);
+  end
   write_addresses(NEW_LOCAL_BASE, NEW_REMOTE_ADDRESS);
-  for (int i = 0; i < 40; i++) read_partition(partition, ADDRESS_COUNTER);
-  write_partition(partition, ADDRESS_TICK_PERIOD, 128'd0);
+  for (int i = 0; i < 10; i++) begin
+    for (int p = 0; p < partition_count; p++) read_partition(p, ADDRESS_COUNTER);
+  end
+  set_ticks(0);
   wait_quiet(4000);
   settle(20000);
 
   // each SYN against its own tuple
-  // The hundredth counter read is the last before the address writes, so its value counts the sends started
+  // Every counter read before the address writes is answered while sends are pending, and the reads go to the
+  // partitions in turn, so the last round before the writes gives each partition's count of sends started
   // before them.
-  started_before = (counter_reads.size() >= 100) ? counter_reads[99] : 0;
-  held = 0;
-  old_tuple = 0;
-  new_tuple = 0;
-  wrong_isn = 0;
-  mixed = 0;
-  for (int c = group << 10; c < (group + 1) << 10; c++) begin
-    longint      key;
-    logic [255:0] word;
-    bit          is_new;
-    logic [31:0] other_local;
-    logic [31:0] other_remote;
-    key = key_of(partition, c);
-    if (!observed_syn.exists(key)) continue;
-    word = observed_syn[key];
-    is_new = word[253:230] == NEW_LOCAL_BASE[31:8];
-    if (is_new) new_tuple++;
-    else old_tuple++;
-    if (longint'(word[92:62]) < started_before) held++;
-    if (word[157:126] != isn_of_syn(partition, word, word[253:222], word[221:190])) begin
-      wrong_isn++;
-      other_local = {is_new ? LOCAL_BASE[31:8] : NEW_LOCAL_BASE[31:8], word[229:222]};
-      other_remote = is_new ? REMOTE_ADDRESS : NEW_REMOTE_ADDRESS;
-      if (word[157:126] == isn_of_syn(partition, word, other_local, other_remote)) mixed++;
+  passed = 1;
+  for (int p = 0; p < partition_count; p++) begin
+    int last_read;
+    last_read = (rounds_before - 1) * partition_count + p;
+    started_before[p] = (counter_reads.size() > last_read) ? counter_reads[last_read] : 0;
+    held[p] = 0;
+    old_tuple[p] = 0;
+    new_tuple[p] = 0;
+    wrong_isn[p] = 0;
+    mixed[p] = 0;
+    for (int c = group << 10; c < (group + 1) << 10; c++) begin
+      longint      key;
+      logic [255:0] word;
+      bit          is_new;
+      logic [31:0] other_local;
+      logic [31:0] other_remote;
+      key = key_of(p, c);
+      if (!observed_syn.exists(key)) continue;
+      word = observed_syn[key];
+      is_new = word[253:230] == NEW_LOCAL_BASE[31:8];
+      if (is_new) new_tuple[p]++;
+      else old_tuple[p]++;
+      if (longint'(word[92:62]) < started_before[p]) held[p]++;
+      if (word[157:126] != isn_of_syn(p, word, word[253:222], word[221:190])) begin
+        wrong_isn[p]++;
+        other_local = {is_new ? LOCAL_BASE[31:8] : NEW_LOCAL_BASE[31:8], word[229:222]};
+        other_remote = is_new ? REMOTE_ADDRESS : NEW_REMOTE_ADDRESS;
+        if (word[157:126] == isn_of_syn(p, word, other_local, other_remote)) mixed[p]++;
+      end
     end
+    $display("held_send_tuple: partition %s, %0d sends started before the address writes, %0d SYNs with the old tuple and %0d with the new",
+             partition_name(p), started_before[p], old_tuple[p], new_tuple[p]);
+    $display("held_send_tuple: partition %s, %0d SYNs whose seq is not the ISN of their tuple, %0d of them the ISN of the other tuple",
+             partition_name(p), wrong_isn[p], mixed[p]);
+    expect_true(held[p] > 0,
+                $sformatf("held_send_tuple: partition %s started no send before the address writes, so none was held across them",
+                          partition_name(p)));
+    expect_true(wrong_isn[p] == 0,
+                $sformatf("held_send_tuple: partition %s, %0d SYNs held across the address writes left with a seq that is not the ISN of the tuple they carry (%0d with the ISN of the other tuple)",
+                          partition_name(p), wrong_isn[p], mixed[p]));
+    if (held[p] == 0 || wrong_isn[p] != 0) passed = 0;
   end
-  $display("held_send_tuple: %0d sends started before the address writes, %0d SYNs with the old tuple and %0d with the new",
-           started_before, old_tuple, new_tuple);
-  $display("held_send_tuple: %0d SYNs whose seq is not the ISN of their tuple, %0d of them the ISN of the other tuple",
-           wrong_isn, mixed);
-  expect_true(held > 0, "held_send_tuple: no send was started before the address writes, so none was held across them");
-  expect_true(wrong_isn == 0,
-              $sformatf("held_send_tuple: %0d SYNs held across the address writes left with a seq that is not the ISN of the tuple they carry (%0d with the ISN of the other tuple)",
-                        wrong_isn, mixed));
 
-  // The far end answers the first word's SYNs at the tuple each carried. Those with the new tuple must open at
-  // once; a SYN with the old tuple is answered at an address the classifier no longer takes.
-  answered = 0;
-  for (int c = group << 10; c < (group << 10) + connections_per_word; c++) begin
-    longint      key;
-    logic [255:0] word;
-    key = key_of(partition, c);
-    if (!observed_syn.exists(key)) continue;
-    word = observed_syn[key];
-    if (word[253:230] == NEW_LOCAL_BASE[31:8]) begin
-      answered++;
-      push(segment_word(word[253:222], word[221:190], word[189:174], word[173:158], $urandom, word[157:126] + 32'd1,
-                        $urandom, word[93:62], 16'd0, FLAG_SYN | FLAG_ACK, 8'($urandom)));
-    end else begin
-      push_expecting(segment_word(word[253:222], word[221:190], word[189:174], word[173:158], $urandom,
-                                  word[157:126] + 32'd1, $urandom, word[93:62], 16'd0, FLAG_SYN | FLAG_ACK,
-                                  8'($urandom)), EVENT_STRAY);
+  // The far end answers the first word's SYNs of each partition at the tuple each carried. Those with the new
+  // tuple must open at once; a SYN with the old tuple is answered at an address the classifier no longer takes.
+  for (int p = 0; p < partition_count; p++) begin
+    answered[p] = 0;
+    for (int c = group << 10; c < (group << 10) + connections_per_word; c++) begin
+      longint      key;
+      logic [255:0] word;
+      key = key_of(p, c);
+      if (!observed_syn.exists(key)) continue;
+      word = observed_syn[key];
+      if (word[253:230] == NEW_LOCAL_BASE[31:8]) begin
+        answered[p]++;
+        push(segment_word(word[253:222], word[221:190], word[189:174], word[173:158], $urandom, word[157:126] + 32'd1,
+                          $urandom, word[93:62], 16'd0, FLAG_SYN | FLAG_ACK, 8'($urandom)));
+      end else begin
+        push_expecting(segment_word(word[253:222], word[221:190], word[189:174], word[173:158], $urandom,
+                                    word[157:126] + 32'd1, $urandom, word[93:62], 16'd0, FLAG_SYN | FLAG_ACK,
+                                    8'($urandom)), EVENT_STRAY);
+      end
     end
   end
   wait_quiet(4000);
-  opened = 0;
-  for (int c = group << 10; c < (group << 10) + connections_per_word; c++) begin
-    if (phase[partition][c] == PHASE_OPEN) opened++;
+  for (int p = 0; p < partition_count; p++) begin
+    opened[p] = 0;
+    for (int c = group << 10; c < (group << 10) + connections_per_word; c++) begin
+      if (phase[p][c] == PHASE_OPEN) opened[p]++;
+    end
+    $display("held_send_tuple: partition %s, %0d of %0d SYN-ACKs to SYNs with the new tuple opened their connection",
+             partition_name(p), opened[p], answered[p]);
+    expect_true(opened[p] == answered[p],
+                $sformatf("held_send_tuple: partition %s, %0d of %0d SYN-ACKs to SYNs with the new tuple failed their check, so those connections wait a wheel turn for a resend",
+                          partition_name(p), answered[p] - opened[p], answered[p]));
+    if (opened[p] != answered[p]) passed = 0;
+    read_group(p, group);
+    disarm(p, 0);
   end
-  $display("held_send_tuple: %0d of %0d SYN-ACKs to SYNs with the new tuple opened their connection", opened, answered);
-  expect_true(opened == answered,
-              $sformatf("held_send_tuple: %0d of %0d SYN-ACKs to SYNs with the new tuple failed their check, so those connections wait a wheel turn for a resend",
-                        answered - opened, answered));
-  read_group(partition, group);
-  disarm(partition, 0);
-  finish_run(held > 0 && wrong_isn == 0 && opened == answered,
-             "held_send_tuple: a SYN's seq is not the ISN of its tuple, or its SYN-ACK did not open the connection");
+  finish_run(passed, "held_send_tuple: a SYN's seq is not the ISN of its tuple, or its SYN-ACK did not open the connection");
 endtask
 
 // SEND RATE UNDER SILENT TRAFFIC
