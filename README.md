@@ -138,7 +138,7 @@ unless a row names another run.
 | Reply latency | at most 29 cycles, equal for every partition | 28 cycles at each of the four partitions (min = max) | same run, `+test=latency`; `make targets` |
 | Send rate | 595.2 Mpps at queue depths 4 to 7 | one partition alone 2,048 sends in 2,048 slots at each depth; at the top, `send_alone` 2,048 sends in 4,096 cycles; under silent receive traffic 0.982 SYNs a slot (584.7 Mpps) from one partition, 0.989 spread over four, 0.989 with one slot in 2 or in 8 idle and 0.995 to 0.996 with 10% idle at random, at each depth | `tests/unit/part/part_check.py --scenario rate` and `tests/run_depth.sh` (`send_alone`, `silent_rate`) at 7bcb7cd |
 | Coverage | 90% of lines and branches | partition 99.8% of lines, 99.0% of branches; top 99.9% and 99.4%; both on the mended RTL | `signoff run signoff/cee_part.toml --only lock,design,bench,coverage,mutants` at 7bcb7cd; both levels' CI runs at fdcde69 |
-| Mutants | 85% of 30 and 70% of 20 caught | partition 96.7% and 100% on the mended RTL, survivor 12, whose proof of equivalence in mode func passed at f064343 and was undecided after its 1,200 s limit at 7bcb7cd; top 96.7% and 100% (one control mutant proved equivalent), survivor 2, the stale flags' reset inverted in the south-west partition's queue, which the held-send run, in one partition only, cannot see | same runs; `make mutant-proofs` at f064343 and 7bcb7cd |
+| Mutants | 85% of 30 and 70% of 20 caught | partition 96.7% and 100% on the mended RTL, survivor 12, whose proof of equivalence in mode func passed at f064343 and was undecided after its 1,200 s limit at 7bcb7cd; top 100% and 100% (one control mutant proved equivalent) once the held-send run covers all four partitions, which killed survivor 2 of CI's run at fdcde69 (the stale flags' reset inverted in the south-west partition's queue) | same runs; the top's at d20e862; `make mutant-proofs` at f064343 and 7bcb7cd |
 | Partition sign-off | SIGNOFF PASS | OPEN: 26 checks pass; slack and electrical open | `signoff run signoff/cee_part.toml --record` on `base_vt` at 39267d9 |
 | Clock, partition, routed | 840 ps at SS and FF, setup and hold | setup -55.5 ps at SS (21 endpoints; -110.5 ps on 253 before the threshold round), +78.7 ps at TT, +146.6 ps at FF; hold met, +1.7 ps at FF | same run |
 | Clock, partition, placed | within about 5% (-42 ps) at SS | +8.2 ps after the placement repair | `make part-place` at d221273, `runs/cee_part_grid_route.rst` |
