@@ -97,5 +97,11 @@ The picture is the first attempt after the tree (``make part-picture
 PART_PICTURE_STAGE=4_cts`` at 2f53a38): the band north of the SRAMs is
 full, and the channels between them are sparse.
 
-The fourth attempt goes on to detailed routing (``make part-finish`` on
-twelve threads from its global routing).
+The fourth attempt went on to detailed routing (``make part-finish`` on
+twelve threads). Its violations after the initial pass and the first four
+optimization passes were 32,554, 14,500, 14,473, 9,159 and 7,792, each pass
+taking 15 to 25 minutes beside CI runs. The rebuild of 7e33319 stood at
+19,028, 4,446, 3,405 and 425 after the same passes (run record *Partition
+rebuild of the third review*). The route had not ended when this record was
+written, and no later stage has run on it. Its mix after the second pass
+was mostly end-of-line keep-outs (6,606) and shorts (3,594) on M2 to M4.

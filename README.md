@@ -115,7 +115,9 @@ send rate with idle slots among silent ones was found by a review of the
 first mends (`doc/design_review.rst`, R4-1).
 **Neither level has been signed off on the mended RTL.** The mends add 8.9%
 to the partition's cell area. Its rebuild at 7bcb7cd routed globally without
-overflow after 15 extra iterations and went on to detailed routing
+overflow after 15 extra iterations, but its detailed routing converges slowly
+(7,792 violations after the fourth optimization pass, where the partition of
+7e33319 stood at 425) and had not ended when these notes were written
 (`runs/cee_part_mended.rst`, where a first form with a counter value in each
 queue entry did not route globally). The top was built to
 global routing on an early partition view (`runs/cee_top_mended.rst`). The
@@ -213,7 +215,8 @@ integration notes in `doc/integration.rst`. Run records are in `runs/`.
   its hold buffer cap on egress FIFO shift paths (`runs/cee_top_mended.rst`).
 - Mutant 12's proof of equivalence, and the twin that must fail for mutant
   29's proof, were undecided at 7bcb7cd within their limit of 1,200 s, on a
-  machine loaded by a detailed route; both settled at f064343.
+  machine loaded by a detailed route, and mutant 12's again within 5,400 s;
+  both settled at f064343.
 - The partition's setup and slew. Its variant of record misses setup by
   55.5 ps at SS on the hash lane and on the shared write data net into banks
   1 and 3, whose far pins keep 0.83 ns of slew. The ECO round buffers that
