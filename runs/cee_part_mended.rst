@@ -98,10 +98,20 @@ PART_PICTURE_STAGE=4_cts`` at 2f53a38): the band north of the SRAMs is
 full, and the channels between them are sparse.
 
 The fourth attempt went on to detailed routing (``make part-finish`` on
-twelve threads). Its violations after the initial pass and the first four
-optimization passes were 32,554, 14,500, 14,473, 9,159 and 7,792, each pass
-taking 15 to 25 minutes beside CI runs. The rebuild of 7e33319 stood at
-19,028, 4,446, 3,405 and 425 after the same passes (run record *Partition
-rebuild of the third review*). The route had not ended when this record was
-written, and no later stage has run on it. Its mix after the second pass
-was mostly end-of-line keep-outs (6,606) and shorts (3,594) on M2 to M4.
+twelve threads). Its violations after the initial pass and the first six
+optimization passes were 32,554, 14,500, 14,473, 9,159, 7,792, 6,897 and
+6,369, each pass taking 15 to 25 minutes. The rebuild of 7e33319 stood at
+19,028, 4,446, 3,405 and 425 after the first passes (run record *Partition
+rebuild of the third review*). At under a tenth fewer a pass the route would
+not have ended near zero within its 26 passes, so we stopped it after the
+sixth. Its 6,369 violations were end-of-line keep-outs (2,615), shorts
+(1,977), metal spacing (821), end-of-line spacing (585), cut spacing (329) and
+rechecks, on M2 to M4 nearly all. No later stage has run on the mended RTL.
+
+The mended partition needs room before it can route: its cells fill the band
+north of the SRAMs, where every east-west wire runs. Ways not tried are
+fewer entries for sends in the lane (seven gave 0.972 sends a slot under
+silent traffic and 0.957 with half the slots idle, in the partition testbench
+with the review's scenarios), keeping the nets that join the two channels out
+of the band's mouths (scan links and the word registers' clock nets), and a
+different outline within the area limit.

@@ -110,3 +110,4 @@ cee_part,mended RTL at f69722a (tokens prefer fresh sends),grt,,,,"about 1,350 e
 cee_part,mended RTL at 7bcb7cd,synth,,,,,,4698.7,cee_part_mended.rst
 cee_part,mended RTL at 7bcb7cd,cts,0.26,,5.8,,,,cee_part_mended.rst
 cee_part,mended RTL at 7bcb7cd,grt,-25.6,-757.4,,0 after 15 iterations,,,cee_part_mended.rst
+cee_part,mended RTL at 7bcb7cd,route (6 passes, stopped),,,,,6369,,cee_part_mended.rst

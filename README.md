@@ -115,9 +115,9 @@ send rate with idle slots among silent ones was found by a review of the
 first mends (`doc/design_review.rst`, R4-1).
 **Neither level has been signed off on the mended RTL.** The mends add 8.9%
 to the partition's cell area. Its rebuild at 7bcb7cd routed globally without
-overflow after 15 extra iterations, but its detailed routing converges slowly
-(7,792 violations after the fourth optimization pass, where the partition of
-7e33319 stood at 425) and had not ended when these notes were written
+overflow after 15 extra iterations, but its detailed routing converged too
+slowly to end (6,369 violations after the sixth optimization pass, where the
+partition of 7e33319 stood at 425 after the fourth), so we stopped it
 (`runs/cee_part_mended.rst`, where a first form with a counter value in each
 queue entry did not route globally). The top was built to
 global routing on an early partition view (`runs/cee_top_mended.rst`). The
@@ -207,9 +207,10 @@ integration notes in `doc/integration.rst`. Run records are in `runs/`.
 
 - Both levels on the mended RTL. The partition of 7bcb7cd routes globally
   without overflow only after 15 extra iterations, with its cells at 69% of
-  the core, and global routing's hold pass is off because each buffer was
-  rerouted under congestion, so hold is left to the rounds on the routed
-  database. The top has to be built again on the routed partition's views,
+  the core, and its detailed routing did not converge (6,369 violations after
+  six passes), so it needs room in the band north of the SRAMs first.
+  Global routing's hold pass is off because each buffer was rerouted under
+  congestion, so hold is left to the rounds on the routed database. The top has to be built again on the routed partition's views,
   and both levels signed off, flushed and timed flat on their new netlists.
   On the mended partition's early views the top's global routing stopped at
   its hold buffer cap on egress FIFO shift paths (`runs/cee_top_mended.rst`).
