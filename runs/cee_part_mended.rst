@@ -111,7 +111,7 @@ rechecks, on M2 to M4 nearly all. No later stage has run on the mended RTL.
 The mended partition needs room before it can route: its cells fill the band
 north of the SRAMs, where every east-west wire runs. Ways not tried are
 fewer entries for sends in the lane (seven gave 0.972 sends a slot under
-silent traffic and 0.957 with half the slots idle, in the partition testbench
-with the review's scenarios), keeping the nets that join the two channels out
+silent traffic and 0.957 with half the slots idle on the RTL of f69722a, in
+the partition testbench with the review's scenarios, not in the repository), keeping the nets that join the two channels out
 of the band's mouths (scan links and the word registers' clock nets), and a
 different outline within the area limit.
