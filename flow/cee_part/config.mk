@@ -39,8 +39,13 @@ export ADDER_MAP_FILE         =
 # and at 129.6 x 140.4 um (a band of 50 um) 2,486 edges still overflowed. The
 # width is the widest multiple of 0.432 um (sites and M5 tracks) within the
 # specification's 18,200 um2.
+# The partition has no ring, so the core reaches to within 0.432 um of the
+# die on the west and east and 0.54 um on the north, which gives the band and
+# the column east of the timer wheel 780 um2 more than a margin of 2.16 um.
+# The south edge stays at 2.16 um, the lowest row height at which the SRAMs'
+# pins lie on M4 tracks.
 export DIE_AREA  = 0 0 127.440 142.560
-export CORE_AREA = 2.160 2.160 125.280 140.400
+export CORE_AREA = 0.432 2.160 127.008 142.020
 
 export MAX_ROUTING_LAYER     = M5
 export MIN_ROUTING_LAYER     = M2
