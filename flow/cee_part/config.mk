@@ -71,6 +71,7 @@ export REMOVE_ABC_BUFFERS  = 0
 
 # PLACEMENT
 export PLACE_DENSITY         = 0.62
+export PRE_GLOBAL_PLACE_TCL  = $(PART_SRC)/flow/cee_part/mouth.tcl
 export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PART_SRC)/flow/cee_part/place.tcl
@@ -96,13 +97,11 @@ export SETUP_SLACK_MARGIN     = 0
 # ROUTING
 # Global routing repairs slew and setup on its own estimates. Without that
 # repair the routed partition kept 1,219 pins over the slew limit and missed
-# setup by 516 ps. Its hold pass is off: on the partition of f064343, which
-# needs 31 extra iterations to route without overflow, the pass had placed
-# 69 buffers for 742 endpoints when we stopped it 15 minutes in, each one
-# rerouted under congestion, so hold is left to the rounds on the routed
-# database.
+# setup by 516 ps. Its hold pass repairs what the global routes add to the
+# tree's hold: on the partition of d1cd492, routed without the pass, 96
+# endpoints missed hold by up to 44 ps at global routing.
 export SKIP_INCREMENTAL_REPAIR = 0
-export GRT_HOLD_REPAIR         = 0
+export GRT_HOLD_REPAIR         = 1
 export PRE_GLOBAL_ROUTE_TCL = $(PART_SRC)/flow/cee_part/route.tcl
 export GLOBAL_ROUTE_ARGS    = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 

@@ -70,7 +70,7 @@ $(PART_RESULTS)/2_floorplan.odb: $(PART_RESULTS)/1_synth.odb $(S)/floorplan.mk $
 	$(part_orfs) do-floorplan
 
 $(PART_RESULTS)/3_place.odb: $(PART_RESULTS)/2_floorplan.odb $(S)/placement.mk $(F)/lib/scan_stitch.tcl \
-    $(F)/lib/port_buffers.tcl $(F)/cee_part/place.tcl $(F)/cee_part/placed.tcl
+    $(F)/lib/port_buffers.tcl $(F)/cee_part/mouth.tcl $(F)/cee_part/place.tcl $(F)/cee_part/placed.tcl
 	$(part_orfs) do-place
 
 $(PART_RESULTS)/4_cts.odb: $(PART_RESULTS)/3_place.odb $(S)/clock.mk $(F)/lib/sram_clock.tcl $(F)/lib/port_clock.tcl $(F)/lib/port_buffers.tcl \

@@ -10,6 +10,18 @@ foreach pair {0 1} {
   }
 }
 
+# MOUTH SPACERS
+# They have held half of the rows above the second channel's mouth during
+# global placement (mouth.tcl).
+set removed 0
+foreach inst [$block getInsts] {
+  if {[string match mouth_spacer_* [$inst getName]]} {
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+}
+puts "place: $removed mouth spacer cells removed"
+
 # SCAN CHAINS
 source $::env(FLOW_LIB)/scan_stitch.tcl
 estimate_parasitics -placement
