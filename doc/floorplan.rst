@@ -154,6 +154,19 @@ M5 for them (record *Partition on the merged grid*), and the partition's
 worst setup paths, from bank 0's read data at the west edge into the
 scanner's byte timeouts, cross the whole partition.
 
+On the mended RTL (specification, Holding-queue depth) the cells grew by
+8.9%, and the partition's core reaches to within 0.432 um of the die on the
+west and east and 0.54 um on the north, since the partition has no ring; the
+south edge stays 2.16 um in, so that the SRAMs' pins stay on M4 tracks. The
+macros keep their order, orientation and spacing, 1.728 um further west:
+bank 0 at x 0.432 um, bank 1 at 30.186, bank 2 at 48.924, bank 3 at 78.678
+and the timer wheel at 97.416, all at y 2.16 um. The band then runs from
+y 86.16 um to the core's top at 142.02 um. During global placement, fixed
+spacer cells cover every other row of the 20 um of band above banks 2 and 3,
+where the second channel's words rise and turn, and are removed after it
+(``flow/cee_part/mouth.tcl``, run record *Partition rebuild on the mended
+RTL*, fifth attempt). The die is unchanged, so the top's floorplan is too.
+
 Side A runs along the north edge on M5 from x 68.9 um (the scan inputs) to
 124.4 um (the clock), and side B along the east edge on M4 from y 85.3 um (the
 scan outputs) to 139.6 um, so both buses end 3 um from the north-east corner,
@@ -242,6 +255,7 @@ cee_part  Placement at 143.424 x 124.200 um         4,589      8,808      52.1%
 cee_part  Placement at 129.600 x 142.560 um         4,924      9,451      52.1%
 cee_part  Routed at 129.600 x 142.560 um            5,293      9,451      56.0%
 cee_part  Second route at 129.600 x 142.560 um      5,396      9,451      57.1%
+cee_part  Placement of the mended RTL, wider core  5,266      9,836      53.5%
 cee_top   Placement on the partition's first        6,117      10,795     57%
           abstract
 cee_top   Placement on the second route's views     5,745      9,392      61.2%

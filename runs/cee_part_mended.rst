@@ -115,3 +115,60 @@ silent traffic and 0.957 with half the slots idle on the RTL of f69722a, in
 the partition testbench with the review's scenarios, not in the repository), keeping the nets that join the two channels out
 of the band's mouths (scan links and the word registers' clock nets), and a
 different outline within the area limit.
+
+Fifth attempt: a wider core and a sparse mouth
+----------------------------------------------
+
+The partition has no ring, yet its core stood 2.16 um inside the die on every
+side. At d1cd492 the core reaches to within 0.432 um of the die on the west
+and east and 0.54 um on the north (the south edge stays, so that the SRAMs'
+pins stay on M4 tracks), which gives the band and the column east of the
+timer wheel 780 um2. Global placement then read 56.1% for the cells outside
+the channel fences, against 60.9% at 7bcb7cd, and the floorplan check read
+53.5% placed utilization, within the specification's 54% and 3 points. Cell
+area over 8 um bins peaked at 82% where it had peaked at 91%.
+
+The same RTL (synthesis of 7bcb7cd, unchanged) went through the flow on
+twelve threads, and detailed routing on ten. It routed globally without
+overflow after 30 extra iterations, setup -13.1 ps after the stage's repair,
+but its detailed routing went as before: 30,716 violations after the initial
+pass, 13,065 and 12,790 after the first two passes. We stopped it and read
+the second pass's report by place: 6,543 of the 12,790 lay in the 20 um of
+band above banks 2 and 3, where the second channel's words rise and turn,
+and most of the rest just north of it. The nets named there are those of the
+output register, the scanner's word registers, the holding queue and its
+gated clocks, which global placement had put over the channel's mouth. Cell
+density there was 60 to 76%, no higher than elsewhere in the band, so the
+wires, not the cells, filled it.
+
+Four trials from this floorplan followed, on three to six threads each:
+
+============================== ============================= =============================
+Trial                          Change                        Global routing
+============================== ============================= =============================
+Partial placement blockage     ``create_blockage             global placement stopped:
+                               -max_density 50`` over the    the blockage was mapped into
+                               20 um above banks 2 and 3     the channel fences' own grid
+                                                             (GPL-0019, channel_0 at
+                                                             120.7%)
+Spacers and fewer tracks       fixed spacer cells in every   3,294 congestion entries
+                               other row of that box during  after 25 extra iterations,
+                               global placement, and 20%     along the box's edges and
+                               fewer M2 to M4 tracks there   over the SRAMs; a second
+                               in global routing             round began, stopped
+Taller box                     spacers in one row in three   1,322 entries after 25, a
+                               over 40 um, fewer tracks      second round began, stopped
+                               over 38 um
+Spacers alone                  spacers in every other row    0 overflow
+                               of the 20 um box, tracks as
+                               before, hold pass on
+============================== ============================= =============================
+
+Fewer tracks in a box make global routing pile wires along its edges, so the
+last trial keeps the spacers alone (``flow/cee_part/mouth.tcl``). Cell
+density over the box fell to 10 to 55% after the tree. Global routing's hold
+pass is back on, since the stage now converges: without it the partition of
+d1cd492 missed hold by 44.3 ps at 96 endpoints on its global routes. With it
+the stage took 45 minutes, placed 946 hold buffers and ended at setup
+-32.6 ps (20 endpoints) and hold -2.3 ps (one endpoint, a side buffer scan
+input) by the flow's estimate.

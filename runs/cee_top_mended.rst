@@ -45,3 +45,31 @@ flushed its 20 chains of 356 to 361 flops (7,215) in 461 cycles. A first
 try of the top's flush read the partition's database while the second
 attempt was still placing it, and stopped because the chain lengths did not
 match the partition's new report; the check worked as it should.
+
+Top on the wider partition's tree views
+---------------------------------------
+
+Once the partition with the wider core (d1cd492, run record *Partition
+rebuild on the mended RTL*, fifth attempt) had its tree, we wrote its views
+from that stage and built the top of d1cd492 on them from synthesis, on four
+threads, while the partition was routed::
+
+   make part-abstract PART_ABSTRACT_SOURCE=base/4_cts NUM_CORES=1
+   cp build/cee_part/abstract/* build/cee_part/abstract_cts/
+   make top-route TOP_PART_VIEWS=$PWD/build/cee_part/abstract_cts TOP_CORES=4
+
+The partition's die and pins did not change, so neither did the top's
+floorplan.
+
+================= ==========================================================
+Stage             Result (flow's own estimates at SS)
+================= ==========================================================
+Synthesis         26,255 cells
+Placement         setup +33.7 ps after repair
+Clock tree        setup +1.63 ps, hold +2.26 ps after 3,651 hold buffers
+Global routing    0 overflow; setup +7.1 ps; hold +6.03 ps after 542 more
+                  hold buffers, within the pass's cap of 2%
+================= ==========================================================
+
+The hold pass at global routing ended within its cap this time, where the
+top on the first mended partition's views stopped on it (above).

@@ -111,3 +111,13 @@ cee_part,mended RTL at 7bcb7cd,synth,,,,,,4698.7,cee_part_mended.rst
 cee_part,mended RTL at 7bcb7cd,cts,0.26,,5.8,,,,cee_part_mended.rst
 cee_part,mended RTL at 7bcb7cd,grt,-25.6,-757.4,,0 after 15 iterations,,,cee_part_mended.rst
 cee_part,mended RTL at 7bcb7cd,route (6 passes, stopped),,,,,6369,,cee_part_mended.rst
+cee_part,wider core at d1cd492,place,7.9,,,,,5266.1,cee_part_mended.rst
+cee_part,wider core at d1cd492,cts,-0.33,,5.96,,,,cee_part_mended.rst
+cee_part,wider core at d1cd492,grt,-13.1,-89.0,-44.3,0 after 30 iterations,,,cee_part_mended.rst
+cee_part,wider core at d1cd492,route (2 passes; stopped),,,,,12790,,cee_part_mended.rst
+cee_part,mouth spacers and fewer tracks (trial),cts,-0.66,,6.0,,,,cee_part_mended.rst
+cee_part,mouth spacers and fewer tracks (trial),grt,,,,"3,294 entries after 25 iterations; stopped",,,cee_part_mended.rst
+cee_part,taller mouth box (trial),grt,,,,"1,322 entries after 25 iterations; stopped",,,cee_part_mended.rst
+cee_part,mouth spacers at dd0c538,grt,-32.6,-348.8,-2.3,0,,,cee_part_mended.rst
+cee_top,on the tree views of d1cd492's partition,cts,1.63,,2.26,,,,cee_top_mended.rst
+cee_top,on the tree views of d1cd492's partition,grt,7.1,,6.03,0,,,cee_top_mended.rst

@@ -115,14 +115,23 @@ send rate with idle slots among silent ones was found by a review of the
 first mends (`doc/design_review.rst`, R4-1).
 **Neither level has been signed off on the mended RTL.** The mends add 8.9%
 to the partition's cell area. Its rebuild at 7bcb7cd routed globally without
-overflow after 15 extra iterations, but its detailed routing converged too
-slowly to end (6,369 violations after the sixth optimization pass, where the
-partition of 7e33319 stood at 425 after the fourth), so we stopped it
-(`runs/cee_part_mended.rst`, where a first form with a counter value in each
-queue entry did not route globally). The top was built to
-global routing on an early partition view (`runs/cee_top_mended.rst`). The
-figures of the layouts above, the table below and `signoff/pending` belong to
-the RTL of f2a86f7, unless a row names a later run.
+overflow, but its detailed routing converged too slowly to end (6,369
+violations after the sixth optimization pass, where the partition of 7e33319
+stood at 425 after the fourth), so we stopped it (`runs/cee_part_mended.rst`,
+where a first form with a counter value in each queue entry did not route
+globally). The partition has no ring, so its core now reaches to within
+0.432 um of the die on three sides (d1cd492): placed utilization 53.5%,
+within the specification's, but its detailed routing again kept most of its
+violations in the band above banks 2 and 3, where the second channel's words
+rise. At dd0c538 spacer cells keep every other row of that box free during
+global placement; that route converged faster (26,215, 8,954, 7,905, 2,971,
+1,900, 1,608 and 1,323 violations after the initial pass and six optimization
+passes, most of the rest at bank 2's north-east corner) and was still running
+when these notes were written. The top of d1cd492 was built and detailed
+routed on that partition's tree views (`runs/cee_top_mended.rst`), not yet on
+final views. The figures of the layouts above, the table below and
+`signoff/pending` belong to the RTL of f2a86f7, unless a row names a later
+run.
 
 ## Targets and results
 
@@ -140,14 +149,14 @@ unless a row names another run.
 | Reply latency | at most 29 cycles, equal for every partition | 28 cycles at each of the four partitions (min = max) | same run, `+test=latency`; `make targets` |
 | Send rate | 595.2 Mpps at queue depths 4 to 7 | one partition alone 2,048 sends in 2,048 slots at each depth; at the top, `send_alone` 2,048 sends in 4,096 cycles; under silent receive traffic 0.982 SYNs a slot (584.7 Mpps) from one partition, 0.989 spread over four, 0.989 with one slot in 2 or in 8 idle and 0.995 to 0.996 with 10% idle at random, at each depth | `tests/unit/part/part_check.py --scenario rate` and `tests/run_depth.sh` (`send_alone`, `silent_rate`) at 7bcb7cd |
 | Coverage | 90% of lines and branches | partition 99.8% of lines, 99.0% of branches; top 99.9% and 99.4%; both on the mended RTL | `signoff run signoff/cee_part.toml --only lock,design,bench,coverage,mutants` at 7bcb7cd; both levels' CI runs at fdcde69 |
-| Mutants | 85% of 30 and 70% of 20 caught | partition 96.7% and 100% on the mended RTL, survivor 12, whose proof of equivalence in mode func passed at f064343 and was undecided after its 1,200 s limit at 7bcb7cd; top 100% and 100% (one control mutant proved equivalent) once the held-send run covers all four partitions, which killed survivor 2 of CI's run at fdcde69 (the stale flags' reset inverted in the south-west partition's queue) | same runs; the top's at d20e862; `make mutant-proofs` at f064343 and 7bcb7cd |
+| Mutants | 85% of 30 and 70% of 20 caught | partition 96.7% and 100% on the mended RTL, survivor 12, whose proof of equivalence in mode func passed at f064343 and was undecided after its 1,200 s limit at 7bcb7cd and after 3,600 s at d1cd492; top 100% and 100% (one control mutant proved equivalent) once the held-send run covers all four partitions, which killed survivor 2 of CI's run at fdcde69 (the stale flags' reset inverted in the south-west partition's queue) | same runs; the top's at d20e862; `make mutant-proofs` at f064343 and 7bcb7cd, `tests/formal/mutant_check.py part_12 --seconds 3600` at d1cd492 |
 | Partition sign-off | SIGNOFF PASS | OPEN: 26 checks pass; slack and electrical open | `signoff run signoff/cee_part.toml --record` on `base_vt` at 39267d9 |
 | Clock, partition, routed | 840 ps at SS and FF, setup and hold | setup -55.5 ps at SS (21 endpoints; -110.5 ps on 253 before the threshold round), +78.7 ps at TT, +146.6 ps at FF; hold met, +1.7 ps at FF | same run |
 | Clock, partition, placed | within about 5% (-42 ps) at SS | +8.2 ps after the placement repair | `make part-place` at d221273, `runs/cee_part_grid_route.rst` |
 | Clock, partition, tree | 840 ps at SS | -0.8 ps setup, +4.8 ps hold (1,119 hold buffers) | same record |
 | Partition global routing | no overflow | 0 at 8% and 5% layer adjustments, setup -78.9 ps on 4 endpoints, hold met after 874 buffers | `make part-grt` at 4d9549b, `runs/cee_part_grid_route.rst` |
 | Partition detailed routing | no violations | 3 markers after 26 passes (3 h 20 min on twelve threads), spacings of one root clock net that sign-off's routing check passes | `make part-route` at 52fb285, `runs/cee_part_closure.rst` |
-| Partition utilization | 54% | 52.9% placed, 59.5% routed on the RTL of f2a86f7; 57.5% placed on the mended RTL, a listed miss (`floorplan:utilization` in `signoff/pending`, which the check reports as open) | `make part-check-floorplan` at 7e33319 and at 7bcb7cd; `make targets` |
+| Partition utilization | 54% | 52.9% placed, 59.5% routed on the RTL of f2a86f7; on the mended RTL 57.5% placed at 7bcb7cd, then 53.5% with the wider core | `make part-check-floorplan` at 7e33319, 7bcb7cd, d1cd492 and dd0c538; `make targets` |
 | Static IR drop, partition | at most 0.8% | 0.480% VDD, 0.711% VSS | same run |
 | Clock skew at the partition ports | at most 42 ps | 41.0 ps at SS, 32.1 ps at TT, 33.0 ps at FF; 0 of 555 port registers over | same run |
 | Slew, partition | at most 320 ps | 9 pins over at SS (29 before the threshold round), worst 0.832 ns; clock slew 56.1 ps at TT | same run |
@@ -205,19 +214,17 @@ integration notes in `doc/integration.rst`. Run records are in `runs/`.
 
 ## Open work
 
-- Both levels on the mended RTL. The partition of 7bcb7cd routes globally
-  without overflow only after 15 extra iterations, with its cells at 69% of
-  the core, and its detailed routing did not converge (6,369 violations after
-  six passes), so it needs room in the band north of the SRAMs first.
-  Global routing's hold pass is off because each buffer was rerouted under
-  congestion, so hold is left to the rounds on the routed database. The top has to be built again on the routed partition's views,
-  and both levels signed off, flushed and timed flat on their new netlists.
-  On the mended partition's early views the top's global routing stopped at
-  its hold buffer cap on egress FIFO shift paths (`runs/cee_top_mended.rst`).
-- Mutant 12's proof of equivalence, and the twin that must fail for mutant
-  29's proof, were undecided at 7bcb7cd within their limit of 1,200 s, on a
-  machine loaded by a detailed route, and mutant 12's again within 5,400 s;
-  both settled at f064343.
+- Both levels on the mended RTL. The partition of dd0c538 (wider core,
+  spacers over the second channel's mouth) had not ended detailed routing at
+  landing (1,323 violations after six passes, most at bank 2's north-east
+  corner, where the second channel's words leave). Its threshold round,
+  views and sign-off come after it; then the top, routed on its tree views,
+  gets its ECO and sign-off on the final views, and both levels are flushed
+  and timed flat on their new netlists.
+- Mutant 12's proof of equivalence was undecided at 7bcb7cd within 1,200 s
+  and 5,400 s, and at d1cd492 within 3,600 s, each time on a machine loaded
+  by flow runs, and the twin that must fail for mutant 29's proof was
+  undecided within 1,200 s at 7bcb7cd; both settled at f064343.
 - The partition's setup and slew. Its variant of record misses setup by
   55.5 ps at SS on the hash lane and on the shared write data net into banks
   1 and 3, whose far pins keep 0.83 ns of slew. The ECO round buffers that
