@@ -73,3 +73,13 @@ Global routing    0 overflow; setup +7.1 ps; hold +6.03 ps after 542 more
 
 The hold pass at global routing ended within its cap this time, where the
 top on the first mended partition's views stopped on it (above).
+
+Detailed routing on four threads left 21,022 violations after the initial
+pass, then 4,122, 3,601, 294, 136, 103 and 47 after the first six
+optimization passes, and 1 from the 32nd pass on: an M3 spacing between
+``u_classifier.profile_write_data[70]`` and a VDD strap beside the profile
+SRAM's pins, at (46.1, 173.6) um. Its stubborn-tile passes took about ten
+minutes each by then, and the flow's limit of 64 passes lay beyond the
+session, so we stopped the route after 3 h 26 min, during the 43rd pass. The
+router writes its database only at the end, so the routed top was lost; the
+next top is routed on the partition's final views.

@@ -127,9 +127,10 @@ rise. At dd0c538 spacer cells keep every other row of that box free during
 global placement; that route converged faster (26,215, 8,954, 7,905, 2,971,
 1,900, 1,608 and 1,323 violations after the initial pass and six optimization
 passes, most of the rest at bank 2's north-east corner) and was still running
-when these notes were written. The top of d1cd492 was built and detailed
-routed on that partition's tree views (`runs/cee_top_mended.rst`), not yet on
-final views. The figures of the layouts above, the table below and
+when these notes were written. The top of d1cd492, built on that
+partition's tree views, routed down to one marker beside the profile SRAM by
+its 32nd pass; we stopped it in its 43rd, so no routed top is kept
+(`runs/cee_top_mended.rst`). The figures of the layouts above, the table below and
 `signoff/pending` belong to the RTL of f2a86f7, unless a row names a later
 run.
 
@@ -214,13 +215,15 @@ integration notes in `doc/integration.rst`. Run records are in `runs/`.
 
 ## Open work
 
-- Both levels on the mended RTL. The partition of dd0c538 (wider core,
-  spacers over the second channel's mouth) had not ended detailed routing at
-  landing (1,323 violations after six passes, most at bank 2's north-east
-  corner, where the second channel's words leave). Its threshold round,
-  views and sign-off come after it; then the top, routed on its tree views,
-  gets its ECO and sign-off on the final views, and both levels are flushed
-  and timed flat on their new netlists.
+- Both levels on the mended RTL. The partition of dd0c538 (wider core, spacers
+  over the second channel's mouth) had not ended detailed routing at landing
+  (1,323 violations after six passes, most at bank 2's north-east corner,
+  where the second channel's words leave). Its threshold round, views and
+  sign-off come after it; then the top is built and routed on the final views
+  (on the tree views its route kept one M3 spacing marker between a profile
+  SRAM write data wire and a VDD strap from its 32nd pass on), gets its ECO
+  and sign-off, and both levels are flushed and timed flat on their new
+  netlists.
 - Mutant 12's proof of equivalence was undecided at 7bcb7cd within 1,200 s
   and 5,400 s, and at d1cd492 within 3,600 s, each time on a machine loaded
   by flow runs, and the twin that must fail for mutant 29's proof was
