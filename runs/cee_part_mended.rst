@@ -180,12 +180,13 @@ PART_PICTURE_STAGE=4_cts``): the band above banks 2 and 3 is sparse where the
 spacers stood during global placement.
 
 Its detailed routing on eleven threads left 26,215 violations after the
-initial pass, then 8,954, 7,905, 2,971, 1,900, 1,608, 1,323 and 1,165 after
-the first seven optimization passes, 8 to 18 minutes a pass; the rebuild of
-7e33319, which routed, stood at 3,405 and 425 after its third and fourth.
-After the fifth, 719 of the 1,608 lay in 8 x 16 um at the top of the
-second channel beside bank 2's north-east corner (x 64 to 72 um, y 80 to
-96 um), where the channel's words leave upward, and most of the rest at bank
-3's north-east corner and at the first channel's mouth: end-of-line
-keep-outs, shorts and spacings on M2 to M4. The route was still running when
-these notes were written.
+initial pass, then 8,954, 7,905, 2,971, 1,900, 1,608, 1,323, 1,165, 1,076 and
+1,028 after the first nine optimization passes, 8 to 18 minutes a pass; the
+rebuild of 7e33319, which routed, stood at 3,405 and 425 after its third and
+fourth. After the fifth, 719 of the 1,608 lay in 8 x 16 um at the top of the
+second channel beside bank 2's north-east corner (x 64 to 72 um, y 80 to 96
+um), where the channel's words leave upward, and most of the rest at bank 3's
+north-east corner and at the first channel's mouth: end-of-line keep-outs,
+shorts and spacings on M2 to M4. From the eighth pass on each pass removed
+under a tenth; the route was still running when these notes were written,
+with 17 of its 26 passes left.

@@ -83,3 +83,8 @@ minutes each by then, and the flow's limit of 64 passes lay beyond the
 session, so we stopped the route after 3 h 26 min, during the 43rd pass. The
 router writes its database only at the end, so the routed top was lost; the
 next top is routed on the partition's final views.
+
+``make part-scan-flush`` and ``make top-scan-flush`` (both at ``3_place``)
+on the partition of dd0c538 and this top flushed the partition's 20 chains
+in 463 cycles and all 108 chains of the top in 502 cycles, 347 to 402 flops a
+chain.

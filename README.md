@@ -113,26 +113,26 @@ The bench has a run for each (`held_send_tuple`, `silent_rate`,
 `tick_order`), which failed on the RTL before the mends and passes now. The
 send rate with idle slots among silent ones was found by a review of the
 first mends (`doc/design_review.rst`, R4-1).
-**Neither level has been signed off on the mended RTL.** The mends add 8.9%
-to the partition's cell area. Its rebuild at 7bcb7cd routed globally without
+**Neither level has been signed off on the mended RTL.** The mends add 8.9% to
+the partition's cell area. Its rebuild at 7bcb7cd routed globally without
 overflow, but its detailed routing converged too slowly to end (6,369
 violations after the sixth optimization pass, where the partition of 7e33319
 stood at 425 after the fourth), so we stopped it (`runs/cee_part_mended.rst`,
 where a first form with a counter value in each queue entry did not route
-globally). The partition has no ring, so its core now reaches to within
-0.432 um of the die on three sides (d1cd492): placed utilization 53.5%,
-within the specification's, but its detailed routing again kept most of its
-violations in the band above banks 2 and 3, where the second channel's words
-rise. At dd0c538 spacer cells keep every other row of that box free during
+globally). The partition has no ring, so its core now reaches to within 0.432
+um of the die on three sides (d1cd492): placed utilization 53.5%, within the
+specification's, but its detailed routing again kept most of its violations in
+the band above banks 2 and 3, where the second channel's words rise. At
+dd0c538 spacer cells hold every other row of that box clear of cells during
 global placement; that route converged faster (26,215, 8,954, 7,905, 2,971,
-1,900, 1,608 and 1,323 violations after the initial pass and six optimization
-passes, most of the rest at bank 2's north-east corner) and was still running
-when these notes were written. The top of d1cd492, built on that
-partition's tree views, routed down to one marker beside the profile SRAM by
-its 32nd pass; we stopped it in its 43rd, so no routed top is kept
-(`runs/cee_top_mended.rst`). The figures of the layouts above, the table below and
-`signoff/pending` belong to the RTL of f2a86f7, unless a row names a later
-run.
+1,900, 1,608, 1,323, 1,165, 1,076 and 1,028 violations after the initial pass
+and nine optimization passes, the rest mostly at bank 2's north-east corner),
+and was still running, slowly, when these notes were written. The top of
+d1cd492, built on that partition's tree views, routed down to one marker
+beside the profile SRAM by its 32nd pass; we stopped it in its 43rd, so no
+routed top is kept (`runs/cee_top_mended.rst`). The figures of the layouts
+above, the table below and `signoff/pending` belong to the RTL of f2a86f7,
+unless a row names a later run.
 
 ## Targets and results
 
@@ -173,7 +173,7 @@ unless a row names another run.
 | Plain channels | at most 12 um | 11.976 um, no cells | `make targets` |
 | Keep-out | 20 x 20 um with a 2 um halo, no cells, no M1 to M4 | no cells and no M1 to M4 shapes on the finished top | same run |
 | SLVT share | at most 32% of cells | 12.4% in the partition, 6.8% in the top | `make targets` |
-| Scan chains | at most 500 flops | mended partition 20 chains of 345 to 363 (7,242 flops); all 108 chains of both levels flushed through the placed netlists of the mended RTL in 502 cycles, longest 402. No flush has run on the netlists of the layouts of record; the last flush of both levels' final netlists ran at 961599a, before the RTL of both levels changed | `make part-scan-flush` and `make top-scan-flush SCAN_STAGE=3_place` on the partition of 7bcb7cd and the top of 0331cb2 (`runs/cee_top_mended.rst`) |
+| Scan chains | at most 500 flops | mended partition 20 chains of 345 to 363 (7,242 flops); all 108 chains of both levels flushed through the placed netlists of the mended RTL in 502 cycles, longest 402, again on the top of d1cd492 with the partition of dd0c538 (the partition's 20 chains in 463 cycles). No flush has run on the netlists of the layouts of record; the last flush of both levels' final netlists ran at 961599a, before the RTL of both levels changed | `make part-scan-flush` and `make top-scan-flush SCAN_STAGE=3_place` on the partition of 7bcb7cd and the top of 0331cb2, and on the partition of dd0c538 and the top of d1cd492 (`runs/cee_top_mended.rst`) |
 | Four-state reset | no control output unknown after reset | known from cycle 1 at the top ports and cycle 4 at the partition ports | `make xstate` |
 | Cells | about 25,000 a partition, 15,000 top | partition synthesis 31,468 on the mended RTL at depth 4 (28,312 before); top 26,155 in synthesis on the RTL of f2a86f7 | `synth_cells.rpt` of `make part-finish` at 7bcb7cd; sign-off figure `synth_cells` |
 | Die area | partition at most 18,200 um2, top at most 93,000 um2 | partition 127.44 x 142.56 um, 18,168 um2; top 266.868 x 345.060 um, 92,085 um2, 1.29:1 (a 1.10 die lost at global routing) | both recorded sign-offs (goals); `runs/cee_top_square.rst` |
@@ -217,7 +217,7 @@ integration notes in `doc/integration.rst`. Run records are in `runs/`.
 
 - Both levels on the mended RTL. The partition of dd0c538 (wider core, spacers
   over the second channel's mouth) had not ended detailed routing at landing
-  (1,323 violations after six passes, most at bank 2's north-east corner,
+  (1,028 violations after nine passes, most at bank 2's north-east corner,
   where the second channel's words leave). Its threshold round, views and
   sign-off come after it; then the top is built and routed on the final views
   (on the tree views its route kept one M3 spacing marker between a profile
