@@ -187,6 +187,6 @@ fourth. After the fifth, 719 of the 1,608 lay in 8 x 16 um at the top of the
 second channel beside bank 2's north-east corner (x 64 to 72 um, y 80 to 96
 um), where the channel's words leave upward, and most of the rest at bank 3's
 north-east corner and at the first channel's mouth: end-of-line keep-outs,
-shorts and spacings on M2 to M4. From the eighth pass on each pass removed
-under a tenth; the route was still running when these notes were written,
-with 17 of its 26 passes left.
+shorts and spacings on M2 to M4. The eighth and ninth passes removed under a
+tenth each, the tenth and eleventh took it to 559 and 485; the route was still
+running when these notes were written, with 15 of its 26 passes left.

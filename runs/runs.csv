@@ -122,4 +122,4 @@ cee_part,mouth spacers at dd0c538,grt,-32.6,-348.8,-2.3,0,,,cee_part_mended.rst
 cee_top,on the tree views of d1cd492's partition,cts,1.63,,2.26,,,,cee_top_mended.rst
 cee_top,on the tree views of d1cd492's partition,grt,7.1,,6.03,0,,,cee_top_mended.rst
 cee_top,on the tree views of d1cd492's partition,route (43 passes; stopped),,,,,1,,cee_top_mended.rst
-cee_part,mouth spacers at dd0c538,route (9 passes; running at landing),,,,,1028,,cee_part_mended.rst
+cee_part,mouth spacers at dd0c538,route (11 passes; running at landing),,,,,485,,cee_part_mended.rst

@@ -125,8 +125,8 @@ specification's, but its detailed routing again kept most of its violations in
 the band above banks 2 and 3, where the second channel's words rise. At
 dd0c538 spacer cells hold every other row of that box clear of cells during
 global placement; that route converged faster (26,215, 8,954, 7,905, 2,971,
-1,900, 1,608, 1,323, 1,165, 1,076 and 1,028 violations after the initial pass
-and nine optimization passes, the rest mostly at bank 2's north-east corner),
+1,900, 1,608, 1,323, 1,165, 1,076, 1,028, 559 and 485 violations after the
+initial pass and eleven optimization passes, the rest mostly at bank 2's north-east corner),
 and was still running, slowly, when these notes were written. The top of
 d1cd492, built on that partition's tree views, routed down to one marker
 beside the profile SRAM by its 32nd pass; we stopped it in its 43rd, so no
@@ -150,7 +150,7 @@ unless a row names another run.
 | Reply latency | at most 29 cycles, equal for every partition | 28 cycles at each of the four partitions (min = max) | same run, `+test=latency`; `make targets` |
 | Send rate | 595.2 Mpps at queue depths 4 to 7 | one partition alone 2,048 sends in 2,048 slots at each depth; at the top, `send_alone` 2,048 sends in 4,096 cycles; under silent receive traffic 0.982 SYNs a slot (584.7 Mpps) from one partition, 0.989 spread over four, 0.989 with one slot in 2 or in 8 idle and 0.995 to 0.996 with 10% idle at random, at each depth | `tests/unit/part/part_check.py --scenario rate` and `tests/run_depth.sh` (`send_alone`, `silent_rate`) at 7bcb7cd |
 | Coverage | 90% of lines and branches | partition 99.8% of lines, 99.0% of branches; top 99.9% and 99.4%; both on the mended RTL | `signoff run signoff/cee_part.toml --only lock,design,bench,coverage,mutants` at 7bcb7cd; both levels' CI runs at fdcde69 |
-| Mutants | 85% of 30 and 70% of 20 caught | partition 96.7% and 100% on the mended RTL, survivor 12, whose proof of equivalence in mode func passed at f064343 and was undecided after its 1,200 s limit at 7bcb7cd and after 3,600 s at d1cd492; top 100% and 100% (one control mutant proved equivalent) once the held-send run covers all four partitions, which killed survivor 2 of CI's run at fdcde69 (the stale flags' reset inverted in the south-west partition's queue) | same runs; the top's at d20e862; `make mutant-proofs` at f064343 and 7bcb7cd, `tests/formal/mutant_check.py part_12 --seconds 3600` at d1cd492 |
+| Mutants | 85% of 30 and 70% of 20 caught | partition 96.7% and 100% on the mended RTL, survivor 12, whose proof of equivalence in mode func passed at f064343 and was undecided after its 1,200 s limit at 7bcb7cd, after 3,600 s at d1cd492 and after 6,600 s at d3f7547; top 100% and 100% (one control mutant proved equivalent) once the held-send run covers all four partitions, which killed survivor 2 of CI's run at fdcde69 (the stale flags' reset inverted in the south-west partition's queue) | same runs; the top's at d20e862; `make mutant-proofs` at f064343 and 7bcb7cd, `tests/formal/mutant_check.py part_12 --seconds 3600` at d1cd492 |
 | Partition sign-off | SIGNOFF PASS | OPEN: 26 checks pass; slack and electrical open | `signoff run signoff/cee_part.toml --record` on `base_vt` at 39267d9 |
 | Clock, partition, routed | 840 ps at SS and FF, setup and hold | setup -55.5 ps at SS (21 endpoints; -110.5 ps on 253 before the threshold round), +78.7 ps at TT, +146.6 ps at FF; hold met, +1.7 ps at FF | same run |
 | Clock, partition, placed | within about 5% (-42 ps) at SS | +8.2 ps after the placement repair | `make part-place` at d221273, `runs/cee_part_grid_route.rst` |
@@ -217,17 +217,17 @@ integration notes in `doc/integration.rst`. Run records are in `runs/`.
 
 - Both levels on the mended RTL. The partition of dd0c538 (wider core, spacers
   over the second channel's mouth) had not ended detailed routing at landing
-  (1,028 violations after nine passes, most at bank 2's north-east corner,
+  (485 violations after eleven passes, most at bank 2's north-east corner,
   where the second channel's words leave). Its threshold round, views and
   sign-off come after it; then the top is built and routed on the final views
   (on the tree views its route kept one M3 spacing marker between a profile
   SRAM write data wire and a VDD strap from its 32nd pass on), gets its ECO
   and sign-off, and both levels are flushed and timed flat on their new
   netlists.
-- Mutant 12's proof of equivalence was undecided at 7bcb7cd within 1,200 s
-  and 5,400 s, and at d1cd492 within 3,600 s, each time on a machine loaded
-  by flow runs, and the twin that must fail for mutant 29's proof was
-  undecided within 1,200 s at 7bcb7cd; both settled at f064343.
+- Mutant 12's proof of equivalence was undecided at 7bcb7cd within 1,200 s and
+  5,400 s, at d1cd492 within 3,600 s and at d3f7547 within 6,600 s, each time
+  on a machine loaded by flow runs, and the twin that must fail for mutant
+  29's proof was undecided within 1,200 s at 7bcb7cd; both settled at f064343.
 - The partition's setup and slew. Its variant of record misses setup by
   55.5 ps at SS on the hash lane and on the shared write data net into banks
   1 and 3, whose far pins keep 0.83 ns of slew. The ECO round buffers that
