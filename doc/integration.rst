@@ -253,10 +253,11 @@ Known limits
   to its clock tree on the partition's abstract from its tree, not from the
   routed top that ``make handoff`` takes (run record *Top views on an early
   top*).
-* The top is built on the partition's views from its global routing. Every
+* The top is built on the partition's views from its clock tree
+  (``make part-tree-views``), so that both levels are laid out at once. Every
   stage writes the same LEF, so the top's layout stands on the final
-  partition, but its own timing repair saw the global-routing Liberty views;
-  the top's sign-off reads the final ones.
+  partition, but its own timing repair saw the tree's Liberty views; its ECO
+  round and sign-off read the final ones.
 * The IR feed points in the top's sign-off configuration are written from the
   floorplan database by ``make top-ir-sources`` and must be written again
   whenever the die changes.

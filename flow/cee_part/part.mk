@@ -161,10 +161,9 @@ part-eco-lef-fails: $(PART_ECO)/cee_part.lef
 	@echo "eco: a moved pin is caught"
 
 # VIEWS OF A VARIANT
-# The top is built on the base route's views. A later variant keeps their LEF
-# and changes their timing, so the top's ECO round and sign-off read the
-# Liberty views written from the variant's database, once its abstract LEF
-# equals the base's.
+# A routed variant keeps the base route's LEF and changes its timing, so the
+# top's ECO round and sign-off read the Liberty views written from the
+# variant's database, once its abstract LEF equals the base's.
 define part_views
 $(PART_BUILD)/results/asap7/cee_part/$(1)/cee_part.lef: $(PART_BUILD)/results/asap7/cee_part/$(1)/6_final.odb \
     $(F)/lib/abstract.tcl
@@ -182,6 +181,23 @@ $(PART_BUILD)/abstract_$(1)/cee_part_%.lib: $(PART_BUILD)/results/asap7/cee_part
 	  ABSTRACT_CORNER=$$* ABSTRACT_SDC=$(PART_SRC)/constraints/cee_part.func.sdc)
 endef
 $(foreach variant,eco eco2 base_vt eco_vt eco2_vt,$(eval $(call part_views,$(variant))))
+
+# TREE VIEWS
+# The top is built on views of the partition's tree, so that both levels are
+# laid out at once. Its ECO round and sign-off take the final views, whose
+# LEF must equal these.
+PART_TREE_VIEWS := $(PART_BUILD)/abstract_tree
+.PHONY: part-tree-views
+part-tree-views: $(foreach file,cee_part.lef cee_part_WC.lib cee_part_TC.lib cee_part_BC.lib,$(PART_TREE_VIEWS)/$(file))
+
+$(PART_TREE_VIEWS)/cee_part.lef: $(PART_RESULTS)/4_cts.odb $(F)/lib/abstract.tcl
+	mkdir -p $(@D)
+	$(call part_run,$(F)/lib/abstract.tcl,abstract_tree_lef,ABSTRACT_ODB=$< ABSTRACT_LEF=$@)
+
+$(PART_TREE_VIEWS)/cee_part_%.lib: $(PART_RESULTS)/4_cts.odb $(PART_SRC)/constraints/cee_part.func.sdc $(F)/lib/abstract.tcl
+	mkdir -p $(@D)
+	$(call part_run,$(F)/lib/abstract.tcl,abstract_tree_$*,ABSTRACT_ODB=$< ABSTRACT_LIB=$@ \
+	  ABSTRACT_CORNER=$* ABSTRACT_SDC=$(PART_SRC)/constraints/cee_part.func.sdc)
 
 PART_FINAL_VIEWS := $(if $(filter base,$(PART_FINAL_VARIANT)),$(PART_ABSTRACT),$(PART_BUILD)/abstract_$(PART_FINAL_VARIANT))
 .PHONY: part-final-views
@@ -214,9 +230,8 @@ PART_VT_START ?= eco2
 part-vt: $(PART_BUILD)/results/asap7/cee_part/$(PART_VT_START)_vt/6_final.gds
 
 # ABSTRACT
-# The views come from the database named here, relative to the flow's
-# results, the tree until the partition is routed, so that the top can be
-# built around its outline, pins and timing.
+# The routed base's views, or those of the database named here, relative to
+# the flow's results.
 # Each Liberty view is written in a session of its own corner, from an SDC
 # without set_driving_cell, so that the fast view keeps its own clock-to-output.
 PART_ABSTRACT_SOURCE ?= base/6_final
@@ -295,7 +310,7 @@ part-signoff-early: $(PART_RESULTS)/3_place.odb
 .PHONY: clean-part
 clean-part:
 	rm -rf $(PART_BUILD)/results $(PART_BUILD)/logs $(PART_BUILD)/reports $(PART_BUILD)/objects \
-	  $(PART_CHECKS) $(PART_ABSTRACT)
+	  $(PART_CHECKS) $(PART_ABSTRACT) $(PART_TREE_VIEWS)
 
 # SRAM SUPPLY JOINTS
 # The kit's deck on the grid around one bitmap SRAM drawn empty, as the top

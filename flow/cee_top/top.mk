@@ -4,7 +4,9 @@ TOP_RESULTS    := $(TOP_BUILD)/results/asap7/cee_top/base
 TOP_LOGS       := $(TOP_BUILD)/logs/asap7/cee_top/base
 TOP_REPORTS    := $(TOP_BUILD)/reports/asap7/cee_top/base
 TOP_CHECKS     := $(TOP_BUILD)/checks
-TOP_PART_VIEWS ?= $(BUILD)/cee_part/abstract
+# The partition's tree views (part-tree-views); the ECO round and sign-off
+# take its final views.
+TOP_PART_VIEWS ?= $(PART_TREE_VIEWS)
 override TOP_PART_VIEWS := $(abspath $(TOP_PART_VIEWS))
 TOP_PART_GDS   ?= $(BUILD)/cee_part/results/asap7/cee_part/base/6_final.gds
 override TOP_PART_GDS := $(abspath $(TOP_PART_GDS))
@@ -125,7 +127,7 @@ top_eco_orfs = $(top_orfs) TOP_PART_VIEWS=$(TOP_FINAL_VIEWS) TOP_MERGE_GDS=$(TOP
 top-eco: $(TOP_ECO)/6_final.gds
 
 $(BUILD)/signoff/cee_top_base/parasitics/SS.spef: $(TOP_RESULTS)/6_final.gds
-	signoff run signoff/cee_top.toml --only parasitics -D variant=base -D part_variant=base -D part_views=abstract \
+	signoff run signoff/cee_top.toml --only parasitics -D variant=base -D part_variant=base -D part_views=abstract_tree \
 	  --out $(BUILD)/signoff/cee_top_base
 
 $(TOP_ECO)/5_4_wires.odb: $(TOP_RESULTS)/5_route.odb $(TOP_ECO_SPEF_DIR)/SS.spef $(TF)/cee_top/eco_wires.tcl
@@ -135,6 +137,7 @@ $(TOP_ECO)/5_4_wires.odb: $(TOP_RESULTS)/5_route.odb $(TOP_ECO_SPEF_DIR)/SS.spef
 $(TOP_ECO)/6_1_fill.odb: $(TOP_ECO_START_DB) $(TS)/eco.txt $(TOP_ECO_SPEF_DIR)/SS.spef \
     $(TF)/cee_top/eco.tcl $(TF)/lib/port_clock.tcl \
     $(TOP_FINAL_VIEWS)/cee_part_WC.lib $(TOP_FINAL_VIEWS)/cee_part_TC.lib $(TOP_FINAL_VIEWS)/cee_part_BC.lib
+	diff $(TOP_PART_VIEWS)/cee_part.lef $(TOP_FINAL_VIEWS)/cee_part.lef
 	$(top_eco_orfs) run RUN_SCRIPT=$(TF)/cee_top/eco.tcl RUN_LOG_NAME_STEM=5_5_eco ECO_RESULTS=$(TOP_ECO) ECO_START=$(TOP_ECO_START) \
 	  ECO_SPEF_DIR=$(TOP_ECO_SPEF_DIR) ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=8 ECO_PORT_SKEW=42 ECO_CLOCK_MARGIN=8 \
 	  CORNERS='WC BC TC' TC_LIB_FILES='$(TOP_TC_LIB_FILES)'
