@@ -110,6 +110,12 @@ export GLOBAL_ROUTE_ARGS    = -congestion_iterations 30 -congestion_report_iter_
 export SKIP_ANTENNA_REPAIR          = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
+# DETAILED ROUTING
+# The route on the partition's tree views of d1cd492 was down to one marker by
+# its 32nd pass and kept it to the 43rd, and the router writes nothing until
+# it ends, so routing ends after 40.
+export DETAILED_ROUTE_END_ITERATION = 40
+
 # FINISHING
 export SKIP_REPORT_METRICS = 1
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final.tcl
