@@ -69,13 +69,29 @@ def escaped(name):
     return name if name.replace("_", "a").isalnum() else "\\" + name + " "
 
 
-def build_model(work, mutant_rtl, lemmas=None, rtl=ROOT / "rtl"):
+def build_model(work, mutant_rtl, lemmas=None, rtl=ROOT / "rtl", allowed=None):
     # MODEL
     # With a mutant, the RTL and the mutant as a miter, the lemmas assumed in
     # the RTL's copy. Without one, the RTL alone with the lemmas asserted.
+    # With a list of allowed differences, the two copies side by side with an
+    # assertion that every other signal of the same name is equal.
     if mutant_rtl is None:
         top = "gold"
         script = [read_copy(rtl, "gold", lemmas), "design -copy-from gold -as gold gold"]
+    elif allowed is not None:
+        top = "equiv"
+        (work / "allowed.txt").write_text("\n".join(allowed) + "\n")
+        script = [
+            read_copy(ROOT / "rtl", "gold", lemmas, assume=True),
+            read_copy(mutant_rtl, "gate"),
+            "design -copy-from gold -as gold gold",
+            "design -copy-from gate -as gate gate",
+            # Undriven bits feed nothing (check), so they are tied off rather
+            # than left free and different in each copy.
+            "check -assert gold gate",
+            "setundef -undriven -zero gold gate",
+            f"equiv_make -make_assert -blacklist {work}/allowed.txt gold gate equiv",
+        ]
     else:
         top = "miter"
         script = [
@@ -190,6 +206,18 @@ LEMMAS = {
     "part_config_flags": "reply_lemmas.sv",
 }
 
+# A mutant of the reply select differs from the RTL only in these signals,
+# and only while no segment is in the update stage, which the output register
+# does not take. The proof asserts that every other signal, registers and
+# outputs among them, stays equal in both copies, by k-induction; the tick
+# twin must fail it.
+REPLY_SELECT = ["answered", "answered_fin", "bank_reply", "bank_other", "bank_fin",
+                "reply", "reply_other", "reply_fin", "u_output.d"]
+ALLOWED = {
+    "part_12": REPLY_SELECT,
+    "part_tick_address": REPLY_SELECT,
+}
+
 
 def main():
     parser = argparse.ArgumentParser()
@@ -200,6 +228,9 @@ def main():
     parser.add_argument("--work", type=Path, default=None)
     parser.add_argument("--expect-fail", action="store_true", help="pass only when the check finds a trace")
     parser.add_argument("--lemmas-only", action="store_true", help="prove the lemmas on the mutated copy alone")
+    parser.add_argument("--method", choices=["miter", "correspondence"], default=None,
+                        help="miter with scorr and PDR, or signal correspondence by k-induction "
+                             "(the default where the mutant has a list of allowed differences)")
     arguments = parser.parse_args()
 
     work = (arguments.work or ROOT / "build" / "formal" / f"{arguments.mutant}_{arguments.mode}").resolve()
@@ -233,6 +264,30 @@ def main():
         if verdict != "PASS":
             print(f"mutant_check: FAIL, the lemmas of {lemmas} are not proved")
             return 1
+
+    # CORRESPONDENCE
+    method = arguments.method or ("correspondence" if arguments.mutant in ALLOWED else "miter")
+    if method == "correspondence":
+        if arguments.mutant not in ALLOWED or arguments.mode != "prove":
+            print(f"mutant_check: FAIL, no correspondence proof for {arguments.mutant} in mode {arguments.mode}")
+            return 1
+        correspondence_work = work / "correspondence"
+        correspondence_work.mkdir(exist_ok=True)
+        if not build_model(correspondence_work, work / "rtl", lemmas, allowed=ALLOWED[arguments.mutant]):
+            return 1
+        write_task(correspondence_work, "prove", "prove", 2, "smtbmc yices", "part_equiv.sv")
+        verdict = solve(correspondence_work, "prove", arguments.seconds)
+        if arguments.expect_fail:
+            if verdict == "FAIL":
+                print("mutant_check: PASS, the correspondence fails as expected")
+                return 0
+            print(f"mutant_check: FAIL, the correspondence of a mutant that changes the outputs: {verdict}")
+            return 1
+        if verdict == "PASS":
+            print("mutant_check: PASS, no input that the hub can give tells the mutant from the RTL")
+            return 0
+        print(f"mutant_check: FAIL, the correspondence: {verdict}")
+        return 1
 
     # MITER
     if not build_model(work, work / "rtl", lemmas):
