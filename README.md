@@ -150,7 +150,7 @@ unless a row names another run.
 | Reply latency | at most 29 cycles, equal for every partition | 28 cycles at each of the four partitions (min = max) | same run, `+test=latency`; `make targets` |
 | Send rate | 595.2 Mpps at queue depths 4 to 7 | one partition alone 2,048 sends in 2,048 slots at each depth; at the top, `send_alone` 2,048 sends in 4,096 cycles; under silent receive traffic 0.982 SYNs a slot (584.7 Mpps) from one partition, 0.989 spread over four, 0.989 with one slot in 2 or in 8 idle and 0.995 to 0.996 with 10% idle at random, at each depth | `tests/unit/part/part_check.py --scenario rate` and `tests/run_depth.sh` (`send_alone`, `silent_rate`) at 7bcb7cd |
 | Coverage | 90% of lines and branches | partition 99.8% of lines, 99.0% of branches; top 99.9% and 99.4%; both on the mended RTL | `signoff run signoff/cee_part.toml --only lock,design,bench,coverage,mutants` at 7bcb7cd; both levels' CI runs at fdcde69 |
-| Mutants | 85% of 30 and 70% of 20 caught | partition 96.7% and 100% on the mended RTL, survivor 12, whose proof of equivalence in mode func passed at f064343 and was undecided after its 1,200 s limit at 7bcb7cd, after 3,600 s at d1cd492 and after 6,600 s at d3f7547; top 100% and 100% (one control mutant proved equivalent) once the held-send run covers all four partitions, which killed survivor 2 of CI's run at fdcde69 (the stale flags' reset inverted in the south-west partition's queue) | same runs; the top's at d20e862; `make mutant-proofs` at f064343 and 7bcb7cd, `tests/formal/mutant_check.py part_12 --seconds 3600` at d1cd492 |
+| Mutants | 85% of 30 and 70% of 20 caught | partition 96.7% and 100% on the mended RTL, survivor 12, proved equivalent in mode func by signal correspondence (431 s; the miter's PDR was undecided after 6,600 s at d3f7547); top 100% and 100% (one control mutant proved equivalent) once the held-send run covers all four partitions, which killed survivor 2 of CI's run at fdcde69 (the stale flags' reset inverted in the south-west partition's queue) | same runs; the top's at d20e862; `make -f tests/formal/formal.mk mutant-proofs MUTANT_SECONDS=3600` at d91c53f |
 | Partition sign-off | SIGNOFF PASS | OPEN: 26 checks pass; slack and electrical open | `signoff run signoff/cee_part.toml --record` on `base_vt` at 39267d9 |
 | Clock, partition, routed | 840 ps at SS and FF, setup and hold | setup -55.5 ps at SS (21 endpoints; -110.5 ps on 253 before the threshold round), +78.7 ps at TT, +146.6 ps at FF; hold met, +1.7 ps at FF | same run |
 | Clock, partition, placed | within about 5% (-42 ps) at SS | +8.2 ps after the placement repair | `make part-place` at d221273, `runs/cee_part_grid_route.rst` |
@@ -191,7 +191,7 @@ Python 3 with pytest, and the ASAP7 kit of the flow.
 | `make part-eco`, `make part-eco2` | The partition's ECO rounds on a routed database (the base route, then the first round's), timed on that route's sign-off extraction and on global routes for the nets they change, routed again in a session of their own, to GDS as the variants eco and eco2; both ran on the layout of f2a86f7, and the mended RTL's layout has not used them |
 | `make part-vt PART_VT_START=...`, `make part-final-views` | The partition's threshold round on a routed variant (LVT and SLVT twins only, every wire kept), to GDS as the variant START_vt; the Liberty views of the variant of record, with its LEF checked against the base's |
 | `make top-eco` | The top's threshold round on its routed database (LVT and SLVT twins only, every wire kept), on the partition's final views, to GDS as the variant eco; `TOP_ECO_WIRES=1` puts the wire round first; both ran on the top of f2a86f7's RTL |
-| `make mutant-proofs`, `make mutant-proofs-fails` | Formal proofs that partition mutant 12 (the survivor on the mended RTL) and mutant 29 (a survivor of the recorded draw) change no output in mode func, and their failing twins (about 10 minutes, outside CI) |
+| `make mutant-proofs`, `make mutant-proofs-fails` | Formal proofs that partition mutant 12 (the survivor on the mended RTL) and mutant 29 (a survivor of the recorded draw) change no output in mode func, mutant 12 by signal correspondence and 29 by its miter, and their failing twins (up to `MUTANT_SECONDS` a solver run, outside CI) |
 | `make top-place`, `make top` | The top through placement, or to GDS |
 | `make top-abstract`, `make top-abstract-check` | The top's abstract LEF and its Liberty views at WC, TC and BC from its final database (`TOP_ABSTRACT_SOURCE` names another stage), and the check of that LEF against the database |
 | `make xstate`, `make part-scan-flush`, `make top-scan-flush` | Four-state reset simulation; scan flush through every chain (`SCAN_STAGE` names the database) |
@@ -224,10 +224,12 @@ integration notes in `doc/integration.rst`. Run records are in `runs/`.
   SRAM write data wire and a VDD strap from its 32nd pass on), gets its ECO
   and sign-off, and both levels are flushed and timed flat on their new
   netlists.
-- Mutant 12's proof of equivalence was undecided at 7bcb7cd within 1,200 s and
-  5,400 s, at d1cd492 within 3,600 s and at d3f7547 within 6,600 s, each time
-  on a machine loaded by flow runs, and the twin that must fail for mutant
-  29's proof was undecided within 1,200 s at 7bcb7cd; both settled at f064343.
+- Mutant 29's miter proof, which passed at f064343 in 123 s, was undecided
+  after 3,600 s on the mended RTL (`make -f tests/formal/formal.mk
+  mutant-proofs MUTANT_SECONDS=3600` at d91c53f, on a machine loaded by two
+  detailed routes). Its equivalence rests on a bank 3 visit following the
+  bank 2 visit of the same row; a lemma on the scanner's word and group
+  would let signal correspondence prove it, as it now proves mutant 12.
 - The partition's setup and slew. Its variant of record misses setup by
   55.5 ps at SS on the hash lane and on the shared write data net into banks
   1 and 3, whose far pins keep 0.83 ns of slew. The ECO round buffers that
