@@ -256,8 +256,9 @@ A partition announces every send and every timeout report to the hub with one
 partition and hands each grantable slot to one partition with a nonzero count,
 in round-robin order, as a token. A partition serves a token with, in order of
 preference, the oldest queued or in-flight item that no earlier token has
-reserved when that item is a timeout report, a fresh send started at the
-token's stage, the oldest unreserved queued or in-flight item, or nothing. The
+reserved when that item is a timeout report or when four tokens in a row have
+passed over it, a fresh send started at the token's stage, the oldest
+unreserved queued or in-flight item, or nothing. The
 merge slot of a silent outcome also carries the head of the partition's holding
 queue when the head is present and unreserved, and that serves one announcement
 too.
@@ -270,7 +271,9 @@ The depth sets how many sends can wait while received traffic holds every
 slot. It does not set the send rate, since every token yields a send and
 every silent merge slot takes the queue's head.
 
-Every announced item leaves exactly once. No descriptor is lost or duplicated
+Every announced item leaves exactly once, and a waiting send leaves after at
+most five tokens for each item ahead of it, even while the scanner offers a
+send to every token. No descriptor is lost or duplicated
 under transmit backpressure of any length, because nothing is written to the
 egress FIFO without an entry reserved at the receive port.
 

@@ -179,16 +179,23 @@ holds its entry for about ten slots: the 16 lane stages, the digest's cycle and
 the wait for a silent merge slot. Eight entries beside a depth of at least 4
 keep a hashed send at the head for nearly every silent slot. A token starts a
 fresh send at its own stage whenever the scanner offers one and takes a queued
-item only when the oldest unreserved item is a timeout report or the scanner
-has none to offer, because a reserved item holds its entry for the 17 cycles
-to the token's merge slot, and a silent slot takes the head only while no
-reservation is outstanding. So with receive idle every token yields a send,
-with silent receive traffic every merge slot takes the queue's head, and with
-the two mixed both do, whatever the depth.
+item only when the oldest unreserved item is a timeout report, the scanner
+has none to offer, or four tokens in a row have passed over that item,
+because a reserved item holds its entry for the 17 cycles to the token's merge
+slot, and a silent slot takes the head only while no reservation is
+outstanding. So with receive idle every token yields a send, with silent
+receive traffic every merge slot takes the queue's head, and with the two
+mixed both do, whatever the depth. The count of passing tokens starts again
+whenever the head leaves, so under mixed traffic the silent slots keep it
+low, and a busy scanner that offers a send to every token still lets the
+queue's sends out, one in five tokens at worst.
 
-``QUEUE_DEPTH`` (4; the plan's 6 and every depth from 4 to 7 are accepted) sets
-how many hashed sends can wait while received traffic holds every slot with
-replies, ``QUEUE_DEPTH`` + 7 in all. That is burst absorption.
+``QUEUE_DEPTH`` (4, and every depth from 4 to 7 builds) sets how many hashed
+sends can wait while received traffic holds every slot with replies,
+``QUEUE_DEPTH`` + 7 in all. That is burst absorption. The queue that holds them
+has ``QUEUE_DEPTH`` + 8 entries, 12 at the default depth and 15 at depth 7,
+where the requirements bound the holding queue at 4 to 7 entries, so the
+queue as built misses that bound (README, table of targets).
 
 We measured one partition sending alone at each accepted depth with the rate
 scenario of the partition testbench (``python3 tests/unit/part/part_check.py

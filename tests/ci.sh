@@ -29,7 +29,7 @@ start part_function signoff run signoff/cee_part.toml --only lock,design,bench,c
 # so it follows the partition's flow.
 start flow        bash -c 'make ci-flow NUM_CORES=6 && make part-scan-flush &&
   signoff run signoff/cee_part.toml --early build/cee_part/results/asap7/cee_part/base/3_place.odb --out build/ci/part_early &&
-  make part-abstract top-synth NUM_CORES=6 PART_ABSTRACT_SOURCE=base/3_place &&
+  make part-abstract top-synth NUM_CORES=6 PART_ABSTRACT_SOURCE=base/3_place TOP_PART_VIEWS=build/cee_part/abstract &&
   signoff run signoff/cee_top.toml --early build/cee_top/results/asap7/cee_top/base/1_2_yosys.v \
     -D part_variant=base -D part_views=abstract --out build/ci/top_early'
 

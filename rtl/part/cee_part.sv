@@ -280,18 +280,41 @@ module cee_part #(
   // Any lane cycle left free starts a send ahead of its token while the queue
   // has room.
   logic        queue_unreserved;
+  logic        queue_popped;
   logic        report_first;
   logic        send_valid;
   logic        prehash_allowed;
   logic [15:0] send_index;
   logic        send_kind;
+  logic        token_asks;
   logic        token_reserve;
   logic        token_fresh;
   logic        prehash;
   logic        send_take;
 
-  assign token_fresh   = is_token && send_valid && !report_first;
-  assign token_reserve = is_token && (report_first || !send_valid) && queue_unreserved;
+  // A busy scanner always offers a send, and without silent slots the
+  // queue's items would wait for it to run dry. So the token after
+  // PASS_LIMIT tokens that passed over the oldest unreserved item takes that
+  // item, and a send waits a bounded number of tokens.
+  localparam logic [2:0] PASS_LIMIT = 3'd4;
+
+  logic [2:0] passed;                       // tokens that passed over the oldest unreserved item
+  logic       token_due;
+
+  assign token_due     = (passed == PASS_LIMIT) && queue_unreserved;
+  assign token_fresh   = is_token && send_valid && !report_first && !token_due;
+  assign token_asks    = is_token && (report_first || !send_valid || token_due);
+  assign token_reserve = token_asks && queue_unreserved;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      passed <= '0;
+    end else if (!queue_unreserved || token_reserve || queue_popped) begin
+      passed <= '0;
+    end else if (token_fresh) begin
+      passed <= passed + 3'd1;
+    end
+  end
   assign prehash       = !is_segment && !token_fresh && prehash_allowed && !queue_hold;
   assign send_take     = token_fresh || prehash;
 
@@ -778,8 +801,9 @@ module cee_part #(
     .fresh_send     (token_fresh),
     .stale          (queue_stale),
     .hold_sends     (queue_hold),
-    .reserve        (is_token && (report_first || !send_valid)),
+    .reserve        (token_asks),
     .unreserved     (queue_unreserved),
+    .popped         (queue_popped),
     .pop_reserved   (update_valid && (update_kind == KIND_RESERVED)),
     .silent_slot    (silent),
     .head_free      (head_free),

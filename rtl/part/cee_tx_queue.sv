@@ -29,6 +29,7 @@ module cee_tx_queue #(
   // Tokens and silent slots
   input  logic        reserve,           // a token asks for an item
   output logic        unreserved,        // an item is queued or in flight and not reserved
+  output logic        popped,            // the head leaves in this cycle
   input  logic        pop_reserved,      // a reserving token takes the head
   input  logic        silent_slot,       // a silent outcome may take the head, late in the cycle
   output logic        head_free,         // the head is present and no reservation is outstanding
@@ -81,7 +82,8 @@ module cee_tx_queue #(
 
   // A silent slot takes the head only when no token holds a reservation,
   // including one taken in this cycle, so every reservation finds its item.
-  // Tokens reserve only reports, or sends when the scanner offers none.
+  // Tokens reserve reports, and sends when the scanner offers none or the
+  // oldest item has waited its limit of tokens.
   assign head_free = (occupancy != 4'd0) && present[read_pointer[INDEX-1:0]] && (reserved == 4'd0) && !reserve_granted;
 
   // A token serves the oldest unreserved item before a fresh send when that
@@ -142,6 +144,7 @@ module cee_tx_queue #(
 
   // POINTERS AND COUNTS
   assign pop       = pop_reserved || silent_popped;
+  assign popped    = pop;
   assign pop_entry = ENTRIES'(pop) << read_pointer[INDEX-1:0];
 
   always_ff @(posedge clk) begin
