@@ -43,7 +43,7 @@
       "+test=counters",
       "+test=reset",
       "+test=scan_race,token_race",
-      "+test=held_send_tuple",
+      "+test=held_send_tuple,held_send_wait",
       "+test=silent_rate",
       "+test=tick_order"
     ]

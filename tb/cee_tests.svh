@@ -1614,6 +1614,187 @@ task automatic test_tick_order();
   finish_run(1, "");
 endtask
 
+// HELD SENDS UNDER A BUSY SCANNER
+// Every wheel slot marks one group and the tick period is 8 cycles, far shorter than a group's visit, so a tick
+// is always held and the scanner always has a send to offer. Receive stays idle, so every slot is a token. The
+// sends that the scanner put in the holding queue must still leave while the scan goes on: every announced item
+// leaves exactly once (interface specification, Sends, tokens and the holding queue), and the run holds each
+// send to a wait of HELD_WAIT_BOUND cycles.
+`ifdef CEE_QUEUE_DEPTH
+localparam int HELD_QUEUE_DEPTH = `CEE_QUEUE_DEPTH;
+`else
+localparam int HELD_QUEUE_DEPTH = 4;
+`endif
+localparam int HELD_WAIT_WINDOW = 20000;
+localparam int HELD_WAIT_BOUND = 1024;    // 512 slots, 128 tokens of each partition
+
+// Expectations of the groups that the scan never reached before the ticks stopped. Groups are visited in
+// order, so those after the last group with a SYN were never reached.
+function automatic int drop_unvisited_groups(int partition);
+  int first_unvisited;
+  first_unvisited = 0;
+  for (int c = 0; c < connection_count; c++) begin
+    if (observed_syn.exists(key_of(partition, c))) first_unvisited = (c >> 10) + 1;
+  end
+  for (int c = first_unvisited << 10; c < connection_count; c++) begin
+    longint key;
+    key = key_of(partition, c);
+    if (send_wanted.exists(key)) begin
+      if (!send_optional[key]) required_sends_pending--;
+      sends_outstanding[partition]--;
+      send_wanted.delete(key);
+      send_kind_of.delete(key);
+      send_optional.delete(key);
+      phase[partition][c] = PHASE_CLOSED;
+    end
+  end
+  return first_unvisited;
+endfunction
+
+task automatic test_held_send_wait();
+  longint left_cycle [longint];   // partition * 2^31 + counter
+  longint highest [4];
+  longint window_end;
+  longint last_syn_cycle;
+  int     seen_before;
+  int     first_unvisited [4];
+  bit     passed;
+  check_latency = 1;
+  full_rate = 1;
+  start_run();
+
+  // slot s marks group s mod 64 in every partition
+  for (int p = 0; p < partition_count; p++) begin
+    for (int s = 0; s < slot_count; s++) begin
+      write_partition(p, ADDRESS_WHEEL + s, {64'd0, 64'd1 << (s % 64)});
+    end
+  end
+  wait_quiet(8000);
+
+  // The model takes every group's sends at the tick period write and drops those of the groups never reached.
+  for (int p = 0; p < partition_count; p++) begin
+    start_ticks(p, 8, '1);
+    for (int g = 0; g < group_count; g++) armed_slot[p][g] = -1;
+  end
+
+  // SYNs that leave in the window
+  // Sampled between edges, a SYN with tx_valid and tx_ready leaves at the next edge.
+  for (int p = 0; p < partition_count; p++) highest[p] = -1;
+  repeat (HELD_WAIT_WINDOW) begin
+    @(negedge clk);
+    if (tx_valid && tx_ready && tx_data[255:254] == 2'd0 && tx_data[13:8] == FLAG_SYN) begin
+      int     p;
+      longint counter;
+      longint key;
+      p = int'(tx_data[229:228]);
+      counter = longint'(tx_data[92:62]);
+      key = longint'(p) * 64'h8000_0000 + counter;
+      expect_true(!left_cycle.exists(key),
+                  $sformatf("held_send_wait: partition %s sent counter %0d twice", partition_name(p), counter));
+      left_cycle[key] = cycle + 1;
+      if (counter > highest[p]) highest[p] = counter;
+    end
+  end
+  window_end = cycle + 1;
+
+  // counters and waits
+  // A send's wait is the time from the first SYN with a higher counter to its own SYN. A counter still
+  // missing at the end of the window has waited at least since then, and is allowed only while it can still be
+  // queued or in the lane: at most QUEUE_DEPTH + 8 of them, none waiting longer than the bound. Counters are
+  // taken from the value after reset, so a first send that never left counts as missing too.
+  passed = 1;
+  for (int p = 0; p < partition_count; p++) begin
+    longint earliest_later;
+    longint longest;
+    longint longest_counter;
+    bit     longest_missing;
+    int     count;
+    int     missing;
+    int     recent;
+    longint missing_values [$];
+    string  missing_text;
+    earliest_later = -1;
+    longest = 0;
+    longest_counter = -1;
+    longest_missing = 0;
+    count = 0;
+    missing = 0;
+    recent = 0;
+    for (longint v = highest[p]; v >= counter_base[p]; v--) begin
+      longint key;
+      longint waited;
+      key = longint'(p) * 64'h8000_0000 + v;
+      if (left_cycle.exists(key)) begin
+        count++;
+        if (earliest_later >= 0 && left_cycle[key] - earliest_later > longest) begin
+          longest = left_cycle[key] - earliest_later;
+          longest_counter = v;
+          longest_missing = 0;
+        end
+        if (earliest_later < 0 || left_cycle[key] < earliest_later) earliest_later = left_cycle[key];
+      end else begin
+        missing++;
+        waited = window_end - earliest_later;
+        if (waited <= HELD_WAIT_BOUND) recent++;
+        if (waited >= longest) begin
+          longest = waited;
+          longest_counter = v;
+          longest_missing = 1;
+        end
+        missing_values.push_front(v);
+      end
+    end
+    missing_text = "";
+    foreach (missing_values[i]) begin
+      if (i < 12) missing_text = $sformatf("%s %0d", missing_text, missing_values[i]);
+      else if (i == 12) missing_text = {missing_text, " ..."};
+    end
+    $display("held_send_wait: partition %s, %0d SYNs, counters %0d to %0d, %0d missing at the end of the window (%0d of them within the bound)%s%s",
+             partition_name(p), count, counter_base[p], highest[p], missing, recent, missing != 0 ? ":" : "",
+             missing_text);
+    $display("held_send_wait: partition %s, longest wait %0d cycles (counter %0d%s), bound %0d cycles",
+             partition_name(p), longest, longest_counter, longest_missing ? ", not sent by the end of the window" : "",
+             HELD_WAIT_BOUND);
+    expect_true(count > 1024,
+                $sformatf("held_send_wait: partition %s sent %0d SYNs in the window, not more than one group, so the scan did not stay busy",
+                          partition_name(p), count));
+    expect_true(missing == recent && missing <= HELD_QUEUE_DEPTH + 8,
+                $sformatf("held_send_wait: partition %s, %0d counters below %0d never left in %0d cycles of a busy scan, %0d of them waiting longer than %0d cycles (%0d may still be queued)",
+                          partition_name(p), missing, highest[p], HELD_WAIT_WINDOW, missing - recent, HELD_WAIT_BOUND,
+                          HELD_QUEUE_DEPTH + 8));
+    expect_true(longest <= HELD_WAIT_BOUND,
+                $sformatf("held_send_wait: partition %s, a send waited %0d cycles (counter %0d), the bound is %0d",
+                          partition_name(p), longest, longest_counter, HELD_WAIT_BOUND));
+    if (count <= 1024 || missing != recent || missing > HELD_QUEUE_DEPTH + 8 || longest > HELD_WAIT_BOUND) passed = 0;
+  end
+
+  // stop the scan and let every send leave
+  // The scan in progress finishes its slot, and the held sends may leave only then.
+  set_ticks(0);
+  last_syn_cycle = cycle;
+  seen_before = sends_seen[0] + sends_seen[1] + sends_seen[2] + sends_seen[3];
+  while (!(receive_idle() && expected.size() == 0 && cycle - last_syn_cycle > 2000)) begin
+    int seen;
+    if (cycle - window_end > 30000) abort("held_send_wait: SYNs still leaving 30,000 cycles after the ticks stopped");
+    @(negedge clk);
+    seen = sends_seen[0] + sends_seen[1] + sends_seen[2] + sends_seen[3];
+    if (seen != seen_before) last_syn_cycle = cycle;
+    seen_before = seen;
+  end
+
+  // The last visited group must read SYN_SENT and the next CLOSED.
+  for (int p = 0; p < partition_count; p++) begin
+    first_unvisited[p] = drop_unvisited_groups(p);
+    $display("held_send_wait: partition %s visited groups 0 to %0d", partition_name(p), first_unvisited[p] - 1);
+    expect_true(first_unvisited[p] > 1,
+                $sformatf("held_send_wait: partition %s visited %0d groups", partition_name(p), first_unvisited[p]));
+    if (first_unvisited[p] > 0) read_group(p, first_unvisited[p] - 1);
+    if (first_unvisited[p] < group_count) read_group(p, first_unvisited[p]);
+  end
+  wait_quiet(4000);
+  finish_run(passed, "held_send_wait: a send waited past the bound while the scanner stayed busy");
+endtask
+
 // RUN SELECTION
 int selected_test;
 
@@ -1634,6 +1815,7 @@ function automatic int test_number(string name);
     "held_send_tuple": return 13;
     "silent_rate": return 14;
     "tick_order": return 15;
+    "held_send_wait": return 16;
     default: return 0;
   endcase
 endfunction
@@ -1838,4 +2020,9 @@ end
 initial begin
   wait (selected_test == 15);
   test_tick_order();
+end
+
+initial begin
+  wait (selected_test == 16);
+  test_held_send_wait();
 end
