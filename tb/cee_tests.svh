@@ -1750,11 +1750,11 @@ task automatic test_held_send_wait();
       else if (i == 12) missing_text = {missing_text, " ..."};
     end
     $display("held_send_wait: partition %s, %0d SYNs, counters %0d to %0d, %0d missing at the end of the window (%0d of them within the bound)%s%s",
-             partition_name(p), count, counter_base[p], highest[p], missing, recent, missing != 0 ? ":" : "",
+             partition_name(p), count, counter_base[p], highest[p], missing, recent, missing != 0 ? string'(":") : string'(""),
              missing_text);
     $display("held_send_wait: partition %s, longest wait %0d cycles (counter %0d%s), bound %0d cycles",
-             partition_name(p), longest, longest_counter, longest_missing ? ", not sent by the end of the window" : "",
-             HELD_WAIT_BOUND);
+             partition_name(p), longest, longest_counter,
+             longest_missing ? string'(", not sent by the end of the window") : string'(""), HELD_WAIT_BOUND);
     expect_true(count > 1024,
                 $sformatf("held_send_wait: partition %s sent %0d SYNs in the window, not more than one group, so the scan did not stay busy",
                           partition_name(p), count));

@@ -89,30 +89,31 @@ at 08fc4fb. Since then:
   SS (+5.3 ps) and FF. `make targets` fails 4 rows: those and the
   partition's routed utilization (59.5%).
 
-**The RTL of both levels changed again after these layouts**, to mend three
+**The RTL of both levels changed again after these layouts**, to mend four
 defects (specification, Holding-queue depth and Partition ports; interface,
-Connection index and Timer wheel):
+Connection index, Timer wheel and Sends, tokens and the holding queue):
 
 - A send leaves with the tuple that its ISN was hashed from. Each partition
   sends its address values with every send, sends hashed before an address
   write keep the earlier values, and the merge builds a send's tuple from
-  them. Before, a send held across an address write left with the new tuple
-  and the old ISN.
+  them.
 - The holding queue has `QUEUE_DEPTH` + 8 entries, eight of them for sends in
   the hash lane, and an entry keeps no counter value. A token starts a fresh
   send whenever the scanner offers one, so that the queue's sends are left to
-  the silent slots. Before, a send counted against the
-  depth through its 16 lane stages, so under silent receive traffic one
-  partition sent about `QUEUE_DEPTH` / 10 a slot, and with idle slots among
-  the silent ones a token's reservation held off every silent slot (0.123 a
-  slot with one slot in 8 idle).
+  the silent slots, and under silent receive traffic a partition sends about
+  one SYN a slot at every depth. The queue's 12 to 15 entries miss the
+  requirements' 4 to 7 (table below).
+- A token takes the queue's oldest unreserved item once four tokens in a row
+  have passed over it, so a held send leaves after at most five tokens for
+  each item ahead of it, also while a busy scanner offers a send to every
+  token.
 - The scanner takes a tick-period write in the compare stage, in order with
   earlier wheel and bitmap writes.
 
 The bench has a run for each (`held_send_tuple`, `silent_rate`,
-`tick_order`), which failed on the RTL before the mends and passes now. The
-send rate with idle slots among silent ones was found by a review of the
-first mends (`doc/design_review.rst`, R4-1).
+`held_send_wait`, `tick_order`), which fails on the RTL before its mend and
+passes now. The send rate with idle slots among silent ones was found by a
+review of the first mends (`doc/design_review.rst`, R4-1).
 **Neither level has been signed off on the mended RTL.** The mends add 8.9% to
 the partition's cell area. Its rebuild at 7bcb7cd routed globally without
 overflow, but its detailed routing converged too slowly to end (6,369
@@ -149,6 +150,7 @@ unless a row names another run.
 | Transmit rate | at least 595.2 Mpps | 595.2 Mpps (3,424 segments in 6,848 cycles) | same run |
 | Reply latency | at most 29 cycles, equal for every partition | 28 cycles at each of the four partitions (min = max) | same run, `+test=latency`; `make targets` |
 | Send rate | 595.2 Mpps at queue depths 4 to 7 | one partition alone 2,048 sends in 2,048 slots at each depth; at the top, `send_alone` 2,048 sends in 4,096 cycles; under silent receive traffic 0.982 SYNs a slot (584.7 Mpps) from one partition, 0.989 spread over four, 0.989 with one slot in 2 or in 8 idle and 0.995 to 0.996 with 10% idle at random, at each depth | `tests/unit/part/part_check.py --scenario rate` and `tests/run_depth.sh` (`send_alone`, `silent_rate`) at 7bcb7cd |
+| Holding queue | 4 to 7 entries (planned 6) | miss: `QUEUE_DEPTH` + 8 entries, 12 at the default depth of 4 and 15 at 7, filled in the bench at each; 31,134 cells in the partition's synthesis | `tests/run_depth.sh` (depths 4 and 7) and `make part-synth` at 5ad6c01; `signoff/pending`, `queue_depth` |
 | Coverage | 90% of lines and branches | partition 99.8% of lines, 99.0% of branches; top 99.9% and 99.4%; both on the mended RTL | `signoff run signoff/cee_part.toml --only lock,design,bench,coverage,mutants` at 7bcb7cd; both levels' CI runs at fdcde69 |
 | Mutants | 85% of 30 and 70% of 20 caught | partition 96.7% and 100% on the mended RTL, survivor 12, proved equivalent in mode func by signal correspondence (431 s; the miter's PDR was undecided after 6,600 s at d3f7547); top 100% and 100% (one control mutant proved equivalent) once the held-send run covers all four partitions, which killed survivor 2 of CI's run at fdcde69 (the stale flags' reset inverted in the south-west partition's queue) | same runs; the top's at d20e862; `make -f tests/formal/formal.mk mutant-proofs MUTANT_SECONDS=3600` at d91c53f |
 | Partition sign-off | SIGNOFF PASS | OPEN: 26 checks pass; slack and electrical open | `signoff run signoff/cee_part.toml --record` on `base_vt` at 39267d9 |
