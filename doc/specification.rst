@@ -199,7 +199,7 @@ queue as built misses that bound (README, table of targets).
 
 We measured one partition sending alone at each accepted depth with the rate
 scenario of the partition testbench (``python3 tests/unit/part/part_check.py
---scenario rate --depth N`` on commit 7bcb7cd). The scenario makes two groups
+--scenario rate --depth N`` in CI's run at commit b0d547c). The scenario makes two groups
 of CLOSED connections due and leaves every slot free.
 
 ===== ======= ======= ==============
@@ -212,7 +212,7 @@ Depth Sends   Slots   Sends per slot
 ===== ======= ======= ==============
 
 Under silent receive traffic the bench's ``silent_rate`` run gives the same
-rates at every depth from 4 to 7 (``tests/run_depth.sh`` on commit 7bcb7cd),
+rates at every depth from 4 to 7 (``tests/run_depth.sh`` in CI's run at commit b0d547c),
 as SYNs of the sending partition a slot:
 
 ==================================================== ===================
@@ -231,6 +231,12 @@ Silent segments with 10% of slots idle at random,    0.995 to 0.996
 No send starts in the cycle in which a visit counts its timeouts, and under
 silent traffic in every slot such a cycle is often the slot's only free lane
 cycle (design review, R4-2), so a silent stream stays just under one a slot.
+
+With receive idle and a group due in every wheel slot, the scanner offers a
+send to every token. The bench's ``held_send_wait`` run then measures the
+longest wait of a held send, from the first later send's SYN to its own: 584,
+640, 704 and 760 cycles at depths 4 to 7 against the run's bound of 1,024
+(the same runs).
 
 At the top, the bench's ``send_alone`` run sends 2,048 in 4,096 cycles at the
 default depth, 595.2 Mpps. The partition's default comes from the macro
