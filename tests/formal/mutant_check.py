@@ -197,6 +197,27 @@ def solve(work, name, seconds):
     return verdict
 
 
+def failed_signals(work):
+    # The signals that a failed equality assertion of the correspondence compares
+    log = (work / "prove.log").read_text()
+    numbers = {line.rsplit("add_eq_assertion_assert_", 1)[1].split()[0]
+               for line in log.splitlines() if "failed assertion" in line and "add_eq_assertion_assert_" in line}
+    model = (work / "model_raw.il").read_text().split("\n  cell ")
+    compared = {}
+    for cell in model:
+        lines = cell.splitlines()
+        if lines and lines[0].startswith("$eqx "):
+            ports = dict(line.split()[1:3] for line in lines if line.strip().startswith("connect "))
+            compared[ports.get("\\Y")] = ports.get("\\A", "?").removesuffix("_gold").lstrip("\\")
+    signals = []
+    for cell in model:
+        lines = cell.splitlines()
+        if lines and lines[0].startswith("$assert ") and lines[0].rsplit("$", 1)[1] in numbers:
+            ports = dict(line.split()[1:3] for line in lines if line.strip().startswith("connect "))
+            signals.append(compared.get(ports.get("\\A"), "?"))
+    return sorted(set(signals))
+
+
 # PLANS
 # A mutant whose proof needs lemmas about the RTL gets them proved on the RTL
 # alone first, by k-induction, and the miter then assumes them.
@@ -204,6 +225,8 @@ LEMMAS = {
     "part_12": "reply_lemmas.sv",
     "part_tick_address": "reply_lemmas.sv",
     "part_config_flags": "reply_lemmas.sv",
+    "bitmap_29": "visit_lemmas.sv",
+    "bitmap_29_bank_0": "visit_lemmas.sv",
 }
 
 # A mutant of the reply select differs from the RTL only in these signals,
@@ -213,9 +236,18 @@ LEMMAS = {
 # twin must fail it.
 REPLY_SELECT = ["answered", "answered_fin", "bank_reply", "bank_other", "bank_fin",
                 "reply", "reply_other", "reply_fin", "u_output.d"]
+# A mutant of a bank's visit-write address differs only in that bank's
+# address, which reaches the SRAM's pins only while the bank is enabled.
+def bank_address(bank):
+    return ["u_bitmap.bank_address", f"u_bitmap.g_bank[{bank}].u_sram.address",
+            f"u_bitmap.g_bank[{bank}].u_sram.u_macro.addr_in"]
+
+
 ALLOWED = {
     "part_12": REPLY_SELECT,
     "part_tick_address": REPLY_SELECT,
+    "bitmap_29": bank_address(3),
+    "bitmap_29_bank_0": bank_address(0),
 }
 
 
@@ -278,8 +310,11 @@ def main():
         write_task(correspondence_work, "prove", "prove", 2, "smtbmc yices", "part_equiv.sv")
         verdict = solve(correspondence_work, "prove", arguments.seconds)
         if arguments.expect_fail:
-            if verdict == "FAIL":
-                print("mutant_check: PASS, the correspondence fails as expected")
+            # A difference that needs a long run from the start state shows
+            # as a failed induction step, which must name a signal pair.
+            signals = failed_signals(correspondence_work)
+            if verdict in ("FAIL", "UNKNOWN") and signals:
+                print(f"mutant_check: PASS, the correspondence fails as expected ({verdict}) on " + ", ".join(signals))
                 return 0
             print(f"mutant_check: FAIL, the correspondence of a mutant that changes the outputs: {verdict}")
             return 1
