@@ -190,3 +190,34 @@ north-east corner and at the first channel's mouth: end-of-line keep-outs,
 shorts and spacings on M2 to M4. The eighth and ninth passes removed under a
 tenth each, the tenth and eleventh took it to 559 and 485; the route was still
 running when these notes were written, with 15 of its 26 passes left.
+
+The same route again, and a fourth mend
+---------------------------------------
+
+The route above ended with the session. We ran it again from its saved
+global route on the same eleven threads: 26,215, 8,954, 7,905, 2,971, 1,900,
+1,608, 1,323, 1,165, 1,076 and 1,028 violations after the initial pass and
+nine optimization passes, the same figures, as a fixed thread count gives. We
+stopped it in its eleventh pass, because the RTL changed once more.
+
+A token now takes the queue's oldest unreserved item once four tokens in a
+row have passed over it (5ad6c01), so that held sends leave while a busy
+scanner offers a send to every token (interface, Sends, tokens and the
+holding queue). The partition of 5ad6c01, from synthesis on eleven threads
+with the floorplan and spacers of dd0c538:
+
+================= ==========================================================
+Stage             Result (flow's own estimates at SS)
+================= ==========================================================
+Synthesis         31,441 cells, 7,245 flops, 4,703.9 um2
+Placement         53.8% of 9,836 um2 (``make part-check-floorplan``, PASS),
+                  setup +5.84 ps
+Clock tree        setup +0.27 ps, hold +6.05 ps after 1,454 hold buffers
+Global routing    0 overflow after 25 extra iterations (241 s, 447,011 um of
+                  wire); the design repair then added 382 buffers, and the
+                  incremental route after it (19 s at dd0c538) was still
+                  looking for nets near congestion to reroute after 45
+                  minutes (``grt::FastRouteCore::getCongestionNets``, read
+                  from a stack trace), with the non-default rule dropped on
+                  eight clock nets
+================= ==========================================================

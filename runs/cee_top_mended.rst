@@ -88,3 +88,31 @@ next top is routed on the partition's final views.
 on the partition of dd0c538 and this top flushed the partition's 20 chains
 in 463 cycles and all 108 chains of the top in 502 cycles, 347 to 402 flops a
 chain.
+
+Top on the tree views of the bounded-wait partition
+---------------------------------------------------
+
+``make part-tree-views`` writes the partition's views from its tree, and the
+top is now built on them by default, so that the top is laid out while the
+partition routes. Its ECO round and sign-off take the partition's final
+views, whose LEF the round checks against these.
+
+On the tree views of the partition of dd0c538 the top (four threads) placed
+with setup +15.8 ps, built its tree with setup +1.68 ps and hold +5.32 ps
+after 5,416 hold buffers, and routed globally without overflow with 488 more
+hold buffers. Detailed routing left 22,567 and 4,432 violations after the
+initial pass and the first optimization pass. We stopped it there, since the
+partition's RTL changed again (the bounded wait of held sends, 5ad6c01).
+
+On the tree views of the partition of 5ad6c01:
+
+================= ==========================================================
+Stage             Result (flow's own estimates at SS)
+================= ==========================================================
+Synthesis         26,255 cells (the top's RTL did not change)
+Placement         setup +1.98 ps after repair
+Clock tree        setup +1.30 ps, hold +2.46 ps after 2,935 hold buffers
+Global routing    0 overflow, 4 more hold buffers; the stage's setup repair
+                  stopped at -7.5 ps on scan inputs of egress FIFO registers,
+                  which the flow's SDC times with ``scan_en`` free
+================= ==========================================================

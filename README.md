@@ -114,24 +114,23 @@ The bench has a run for each (`held_send_tuple`, `silent_rate`,
 `held_send_wait`, `tick_order`), which fails on the RTL before its mend and
 passes now. The send rate with idle slots among silent ones was found by a
 review of the first mends (`doc/design_review.rst`, R4-1).
-**Neither level has been signed off on the mended RTL.** The mends add 8.9% to
-the partition's cell area. Its rebuild at 7bcb7cd routed globally without
-overflow, but its detailed routing converged too slowly to end (6,369
-violations after the sixth optimization pass, where the partition of 7e33319
-stood at 425 after the fourth), so we stopped it (`runs/cee_part_mended.rst`,
-where a first form with a counter value in each queue entry did not route
-globally). The partition has no ring, so its core now reaches to within 0.432
-um of the die on three sides (d1cd492): placed utilization 53.5%, within the
-specification's, but its detailed routing again kept most of its violations in
-the band above banks 2 and 3, where the second channel's words rise. At
-dd0c538 spacer cells hold every other row of that box clear of cells during
-global placement; that route converged faster (26,215, 8,954, 7,905, 2,971,
-1,900, 1,608, 1,323, 1,165, 1,076, 1,028, 559 and 485 violations after the
-initial pass and eleven optimization passes, the rest mostly at bank 2's north-east corner),
-and was still running, slowly, when these notes were written. The top of
-d1cd492, built on that partition's tree views, routed down to one marker
-beside the profile SRAM by its 32nd pass; we stopped it in its 43rd, so no
-routed top is kept (`runs/cee_top_mended.rst`). The figures of the layouts
+**Neither level has been signed off on the mended RTL.** The mends add about
+9% to the partition's cell area. Its rebuild at 7bcb7cd routed globally
+without overflow, but its detailed routing converged too slowly to end, so we
+stopped it (`runs/cee_part_mended.rst`). The partition has no ring, so its
+core now reaches to within 0.432 um of the die on three sides (d1cd492), and
+at dd0c538 spacer cells hold every other row of the band above banks 2 and 3,
+where the second channel's words rise, clear of cells during global
+placement. That route converged faster (485 violations after eleven passes,
+most at bank 2's north-east corner) but had not ended when the RTL changed
+again for the bounded wait of held sends (5ad6c01). The partition of 5ad6c01
+placed at 53.8% and built its tree with setup +0.27 ps and hold +6.05 ps;
+its global routing reached 0 overflow, but the incremental route after the
+design repair had not ended after 45 minutes when these notes were written.
+The top is built on the partition's tree views (`make part-tree-views`), so
+that it is laid out while the partition routes; on the views of 5ad6c01 it
+built its tree with setup +1.30 ps and hold +2.46 ps and routed globally
+without overflow (`runs/cee_top_mended.rst`). The figures of the layouts
 above, the table below and `signoff/pending` belong to the RTL of f2a86f7,
 unless a row names a later run.
 
@@ -150,7 +149,7 @@ unless a row names another run.
 | Transmit rate | at least 595.2 Mpps | 595.2 Mpps (3,424 segments in 6,848 cycles) | same run |
 | Reply latency | at most 29 cycles, equal for every partition | 28 cycles at each of the four partitions (min = max) | same run, `+test=latency`; `make targets` |
 | Send rate | 595.2 Mpps at queue depths 4 to 7 | one partition alone 2,048 sends in 2,048 slots at each depth; at the top, `send_alone` 2,048 sends in 4,096 cycles; under silent receive traffic 0.982 SYNs a slot (584.7 Mpps) from one partition, 0.989 spread over four, 0.989 with one slot in 2 or in 8 idle and 0.995 to 0.996 with 10% idle at random, at each depth; with receive idle and a busy scanner the longest wait of a held send is 584 cycles at depth 4 and 760 at depth 7 (`held_send_wait`, bound 1,024) | `tests/unit/part/part_check.py --scenario rate` and `tests/run_depth.sh` in CI's run at b0d547c |
-| Holding queue | 4 to 7 entries (planned 6) | miss: `QUEUE_DEPTH` + 8 entries, 12 at the default depth of 4 and 15 at 7, filled in the bench at each; 31,134 cells in the partition's synthesis | `tests/run_depth.sh` (depths 4 and 7) and `make part-synth` at 5ad6c01; `signoff/pending`, `queue_depth` |
+| Holding queue | 4 to 7 entries (planned 6) | miss: `QUEUE_DEPTH` + 8 entries, 12 at the default depth of 4 and 15 at 7, filled in the bench at each; 31,441 cells in the partition's synthesis | `tests/run_depth.sh` (depths 4 and 7) and `make part-synth` at 5ad6c01; `signoff/pending`, `queue_depth` |
 | Coverage | 90% of lines and branches | partition 99.8% of lines, 99.0% of branches; top 99.9% and 99.4%; both on the mended RTL | both levels' CI runs at b0d547c (`signoff run signoff/NAME.toml --only lock,design,bench,coverage,mutants`) |
 | Mutants | 85% of 30 and 70% of 20 caught | partition 96.7% and 100% on the mended RTL, survivor 12, proved equivalent in mode func by signal correspondence (526 s at b0d547c; the miter's PDR was undecided after 6,600 s at d3f7547); top 100% and 100% (one control mutant proved equivalent) once the held-send run covers all four partitions, which killed survivor 2 of CI's run at fdcde69 (the stale flags' reset inverted in the south-west partition's queue) | CI's runs at b0d547c (`signoff run ... --only lock,design,bench,coverage,mutants`); `python3 tests/formal/mutant_check.py part_12 --seconds 3600` at b0d547c |
 | Partition sign-off | SIGNOFF PASS | OPEN: 26 checks pass; slack and electrical open | `signoff run signoff/cee_part.toml --record` on `base_vt` at 39267d9 |
@@ -177,7 +176,7 @@ unless a row names another run.
 | SLVT share | at most 32% of cells | 12.4% in the partition, 6.8% in the top | `make targets` |
 | Scan chains | at most 500 flops | mended partition 20 chains of 345 to 363 (7,242 flops); all 108 chains of both levels flushed through the placed netlists of the mended RTL in 502 cycles, longest 402, again on the top of d1cd492 with the partition of dd0c538 (the partition's 20 chains in 463 cycles). No flush has run on the netlists of the layouts of record; the last flush of both levels' final netlists ran at 961599a, before the RTL of both levels changed | `make part-scan-flush` and `make top-scan-flush SCAN_STAGE=3_place` on the partition of 7bcb7cd and the top of 0331cb2, and on the partition of dd0c538 and the top of d1cd492 (`runs/cee_top_mended.rst`) |
 | Four-state reset | no control output unknown after reset | known from cycle 1 at the top ports and cycle 4 at the partition ports | `make xstate` |
-| Cells | about 25,000 a partition, 15,000 top | partition synthesis 31,134 on the mended RTL at depth 4 (28,312 before the mends); top 26,155 in synthesis on the RTL of f2a86f7 | `synth_cells.rpt` of `make part-synth` at 5ad6c01; sign-off figure `synth_cells` |
+| Cells | about 25,000 a partition, 15,000 top | partition synthesis 31,441 on the mended RTL at depth 4 (28,312 before the mends); top 26,155 in synthesis on the RTL of f2a86f7 | `synth_cells.rpt` of `make part-synth` at 5ad6c01; sign-off figure `synth_cells` |
 | Die area | partition at most 18,200 um2, top at most 93,000 um2 | partition 127.44 x 142.56 um, 18,168 um2; top 266.868 x 345.060 um, 92,085 um2, 1.29:1 (a 1.10 die lost at global routing) | both recorded sign-offs (goals); `runs/cee_top_square.rst` |
 
 ## Using the repository
@@ -193,7 +192,8 @@ Python 3 with pytest, and the ASAP7 kit of the flow.
 | `make part-eco`, `make part-eco2` | The partition's ECO rounds on a routed database (the base route, then the first round's), timed on that route's sign-off extraction and on global routes for the nets they change, routed again in a session of their own, to GDS as the variants eco and eco2; both ran on the layout of f2a86f7, and the mended RTL's layout has not used them |
 | `make part-vt PART_VT_START=...`, `make part-final-views` | The partition's threshold round on a routed variant (LVT and SLVT twins only, every wire kept), to GDS as the variant START_vt; the Liberty views of the variant of record, with its LEF checked against the base's |
 | `make top-eco` | The top's threshold round on its routed database (LVT and SLVT twins only, every wire kept), on the partition's final views, to GDS as the variant eco; `TOP_ECO_WIRES=1` puts the wire round first; both ran on the top of f2a86f7's RTL |
-| `make mutant-proofs`, `make mutant-proofs-fails` | Formal proofs that partition mutant 12 (the survivor on the mended RTL) and mutant 29 (a survivor of the recorded draw) change no output in mode func, mutant 12 by signal correspondence and 29 by its miter, and their failing twins (up to `MUTANT_SECONDS` a solver run, outside CI) |
+| `make mutant-proofs`, `make mutant-proofs-fails` | Formal proofs that partition mutant 12 (the survivor on the mended RTL) and mutant 29 (a survivor of the recorded draw) change no output in mode func, each by signal correspondence on lemmas proved first, and their failing twins (up to `MUTANT_SECONDS` a solver run, outside CI) |
+| `make part-tree-views` | The partition's LEF and Liberty views from its tree, on which the top is built |
 | `make top-place`, `make top` | The top through placement, or to GDS |
 | `make top-abstract`, `make top-abstract-check` | The top's abstract LEF and its Liberty views at WC, TC and BC from its final database (`TOP_ABSTRACT_SOURCE` names another stage), and the check of that LEF against the database |
 | `make xstate`, `make part-scan-flush`, `make top-scan-flush` | Four-state reset simulation; scan flush through every chain (`SCAN_STAGE` names the database) |
@@ -217,21 +217,13 @@ integration notes in `doc/integration.rst`. Run records are in `runs/`.
 
 ## Open work
 
-- Both levels on the mended RTL. The partition of dd0c538 (wider core, spacers
-  over the second channel's mouth) had not ended detailed routing at landing
-  (485 violations after eleven passes, most at bank 2's north-east corner,
-  where the second channel's words leave). Its threshold round, views and
-  sign-off come after it; then the top is built and routed on the final views
-  (on the tree views its route kept one M3 spacing marker between a profile
-  SRAM write data wire and a VDD strap from its 32nd pass on), gets its ECO
-  and sign-off, and both levels are flushed and timed flat on their new
-  netlists.
-- Mutant 29's miter proof, which passed at f064343 in 123 s, was undecided
-  after 3,600 s on the mended RTL (`make -f tests/formal/formal.mk
-  mutant-proofs MUTANT_SECONDS=3600` at d91c53f, on a machine loaded by two
-  detailed routes). Its equivalence rests on a bank 3 visit following the
-  bank 2 visit of the same row; a lemma on the scanner's word and group
-  would let signal correspondence prove it, as it now proves mutant 12.
+- Both levels on the mended RTL. The partition of 5ad6c01 has a global route
+  whose incremental pass after the design repair had not ended; it needs
+  that route, its detailed routing (the same floorplan at dd0c538 stood at
+  485 violations after eleven passes, most at bank 2's north-east corner),
+  its threshold round, views and sign-off. The top, routed on its tree views,
+  then gets its ECO and sign-off on the final views, and both levels are
+  flushed and timed flat on their new netlists.
 - The partition's setup and slew. Its variant of record misses setup by
   55.5 ps at SS on the hash lane and on the shared write data net into banks
   1 and 3, whose far pins keep 0.83 ns of slew. The ECO round buffers that
