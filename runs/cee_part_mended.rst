@@ -215,9 +215,18 @@ Placement         53.8% of 9,836 um2 (``make part-check-floorplan``, PASS),
 Clock tree        setup +0.27 ps, hold +6.05 ps after 1,454 hold buffers
 Global routing    0 overflow after 25 extra iterations (241 s, 447,011 um of
                   wire); the design repair then added 382 buffers, and the
-                  incremental route after it (19 s at dd0c538) was still
-                  looking for nets near congestion to reroute after 45
-                  minutes (``grt::FastRouteCore::getCongestionNets``, read
-                  from a stack trace), with the non-default rule dropped on
-                  eight clock nets
+                  incremental route after it (19 s at dd0c538) stopped with
+                  GRT-0232 (congestion too high) after 67 minutes, the stage
+                  after 1 h 32 min
 ================= ==========================================================
+
+While the incremental route ran, a stack trace showed it looking for nets
+near congestion to reroute (``grt::FastRouteCore::getCongestionNets``), and
+it dropped the non-default rule of eight clock nets. Its report names seven
+gcells, each one track over its vertical capacity of 25 or 26, all in the
+row at y 85.5 to 86.1 um between x 66 and 79 um: the top of the second
+channel at bank 2's north-east corner, the same place as most of the
+detailed router's markers at dd0c538. The nets there are the pair words of
+the bitmap channel (``u_bitmap.pair_word``), the scanner's word registers and
+their gated clocks, and buffers that the repair added. No detailed route of
+5ad6c01 exists yet.

@@ -110,7 +110,7 @@ cee_part,mended RTL at f69722a (tokens prefer fresh sends),grt,,,,"about 1,350 e
 cee_part,mended RTL at 7bcb7cd,synth,,,,,,4698.7,cee_part_mended.rst
 cee_part,mended RTL at 7bcb7cd,cts,0.26,,5.8,,,,cee_part_mended.rst
 cee_part,mended RTL at 7bcb7cd,grt,-25.6,-757.4,,0 after 15 iterations,,,cee_part_mended.rst
-cee_part,mended RTL at 7bcb7cd,route (6 passes, stopped),,,,,6369,,cee_part_mended.rst
+cee_part,mended RTL at 7bcb7cd,"route (6 passes, stopped)",,,,,6369,,cee_part_mended.rst
 cee_part,wider core at d1cd492,place,7.9,,,,,5266.1,cee_part_mended.rst
 cee_part,wider core at d1cd492,cts,-0.33,,5.96,,,,cee_part_mended.rst
 cee_part,wider core at d1cd492,grt,-13.1,-89.0,-44.3,0 after 30 iterations,,,cee_part_mended.rst
@@ -123,3 +123,15 @@ cee_top,on the tree views of d1cd492's partition,cts,1.63,,2.26,,,,cee_top_mende
 cee_top,on the tree views of d1cd492's partition,grt,7.1,,6.03,0,,,cee_top_mended.rst
 cee_top,on the tree views of d1cd492's partition,route (43 passes; stopped),,,,,1,,cee_top_mended.rst
 cee_part,mouth spacers at dd0c538,route (11 passes; running at landing),,,,,485,,cee_part_mended.rst
+cee_part,route of dd0c538 again,route (10 passes; stopped),,,,,1028,,cee_part_mended.rst
+cee_part,bounded wait at 5ad6c01,synth,,,,,,4703.9,cee_part_mended.rst
+cee_part,bounded wait at 5ad6c01,place,5.84,,,,,,cee_part_mended.rst
+cee_part,bounded wait at 5ad6c01,cts,0.27,,6.05,,,,cee_part_mended.rst
+cee_part,bounded wait at 5ad6c01,grt,,,,0 before repair; incremental route after repair not ended,,,cee_part_mended.rst
+cee_top,on the tree views of dd0c538's partition,place,15.77,,,,,,cee_top_mended.rst
+cee_top,on the tree views of dd0c538's partition,cts,1.68,,5.32,,,,cee_top_mended.rst
+cee_top,on the tree views of dd0c538's partition,grt,,,,0,,,cee_top_mended.rst
+cee_top,on the tree views of dd0c538's partition,route (1 pass; stopped),,,,,4432,,cee_top_mended.rst
+cee_top,on the tree views of 5ad6c01's partition,place,1.98,,,,,,cee_top_mended.rst
+cee_top,on the tree views of 5ad6c01's partition,cts,1.30,,2.46,,,,cee_top_mended.rst
+cee_top,on the tree views of 5ad6c01's partition,grt,-7.5,,,0,,,cee_top_mended.rst

@@ -126,7 +126,8 @@ most at bank 2's north-east corner) but had not ended when the RTL changed
 again for the bounded wait of held sends (5ad6c01). The partition of 5ad6c01
 placed at 53.8% and built its tree with setup +0.27 ps and hold +6.05 ps;
 its global routing reached 0 overflow, but the incremental route after the
-design repair had not ended after 45 minutes when these notes were written.
+design repair stopped with too much congestion in seven gcells at the top of
+the second channel, bank 2's north-east corner (GRT-0232).
 The top is built on the partition's tree views (`make part-tree-views`), so
 that it is laid out while the partition routes; on the views of 5ad6c01 it
 built its tree with setup +1.30 ps and hold +2.46 ps and routed globally
@@ -217,11 +218,12 @@ integration notes in `doc/integration.rst`. Run records are in `runs/`.
 
 ## Open work
 
-- Both levels on the mended RTL. The partition of 5ad6c01 has a global route
-  whose incremental pass after the design repair had not ended; it needs
-  that route, its detailed routing (the same floorplan at dd0c538 stood at
-  485 violations after eleven passes, most at bank 2's north-east corner),
-  its threshold round, views and sign-off. The top, routed on its tree views,
+- Both levels on the mended RTL. The partition of 5ad6c01 needs a global
+  route whose incremental pass after the design repair ends: it stopped on
+  seven gcells one track over capacity at the top of the second channel,
+  bank 2's north-east corner, where the route of dd0c538 kept most of its
+  485 violations after eleven passes. Then its detailed routing, threshold
+  round, views and sign-off. The top, routed on its tree views,
   then gets its ECO and sign-off on the final views, and both levels are
   flushed and timed flat on their new netlists.
 - The partition's setup and slew. Its variant of record misses setup by
