@@ -230,3 +230,9 @@ detailed router's markers at dd0c538. The nets there are the pair words of
 the bitmap channel (``u_bitmap.pair_word``), the scanner's word registers and
 their gated clocks, and buffers that the repair added. No detailed route of
 5ad6c01 exists yet.
+
+.. image:: cee_part_wait_tree.png
+
+The picture is the partition of 5ad6c01 after the tree (``make part-picture
+PART_PICTURE_STAGE=4_cts``). The second channel is the one between the pair
+of banks 1 and 2 and bank 3, and its mouth is the sparse stretch above it.

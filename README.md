@@ -152,7 +152,7 @@ unless a row names another run.
 | Send rate | 595.2 Mpps at queue depths 4 to 7 | one partition alone 2,048 sends in 2,048 slots at each depth; at the top, `send_alone` 2,048 sends in 4,096 cycles; under silent receive traffic 0.982 SYNs a slot (584.7 Mpps) from one partition, 0.989 spread over four, 0.989 with one slot in 2 or in 8 idle and 0.995 to 0.996 with 10% idle at random, at each depth; with receive idle and a busy scanner the longest wait of a held send is 584 cycles at depth 4 and 760 at depth 7 (`held_send_wait`, bound 1,024) | `tests/unit/part/part_check.py --scenario rate` and `tests/run_depth.sh` in CI's run at b0d547c |
 | Holding queue | 4 to 7 entries (planned 6) | miss: `QUEUE_DEPTH` + 8 entries, 12 at the default depth of 4 and 15 at 7, filled in the bench at each; 31,441 cells in the partition's synthesis | `tests/run_depth.sh` (depths 4 and 7) and `make part-synth` at 5ad6c01; `signoff/pending`, `queue_depth` |
 | Coverage | 90% of lines and branches | partition 99.8% of lines, 99.0% of branches; top 99.9% and 99.4%; both on the mended RTL | both levels' CI runs at b0d547c (`signoff run signoff/NAME.toml --only lock,design,bench,coverage,mutants`) |
-| Mutants | 85% of 30 and 70% of 20 caught | partition 96.7% and 100% on the mended RTL, survivor 12, proved equivalent in mode func by signal correspondence (526 s at b0d547c; the miter's PDR was undecided after 6,600 s at d3f7547); top 100% and 100% (one control mutant proved equivalent) once the held-send run covers all four partitions, which killed survivor 2 of CI's run at fdcde69 (the stale flags' reset inverted in the south-west partition's queue) | CI's runs at b0d547c (`signoff run ... --only lock,design,bench,coverage,mutants`); `python3 tests/formal/mutant_check.py part_12 --seconds 3600` at b0d547c |
+| Mutants | 85% of 30 and 70% of 20 caught | partition 96.7% and 100% on the mended RTL, survivor 12, proved equivalent in mode func by signal correspondence (535 s; the miter's PDR was undecided after 6,600 s at d3f7547); top 100% and 100% (one control mutant proved equivalent) once the held-send run covers all four partitions, which killed survivor 2 of CI's run at fdcde69 (the stale flags' reset inverted in the south-west partition's queue) | CI's runs at b0d547c (`signoff run ... --only lock,design,bench,coverage,mutants`); `make -f tests/formal/formal.mk mutant-proofs mutant-proofs-fails MUTANT_SECONDS=1800` at ed97574 (both survivors' proofs and their three failing twins, 29 min 35 s) |
 | Partition sign-off | SIGNOFF PASS | OPEN: 26 checks pass; slack and electrical open | `signoff run signoff/cee_part.toml --record` on `base_vt` at 39267d9 |
 | Clock, partition, routed | 840 ps at SS and FF, setup and hold | setup -55.5 ps at SS (21 endpoints; -110.5 ps on 253 before the threshold round), +78.7 ps at TT, +146.6 ps at FF; hold met, +1.7 ps at FF | same run |
 | Clock, partition, placed | within about 5% (-42 ps) at SS | +8.2 ps after the placement repair | `make part-place` at d221273, `runs/cee_part_grid_route.rst` |
