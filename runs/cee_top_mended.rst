@@ -116,3 +116,8 @@ Global routing    0 overflow, 4 more hold buffers; the stage's setup repair
                   stopped at -7.5 ps on scan inputs of egress FIFO registers,
                   which the flow's SDC times with ``scan_en`` free
 ================= ==========================================================
+
+Its detailed routing on four threads left 21,105 violations after the initial
+pass and was still running when these notes were written. The partition of
+5ad6c01 stopped in its global routing, so a later partition may bring new
+tree views and a new top.

@@ -135,3 +135,4 @@ cee_top,on the tree views of dd0c538's partition,route (1 pass; stopped),,,,,443
 cee_top,on the tree views of 5ad6c01's partition,place,1.98,,,,,,cee_top_mended.rst
 cee_top,on the tree views of 5ad6c01's partition,cts,1.30,,2.46,,,,cee_top_mended.rst
 cee_top,on the tree views of 5ad6c01's partition,grt,-7.5,,,0,,,cee_top_mended.rst
+cee_top,on the tree views of 5ad6c01's partition,route (initial pass; running at landing),,,,,21105,,cee_top_mended.rst
