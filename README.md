@@ -222,8 +222,11 @@ integration notes in `doc/integration.rst`. Run records are in `runs/`.
   route whose incremental pass after the design repair ends: it stopped on
   seven gcells one track over capacity at the top of the second channel,
   bank 2's north-east corner, where the route of dd0c538 kept most of its
-  485 violations after eleven passes. Then its detailed routing, threshold
-  round, views and sign-off. The top, routed on its tree views,
+  485 violations after eleven passes. The channel's top gcell row between
+  banks 2 and 3 (13 um wide) is full on its vertical layers, so a wider
+  second channel or fewer wires through it is the next change to judge at
+  global routing. Then its detailed routing, threshold round, views and
+  sign-off. The top, routed on its tree views,
   then gets its ECO and sign-off on the final views, and both levels are
   flushed and timed flat on their new netlists.
 - The partition's setup and slew. Its variant of record misses setup by
