@@ -257,7 +257,8 @@ partition and hands each grantable slot to one partition with a nonzero count,
 in round-robin order, as a token. A partition serves a token with, in order of
 preference, the oldest queued or in-flight item that no earlier token has
 reserved when that item is a timeout report or when four tokens in a row have
-passed over it, a fresh send started at the token's stage, the oldest
+passed over it since the head of the holding queue last left, a fresh send
+started at the token's stage, the oldest
 unreserved queued or in-flight item, or nothing. The
 merge slot of a silent outcome also carries the head of the partition's holding
 queue when the head is present and unreserved, and that serves one announcement
@@ -271,9 +272,12 @@ The depth sets how many sends can wait while received traffic holds every
 slot. It does not set the send rate, since every token yields a send and
 every silent merge slot takes the queue's head.
 
-Every announced item leaves exactly once, and a waiting send leaves after at
-most five tokens for each item ahead of it, even while the scanner offers a
-send to every token. No descriptor is lost or duplicated
+Every announced item leaves exactly once. A reserved item leaves at its
+token's merge slot, 17 cycles after the token, and the oldest unreserved item
+is reserved within 17 cycles and five tokens of becoming the oldest, even
+while the scanner offers a send to every token. So a waiting send leaves
+after at most 17 cycles and five tokens for each unreserved item ahead of it
+and for itself, and 17 cycles more. No descriptor is lost or duplicated
 under transmit backpressure of any length, because nothing is written to the
 egress FIFO without an entry reserved at the receive port.
 

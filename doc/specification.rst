@@ -180,15 +180,17 @@ the wait for a silent merge slot. Eight entries beside a depth of at least 4
 keep a hashed send at the head for nearly every silent slot. A token starts a
 fresh send at its own stage whenever the scanner offers one and takes a queued
 item only when the oldest unreserved item is a timeout report, the scanner
-has none to offer, or four tokens in a row have passed over that item,
-because a reserved item holds its entry for the 17 cycles to the token's merge
+has none to offer, or four tokens in a row have passed over that item
+since the head last left, because a reserved item holds its entry for the 17 cycles to the token's merge
 slot, and a silent slot takes the head only while no reservation is
 outstanding. So with receive idle every token yields a send, with silent
 receive traffic every merge slot takes the queue's head, and with the two
 mixed both do, whatever the depth. The count of passing tokens starts again
 whenever the head leaves, so under mixed traffic the silent slots keep it
-low, and a busy scanner that offers a send to every token still lets the
-queue's sends out, one in five tokens at worst.
+low. An item reserved earlier leaves up to 17 cycles after the next item
+becomes the oldest unreserved one, so a busy scanner that offers a send to
+every token still lets the queue's sends out, one every 17 cycles and five
+tokens at worst.
 
 ``QUEUE_DEPTH`` (4, and every depth from 4 to 7 builds) sets how many hashed
 sends can wait while received traffic holds every slot with replies,

@@ -104,9 +104,10 @@ Connection index, Timer wheel and Sends, tokens and the holding queue):
   one SYN a slot at every depth. The queue's 12 to 15 entries miss the
   requirements' 4 to 7 (table below).
 - A token takes the queue's oldest unreserved item once four tokens in a row
-  have passed over it, so a held send leaves after at most five tokens for
-  each item ahead of it, also while a busy scanner offers a send to every
-  token.
+  have passed over it since the head last left, so a held send leaves after
+  at most 17 cycles and five tokens for each unreserved item ahead of it and
+  for itself, and 17 cycles more, also while a busy scanner offers a send to
+  every token.
 - The scanner takes a tick-period write in the compare stage, in order with
   earlier wheel and bitmap writes.
 
