@@ -57,8 +57,12 @@ export IO_PLACER_V           = M5
 # placement and keep every other cell out, so that no net of the core's logic
 # has a pin between the macros and crosses them below M5.
 export CHANNEL_FENCES = 1
-# About 400 nets enter or leave each channel at its mouth on M3 and M5.
-export CHANNEL_WIDTH  = 13.0
+# About 400 nets enter or leave each channel at its mouth on M3 and M5. The
+# second channel's words also turn east to the scanner, and at 13 um the top
+# row of its mouth was one track over its vertical capacity on seven gcells
+# after the design repair at global routing (GRT-0232), so it is 16 um wide,
+# taken from the column east of the timer wheel (12.9 um, now 9.9 um).
+export CHANNEL_WIDTHS = 13.0 16.0
 
 export MACRO_PLACE_HALO  = 2 2
 export MACRO_ROWS_HALO_X = 2

@@ -11,7 +11,7 @@ set core [$block getCoreArea]
 set core_x [expr {double([$core xMin]) / $dbu}]
 set core_y [expr {double([$core yMin]) / $dbu}]
 set site 0.054
-set channel $::env(CHANNEL_WIDTH)
+set channels $::env(CHANNEL_WIDTHS)
 set gap 2.0
 
 proc macro_instances {master} {
@@ -36,7 +36,7 @@ if {[llength $bitmaps] != 4 || [llength $wheels] != 1} {
 set width [expr {double([[[ord::get_db] findMaster fakeram_256x128] getWidth]) / $dbu}]
 
 set x $core_x
-foreach {west east} $bitmaps {
+foreach {west east} $bitmaps channel $channels {
   place_macro -macro_name $west -location [list $x $core_y] -orientation MY
   set x [on_sites [expr {$x + $width + $channel}]]
   place_macro -macro_name $east -location [list $x $core_y] -orientation R0
