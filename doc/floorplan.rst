@@ -158,9 +158,13 @@ On the mended RTL (specification, Holding-queue depth) the cells grew by
 8.9%, and the partition's core reaches to within 0.432 um of the die on the
 west and east and 0.54 um on the north, since the partition has no ring; the
 south edge stays 2.16 um in, so that the SRAMs' pins stay on M4 tracks. The
-macros keep their order, orientation and spacing, 1.728 um further west:
-bank 0 at x 0.432 um, bank 1 at 30.186, bank 2 at 48.924, bank 3 at 78.678
-and the timer wheel at 97.416, all at y 2.16 um. The band then runs from
+macros keep their order and orientation, 1.728 um further west: bank 0 at
+x 0.432 um, bank 1 at 30.186, bank 2 at 48.924, bank 3 at 81.648 and the
+timer wheel at 100.386, all at y 2.16 um. The first channel is 13.034 um
+wide and the second 16.004 um, since at 13 um the top row of the second
+channel's mouth was one track over its vertical capacity after the design
+repair at global routing; the 3 um come from the column east of the wheel,
+now 9.9 um wide. The band then runs from
 y 86.16 um to the core's top at 142.02 um. During global placement, fixed
 spacer cells cover every other row of the 20 um of band above banks 2 and 3,
 where the second channel's words rise and turn, and are removed after it
