@@ -18,8 +18,14 @@ set_global_routing_layer_adjustment M7 0.10
 # up to 49 ps late at FF, and hold read within 3 ps of the sign-off's
 # extraction (-30.1 against -33.0 ps). An earlier tree met 1,264 endpoints
 # here, up to 142 ps, and its buffers kept the incremental reroute turning for
-# over half an hour, so the pass is capped.
+# over half an hour, so the pass is capped. The top on the tree views of
+# 9e3ab56 met 506 endpoints here, up to 19.7 ps on the egress entries' scan
+# inputs, and its pass reached -1.2 ps when the cap of 2% (696 buffers)
+# stopped the stage (RSZ-0060). The cap is now 3%, and it ends the pass, not
+# the stage.
 proc ::repair_timing_helper {args} {
   log_cmd repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -verbose
-  log_cmd repair_timing -hold -hold_margin 6 -max_buffer_percent 2 -skip_buffer_removal -verbose
+  if {[catch {log_cmd repair_timing -hold -hold_margin 6 -max_buffer_percent 3 -skip_buffer_removal -verbose} message]} {
+    puts "route: hold repair stopped: $message"
+  }
 }
