@@ -33,7 +33,8 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* \
 # built from a copy of the same views.
 TOP_PART_LEF   := $(TOP_PART_VIEWS)/cee_part.lef
 TOP_PART_LIBS  := $(TOP_PART_VIEWS)/cee_part_WC.lib $(TOP_PART_VIEWS)/cee_part_BC.lib
-TOP_VIEWS_SUM  := $(shell cat $(TOP_PART_LEF) $(TOP_PART_LIBS) $(TOP_PART_VIEWS)/cee_part_TC.lib 2>/dev/null | md5sum | cut -c1-32)
+TOP_VIEW_FILES := $(TOP_PART_LEF) $(TOP_PART_LIBS) $(TOP_PART_VIEWS)/cee_part_TC.lib
+TOP_VIEWS_SUM  := $(shell cat $(TOP_VIEW_FILES) 2>/dev/null | md5sum | cut -c1-32)
 TOP_MIRROR   := $(call mirror,rtl constraints flow,$(TOP_SRC))
 TOP_SETTINGS := $(call split_sections,flow/cee_top/config.mk,$(TOP_BUILD)/settings)
 TOP_COMMAND  := $(call stamp_text,$(TOP_BUILD)/settings/command.txt,'DONT_USE_CELLS=$(TOP_DONT_USE) TOP_VIEWS_SUM=$(TOP_VIEWS_SUM)')
@@ -61,7 +62,13 @@ top-grt: $(TOP_RESULTS)/5_1_grt.odb
 top-route: $(TOP_RESULTS)/5_route.odb
 top-finish: $(TOP_RESULTS)/6_final.gds
 
-$(TOP_RESULTS)/1_2_yosys.v: $(TOP_RTL_FILES) $(TOP_PART_LIBS) $(TS)/design.mk $(TS)/corners.mk $(TS)/synthesis.mk $(TS)/command.txt
+# Views that this make run rebuilds have a new checksum after the stamp was
+# written, so synthesis writes it again before it starts. Otherwise the next
+# make run finds the stamp changed and builds the top a second time.
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_RTL_FILES) $(TOP_PART_LIBS) $(TS)/design.mk $(TS)/corners.mk $(TS)/synthesis.mk $(TS)/command.txt \
+    | $(TOP_PART_LEF) $(TOP_PART_VIEWS)/cee_part_TC.lib
+	printf '%s\n' 'DONT_USE_CELLS=$(TOP_DONT_USE) TOP_VIEWS_SUM='"$$(cat $(TOP_VIEW_FILES) | md5sum | cut -c1-32)" > $(TS)/command.txt.new
+	cmp -s $(TS)/command.txt.new $(TS)/command.txt && rm $(TS)/command.txt.new || mv $(TS)/command.txt.new $(TS)/command.txt
 	$(top_orfs) do-yosys-canonicalize do-yosys
 
 # The flow's SDC leaves scan_en free. On a net held constant repair_design
