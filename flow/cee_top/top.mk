@@ -33,7 +33,9 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* \
 # built from a copy of the same views.
 TOP_PART_LEF   := $(TOP_PART_VIEWS)/cee_part.lef
 TOP_PART_LIBS  := $(TOP_PART_VIEWS)/cee_part_WC.lib $(TOP_PART_VIEWS)/cee_part_BC.lib
-TOP_VIEW_FILES := $(TOP_PART_LEF) $(TOP_PART_LIBS) $(TOP_PART_VIEWS)/cee_part_TC.lib
+# The top's stages read the LEF and the WC and BC views. The typical view
+# serves only its ECO round and sign-off, so it is left out of the checksum.
+TOP_VIEW_FILES := $(TOP_PART_LEF) $(TOP_PART_LIBS)
 TOP_VIEWS_SUM  := $(shell cat $(TOP_VIEW_FILES) 2>/dev/null | md5sum | cut -c1-32)
 TOP_MIRROR   := $(call mirror,rtl constraints flow,$(TOP_SRC))
 TOP_SETTINGS := $(call split_sections,flow/cee_top/config.mk,$(TOP_BUILD)/settings)
@@ -66,7 +68,7 @@ top-finish: $(TOP_RESULTS)/6_final.gds
 # written, so synthesis writes it again before it starts. Otherwise the next
 # make run finds the stamp changed and builds the top a second time.
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_RTL_FILES) $(TOP_PART_LIBS) $(TS)/design.mk $(TS)/corners.mk $(TS)/synthesis.mk $(TS)/command.txt \
-    | $(TOP_PART_LEF) $(TOP_PART_VIEWS)/cee_part_TC.lib
+    | $(TOP_PART_LEF)
 	printf '%s\n' 'DONT_USE_CELLS=$(TOP_DONT_USE) TOP_VIEWS_SUM='"$$(cat $(TOP_VIEW_FILES) | md5sum | cut -c1-32)" > $(TS)/command.txt.new
 	cmp -s $(TS)/command.txt.new $(TS)/command.txt && rm $(TS)/command.txt.new || mv $(TS)/command.txt.new $(TS)/command.txt
 	$(top_orfs) do-yosys-canonicalize do-yosys
