@@ -121,3 +121,37 @@ Its detailed routing on four threads left 21,105 violations after the initial
 pass and was still running when these notes were written. The partition of
 5ad6c01 stopped in its global routing, so a later partition may bring new
 tree views and a new top.
+
+Top on the tree views of the partition with the wider second channel
+--------------------------------------------------------------------
+
+The partition of 9e3ab56 (the RTL of 5ad6c01 with a 16 um second channel)
+gave new tree views, and the top was built on them from synthesis. The top's
+stages run on eight threads (``TOP_CORES``), beside the partition's eleven.
+
+================= ==========================================================
+Stage             Result (flow's own estimates at SS)
+================= ==========================================================
+Placement         setup -1.78 ps after repair
+Clock tree        setup +0.22 ps, hold +4.10 ps after 2,554 hold buffers
+Global routing    0 overflow; the hold pass met 506 endpoints, up to 19.7 ps
+                  on scan inputs of egress FIFO registers, and its cap of 2%
+                  stopped the stage at -1.2 ps after 696 buffers (RSZ-0060).
+                  With a cap of 3% that ends the pass and not the stage
+                  (``flow/cee_top/route.tcl``): hold met after 745 buffers,
+                  setup +2.45 ps, 14 minutes
+Detailed routing  20,731, 3,948, 3,132, 179, 8, 1, 1 and 0 violations after
+                  the initial pass and seven optimization passes, 1 h 24 min
+================= ==========================================================
+
+Two faults of our make rules showed on the way, and both are mended. The
+checksum of the partition's views in the top's command stamp was taken when
+make read its files, before the same run rebuilt the tree views, so the next
+make run found the stamp changed and started the top again from synthesis;
+synthesis now writes the stamp again before it starts. The checksum also
+covered the typical view, which none of the top's stages read, so a run that
+rebuilt only that view marked the whole top stale; it now covers the LEF and
+the WC and BC views. Both times we stopped the needless run within minutes,
+and the stamp was set back by hand to the views that the top had been built
+on, which had not changed since its synthesis.
+

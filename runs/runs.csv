@@ -136,3 +136,9 @@ cee_top,on the tree views of 5ad6c01's partition,place,1.98,,,,,,cee_top_mended.
 cee_top,on the tree views of 5ad6c01's partition,cts,1.30,,2.46,,,,cee_top_mended.rst
 cee_top,on the tree views of 5ad6c01's partition,grt,-7.5,,,0,,,cee_top_mended.rst
 cee_top,on the tree views of 5ad6c01's partition,route (initial pass; running at landing),,,,,21105,,cee_top_mended.rst
+cee_part,wider second channel at 9e3ab56,place,-1.90,,,,,,cee_part_mended.rst
+cee_part,wider second channel at 9e3ab56,cts,-1.00,,6.02,,,,cee_part_mended.rst
+cee_part,wider second channel at 9e3ab56,grt,-4.26,-48.83,,0,,,cee_part_mended.rst
+cee_top,on the tree views of 9e3ab56's partition,cts,0.22,,4.10,,,,cee_top_mended.rst
+cee_top,on the tree views of 9e3ab56's partition,grt,2.45,,,0,,,cee_top_mended.rst
+cee_top,on the tree views of 9e3ab56's partition,route (7 passes),,,,,0,,cee_top_mended.rst
