@@ -236,3 +236,52 @@ their gated clocks, and buffers that the repair added. No detailed route of
 The picture is the partition of 5ad6c01 after the tree (``make part-picture
 PART_PICTURE_STAGE=4_cts``). The second channel is the one between the pair
 of banks 1 and 2 and bank 3, and its mouth is the sparse stretch above it.
+
+A wider second channel
+----------------------
+
+The top row of the second channel's mouth had been one track short, so the
+channel is now 16.004 um wide, 3 um more, taken from the column east of the
+timer wheel, which keeps 9.9 um (``CHANNEL_WIDTHS`` in
+``flow/cee_part/config.mk``, 9e3ab56). The first channel stays at
+13.034 um, and the spacers over the mouth follow bank 3 east. The partition
+of 9e3ab56 (the RTL of 5ad6c01) from floorplan on eleven threads:
+
+================= ==========================================================
+Stage             Result (flow's own estimates at SS)
+================= ==========================================================
+Placement         53.8% of 9,836 um2 (``make part-check-floorplan``, PASS),
+                  setup -1.90 ps
+Clock tree        setup -1.00 ps, hold +6.02 ps after 961 hold buffers
+Global routing    0 overflow after 9 extra iterations (88 s, 422,212 um of
+                  wire); the design repair added 216 buffers and its
+                  incremental route took 5 s; setup -4.26 ps (TNS -48.8 ps)
+                  after 75 buffers and 237 resized cells, hold met after 7
+                  buffers; the stage took 10 minutes (1 h 32 min with
+                  GRT-0232 at 13 um)
+Detailed routing  22,205, 6,808, 6,068, 1,788, 992, 843, 736, 633, 451, 352,
+                  227, 189, 154, 126, 64, 46, 46, 49, 18, 18, 11, 11, 9, 9, 8,
+                  8 and 8 violations after the initial pass and the 26
+                  optimization passes, 4 h 11 min; 8 to 18 minutes a pass
+                  until the tenth, 4 to 15 after it
+Finishing         setup -69.2 ps (TNS -3,533 ps) on the flow's extraction,
+                  the worst path from ``compare_valid`` into bank 2's write
+                  data (``wd_in[40]``) through an OA222x2 of 177 ps
+================= ==========================================================
+
+The second channel's mouth, where 719 of dd0c538's 1,608 markers lay after
+five passes, kept none. The eight markers left lie in three places: M3
+spacing and end-of-line keep-outs at (100.62, 99.24) um between ``net3117``
+and the root net of the gated clock of holding-queue entry 5's value, M2
+spacing at (8.42, 108.55) um between VSS and the root net of entry 11's
+gated clock, and one V4 cut spacing of ``net3021`` at (100.63, 101.09) um.
+Two of the three are gated-clock root nets, which the tree gives double
+spacing. ``make part-scan-flush SCAN_STAGE=5_1_grt`` flushed the 20 chains
+of this partition in 463 cycles, 348 to 363 flops a chain.
+
+
+.. image:: cee_part_channel16.png
+
+The picture is the partition of 9e3ab56 after the tree (``make part-picture
+PART_PICTURE_STAGE=4_cts``): the second channel, between bank 2 and bank 3,
+is now the wider of the two.

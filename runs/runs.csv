@@ -142,3 +142,5 @@ cee_part,wider second channel at 9e3ab56,grt,-4.26,-48.83,,0,,,cee_part_mended.r
 cee_top,on the tree views of 9e3ab56's partition,cts,0.22,,4.10,,,,cee_top_mended.rst
 cee_top,on the tree views of 9e3ab56's partition,grt,2.45,,,0,,,cee_top_mended.rst
 cee_top,on the tree views of 9e3ab56's partition,route (7 passes),,,,,0,,cee_top_mended.rst
+cee_part,wider second channel at 9e3ab56,route (26 passes),,,,,8,,cee_part_mended.rst
+cee_part,wider second channel at 9e3ab56,finish,-69.22,-3532.85,,,,,cee_part_mended.rst
