@@ -285,3 +285,45 @@ of this partition in 463 cycles, 348 to 363 flops a chain.
 The picture is the partition of 9e3ab56 after the tree (``make part-picture
 PART_PICTURE_STAGE=4_cts``): the second channel, between bank 2 and bank 3,
 is now the wider of the two.
+
+Finishing, threshold round and sign-off of 9e3ab56
+--------------------------------------------------
+
+``make part-finish NUM_CORES=11`` wrote the base's final database and GDS,
+the sign-off's extraction of the base, and the threshold round on it
+(``base_vt``): on the sign-off's parasitics it took setup at SS from
+-69.2 ps (TNS -3,533 ps) to -5.5 ps on one endpoint by 499 swaps to SLVT,
+undid 9 for hold and swapped 5 more drivers for slew, 495 in all; hold
+stayed met at every corner (+3.3 ps at FF), 51 slew pins were left on its
+own count, and the port registers stood within 32.6 ps of their mean.
+
+``signoff run signoff/cee_part.toml --record`` at b7ea277 on ``base_vt``
+(the variant of record), and the same command with ``-D variant=base
+--out build/signoff/cee_part_base_full``, unrecorded:
+
+=================== ============================== ==========================
+Check               ``base_vt`` (recorded)         ``base``
+=================== ============================== ==========================
+Verdict             FAIL, 24 checks pass           FAIL, 24 checks pass
+Setup at SS, func   -5.5 ps, 1 of 15,200           -69.2 ps, 227 endpoints
+                    endpoints (reset register into
+                    the compare stage's clock gate)
+Setup at TT / FF    +143.9 / +211.0 ps             not read
+Hold SS / TT / FF   +11.8 / +11.1 / +3.3 ps        +3.3 ps at FF
+Slew pins SS/TT/FF  39 / 25 / 50, worst 0.345 ns   62 / 38 / 57
+Routing             fails: 3 M3 end-of-line        the same
+                    keep-outs, 1 V4 cut spacing
+DRC                 fails: V4.S.1-2-3 at           the same
+                    (100.64, 101.10) um
+Port skew           27.6 ps                        passes
+Clock slew          59.4 ps                        passes
+IR drop             0.770% (5.39 mV)               passes
+Power at TT         35.5 mW                        not read
+Mutants             29 of 30, survivor 12          passes
+=================== ============================== ==========================
+
+LVS, equivalence, the bench on the final netlist, coverage, crossings, the
+exceptions and SDC checks pass in both. The recorded run read FAIL, not
+OPEN, because the routing and DRC rows were added to ``signoff/pending``
+after it started. The run renewed ``runs/signoff.csv``.
+

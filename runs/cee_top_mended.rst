@@ -155,3 +155,10 @@ the WC and BC views. Both times we stopped the needless run within minutes,
 and the stamp was set back by hand to the views that the top had been built
 on, which had not changed since its synthesis.
 
+
+``make top-scan-flush SCAN_STAGE=6_final`` on this top's final netlist, with
+``SCAN_PART_RESULTS`` a scratch folder that links the partition's
+``5_1_grt.odb`` of 9e3ab56 as ``6_final.odb``, flushed all 108 chains in 502
+cycles, 350 to 402 flops a chain. The same flush at ``4_cts`` did not build
+in Icarus: before the finishing step renames them, the nets that the tree
+step makes beside the partition clock buffers carry their buffers' names.

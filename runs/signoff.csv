@@ -13,18 +13,18 @@ cee_part,bench_rx_segments,2400
 cee_part,bench_rx_window_cycles,4800
 cee_part,bench_tx_segments,3424
 cee_part,bench_tx_window_cycles,6848
-cee_part,cell_area_um2,5448.08
-cee_part,core_area_um2,17020.1
+cee_part,cell_area_um2,5735.51
+cee_part,core_area_um2,17702.9
 cee_part,die_area_um2,18167.8
 cee_part,excepted_endpoints,0
 cee_part,exceptions,2
-cee_part,hold_slack_ns,0.001699
+cee_part,hold_slack_ns,0.003347
 cee_part,period_ns,0.84
-cee_part,power_mw,35.1849
-cee_part,setup_slack_ns,-0.055509
-cee_part,synth_cells,28312
-cee_part,timed_endpoints,29012
-cee_part,wire_length_um,334244
+cee_part,power_mw,35.4863
+cee_part,setup_slack_ns,-0.005536
+cee_part,synth_cells,31441
+cee_part,timed_endpoints,30956
+cee_part,wire_length_um,357825
 cee_top,bench_reply_latency_max,28
 cee_top,bench_reply_latency_min,28
 cee_top,bench_reply_latency_ne_max,28

@@ -115,26 +115,27 @@ The bench has a run for each (`held_send_tuple`, `silent_rate`,
 `held_send_wait`, `tick_order`), which fails on the RTL before its mend and
 passes now. The send rate with idle slots among silent ones was found by a
 review of the first mends (`doc/design_review.rst`, R4-1).
-**Neither level has been signed off on the mended RTL.** The mends add about
-9% to the partition's cell area. Its rebuild at 7bcb7cd routed globally
-without overflow, but its detailed routing converged too slowly to end, so we
-stopped it (`runs/cee_part_mended.rst`). The partition has no ring, so its
-core now reaches to within 0.432 um of the die on three sides (d1cd492), and
-at dd0c538 spacer cells hold every other row of the band above banks 2 and 3,
-where the second channel's words rise, clear of cells during global
-placement. That route converged faster (485 violations after eleven passes,
-most at bank 2's north-east corner) but had not ended when the RTL changed
-again for the bounded wait of held sends (5ad6c01). The partition of 5ad6c01
-placed at 53.8% and built its tree with setup +0.27 ps and hold +6.05 ps;
-its global routing reached 0 overflow, but the incremental route after the
-design repair stopped with too much congestion in seven gcells at the top of
-the second channel, bank 2's north-east corner (GRT-0232).
-The top is built on the partition's tree views (`make part-tree-views`), so
-that it is laid out while the partition routes; on the views of 5ad6c01 it
-built its tree with setup +1.30 ps and hold +2.46 ps and routed globally
-without overflow (`runs/cee_top_mended.rst`). The figures of the layouts
-above, the table below and `signoff/pending` belong to the RTL of f2a86f7,
-unless a row names a later run.
+**Neither level is signed off on the mended RTL.** The mends add about 9%
+to the partition's cell area. The partition has no ring, so its core reaches
+to within 0.432 um of the die on three sides, spacer cells hold every other
+row of the band above banks 2 and 3 clear during global placement, and the
+second SRAM channel is 16 um wide (9e3ab56), where at 13 um the top of its
+mouth ran out of vertical tracks at global routing. The partition of
+9e3ab56 routed globally without overflow and in detail to 8 violations after
+26 passes (4 h 11 min on eleven threads), none at the channel's mouth; its
+threshold round swaps 495 cells to SLVT. Its sign-off on that round,
+recorded at b7ea277, passes hold, LVS, IR drop, port skew, the bench on the
+final netlist, coverage and mutants, and leaves setup -5.5 ps at SS on one
+endpoint (the reset register into the compare stage's clock gate), 39 slew
+pins at SS, and the router's markers: three M3 end-of-line keep-outs beside
+a gated clock's root net and one V4 cut spacing, which DRC also fails
+(`runs/cee_part_mended.rst`). The top is built on the partition's tree views
+(`make part-tree-views`), so that it is laid out while the partition routes;
+on the views of 9e3ab56 it routed to 0 violations after seven passes
+(`runs/cee_top_mended.rst`), but its ECO round on the final views and its
+sign-off have not run. The partition rows of the table below name the run on
+9e3ab56; the top's rows and `signoff/pending`'s top rows belong to the RTL
+of f2a86f7, unless a row names a later run.
 
 ## Targets and results
 
@@ -154,29 +155,29 @@ unless a row names another run.
 | Holding queue | 4 to 7 entries (planned 6) | miss: `QUEUE_DEPTH` + 8 entries, 12 at the default depth of 4 and 15 at 7, filled in the bench at each; 31,441 cells in the partition's synthesis | `tests/run_depth.sh` (depths 4 and 7) and `make part-synth` at 5ad6c01; `signoff/pending`, `queue_depth` |
 | Coverage | 90% of lines and branches | partition 99.8% of lines, 99.0% of branches; top 99.9% and 99.4%; both on the mended RTL | both levels' CI runs at b0d547c (`signoff run signoff/NAME.toml --only lock,design,bench,coverage,mutants`) |
 | Mutants | 85% of 30 and 70% of 20 caught | partition 96.7% and 100% on the mended RTL, survivor 12, proved equivalent in mode func by signal correspondence (535 s; the miter's PDR was undecided after 6,600 s at d3f7547); top 100% and 100% (one control mutant proved equivalent) once the held-send run covers all four partitions, which killed survivor 2 of CI's run at fdcde69 (the stale flags' reset inverted in the south-west partition's queue) | CI's runs at b0d547c (`signoff run ... --only lock,design,bench,coverage,mutants`); `make -f tests/formal/formal.mk mutant-proofs mutant-proofs-fails MUTANT_SECONDS=1800` at ed97574 (both survivors' proofs and their three failing twins, 29 min 35 s) |
-| Partition sign-off | SIGNOFF PASS | OPEN: 26 checks pass; slack and electrical open | `signoff run signoff/cee_part.toml --record` on `base_vt` at 39267d9 |
-| Clock, partition, routed | 840 ps at SS and FF, setup and hold | setup -55.5 ps at SS (21 endpoints; -110.5 ps on 253 before the threshold round), +78.7 ps at TT, +146.6 ps at FF; hold met, +1.7 ps at FF | same run |
-| Clock, partition, placed | within about 5% (-42 ps) at SS | +8.2 ps after the placement repair | `make part-place` at d221273, `runs/cee_part_grid_route.rst` |
-| Clock, partition, tree | 840 ps at SS | -0.8 ps setup, +4.8 ps hold (1,119 hold buffers) | same record |
-| Partition global routing | no overflow | 0 at 8% and 5% layer adjustments, setup -78.9 ps on 4 endpoints, hold met after 874 buffers | `make part-grt` at 4d9549b, `runs/cee_part_grid_route.rst` |
-| Partition detailed routing | no violations | 3 markers after 26 passes (3 h 20 min on twelve threads), spacings of one root clock net that sign-off's routing check passes | `make part-route` at 52fb285, `runs/cee_part_closure.rst` |
-| Partition utilization | 54% | 52.9% placed, 59.5% routed on the RTL of f2a86f7; on the mended RTL 57.5% placed at 7bcb7cd, then 53.5% with the wider core | `make part-check-floorplan` at 7e33319, 7bcb7cd, d1cd492 and dd0c538; `make targets` |
-| Static IR drop, partition | at most 0.8% | 0.480% VDD, 0.711% VSS | same run |
-| Clock skew at the partition ports | at most 42 ps | 41.0 ps at SS, 32.1 ps at TT, 33.0 ps at FF; 0 of 555 port registers over | same run |
-| Slew, partition | at most 320 ps | 9 pins over at SS (29 before the threshold round), worst 0.832 ns; clock slew 56.1 ps at TT | same run |
+| Partition sign-off | SIGNOFF PASS | FAIL: 24 checks pass; routing and drc fail on the router's markers, slack and electrical open | `signoff run signoff/cee_part.toml --record` at b7ea277 on `base_vt` of the partition of 9e3ab56 |
+| Clock, partition, routed | 840 ps at SS and FF, setup and hold | setup -5.5 ps at SS (1 endpoint; -69.2 ps on 227 before the threshold round, unrecorded run on `base`), +143.9 ps at TT, +211.0 ps at FF; hold met, +3.3 ps at FF | same run |
+| Clock, partition, placed | within about 5% (-42 ps) at SS | -1.90 ps after the placement repair | `make part-place` at 9e3ab56, `runs/cee_part_mended.rst` |
+| Clock, partition, tree | 840 ps at SS | -1.00 ps setup, +6.02 ps hold (961 hold buffers) | same record |
+| Partition global routing | no overflow | 0 after 9 extra iterations, setup -4.26 ps, hold met after 7 more buffers | `make part-grt` at 9e3ab56, `runs/cee_part_mended.rst` |
+| Partition detailed routing | no violations | 8 markers after 26 passes (4 h 11 min on eleven threads); sign-off's routing check counts 4: three M3 end-of-line keep-outs beside a gated clock's root net and one V4 cut spacing | `make part-route` at 9e3ab56, `runs/cee_part_mended.rst`; the sign-off above |
+| Partition utilization | 54% | 52.9% placed, 59.5% routed on the RTL of f2a86f7; on the mended RTL 57.5% placed at 7bcb7cd, then 53.5% with the wider core, 53.8% at 9e3ab56 | `make part-check-floorplan` at 7e33319, 7bcb7cd, d1cd492, dd0c538 and 9e3ab56; `make targets` on the RTL of f2a86f7 |
+| Static IR drop, partition | at most 0.8% | 0.770% (5.39 mV) | `signoff run signoff/cee_part.toml --record` at b7ea277 on `base_vt` of the partition of 9e3ab56 |
+| Clock skew at the partition ports | at most 42 ps | 27.6 ps, the sign-off's worst corner | same run |
+| Slew, partition | at most 320 ps | 39 pins over at SS (62 before the threshold round), worst 0.345 ns; 25 at TT, 50 at FF; clock slew 59.4 ps | same run |
 | Top sign-off | SIGNOFF PASS | OPEN: 26 checks pass; clocks (one pin's clock slew), electrical and levels (the partition's verdict) open | `signoff run signoff/cee_top.toml --record` at e2d8b48 on the top's ECO (`make top-eco` at 39267d9 on the rebuild of 80f24bc) |
 | Clock, top, routed | 840 ps at SS and FF, setup and hold | setup +6.4 ps at SS, +143.1 ps at TT, +172.6 ps at FF; hold +0.02 ps at FF, +20.0 ps at SS (-19.6 ps and -0.35 ps before the ECO) | same run |
 | Top detailed routing | no violations | 0 after 33 passes, 3 h 15 min on seven threads | `make top-finish` at 80f24bc, `runs/cee_top_port_register.rst` |
 | Top DRC and LVS | clean | DRC passes (189 of 945 windows drawn); LVS passes, partitions traced to their pins | the top's sign-off on its ECO |
 | Static IR drop, top and sum | at most 1.7% at the top, 2.5% in all | top 1.36% VDD, 1.07% VSS; sum 1.84% VDD, 1.79% VSS | the top's sign-off on its ECO; `make ir-sum` |
-| Power | reported | top 169.0 mW, partition 35.2 mW, at TT on the workload run | both recorded sign-offs |
+| Power | reported | top 169.0 mW (the top's recorded sign-off), partition 35.5 mW (the partition's sign-off at b7ea277), at TT on the workload run | both recorded sign-offs |
 | Flat timing, both levels | no negative slack at SS and FF in both modes | func SS setup -55.5 ps (212 endpoints, inside the partitions); hold +5.3 ps at SS, met at FF; shift passes | `make flat-timing` |
 | Slew and clock slew, top | at most 320 ps; 60 ps at TT | 6 pins over at SS (15 before the ECO), worst 0.346 ns; clock slew 115.2 ps at 1 pin | the top's sign-off on its ECO |
 | Port skew, top | at most 42 ps | 34.3 ps at SS, 37.4 ps at TT, 40.0 ps at FF, 0 of 752 port registers over (52.5 ps at SS before the ECO) | same run |
 | Plain channels | at most 12 um | 11.976 um, no cells | `make targets` |
 | Keep-out | 20 x 20 um with a 2 um halo, no cells, no M1 to M4 | no cells and no M1 to M4 shapes on the finished top | same run |
 | SLVT share | at most 32% of cells | 12.4% in the partition, 6.8% in the top | `make targets` |
-| Scan chains | at most 500 flops | mended partition 20 chains of 345 to 363 (7,242 flops); all 108 chains of both levels flushed through the placed netlists of the mended RTL in 502 cycles, longest 402, again on the top of d1cd492 with the partition of dd0c538 (the partition's 20 chains in 463 cycles). No flush has run on the netlists of the layouts of record; the last flush of both levels' final netlists ran at 961599a, before the RTL of both levels changed | `make part-scan-flush` and `make top-scan-flush SCAN_STAGE=3_place` on the partition of 7bcb7cd and the top of 0331cb2, and on the partition of dd0c538 and the top of d1cd492 (`runs/cee_top_mended.rst`) |
+| Scan chains | at most 500 flops | mended partition 20 chains of 348 to 363 (7,242 flops), flushed in 463 cycles on the global-routing netlist of 9e3ab56; all 108 chains of the top flushed in 502 cycles, longest 402, on the top's final netlist built on that partition's tree views, with the partition's global-routing netlist in its four places; no flush has run on the final netlists of a signed-off pair | `make part-scan-flush SCAN_STAGE=5_1_grt`; `make top-scan-flush SCAN_STAGE=6_final` with `SCAN_PART_RESULTS` a folder that links the partition's `5_1_grt.odb` as `6_final.odb` (`runs/cee_top_mended.rst`) |
 | Four-state reset | no control output unknown after reset | known from cycle 1 at the top ports and cycle 4 at the partition ports | `make xstate` |
 | Cells | about 25,000 a partition, 15,000 top | partition synthesis 31,441 on the mended RTL at depth 4 (28,312 before the mends); top 26,155 in synthesis on the RTL of f2a86f7 | `synth_cells.rpt` of `make part-synth` at 5ad6c01; sign-off figure `synth_cells` |
 | Die area | partition at most 18,200 um2, top at most 93,000 um2 | partition 127.44 x 142.56 um, 18,168 um2; top 266.868 x 345.060 um, 92,085 um2, 1.29:1 (a 1.10 die lost at global routing) | both recorded sign-offs (goals); `runs/cee_top_square.rst` |
@@ -194,7 +195,7 @@ Python 3 with pytest, and the ASAP7 kit of the flow.
 | `make part-eco`, `make part-eco2` | The partition's ECO rounds on a routed database (the base route, then the first round's), timed on that route's sign-off extraction and on global routes for the nets they change, routed again in a session of their own, to GDS as the variants eco and eco2; both ran on the layout of f2a86f7, and the mended RTL's layout has not used them |
 | `make part-vt PART_VT_START=...`, `make part-final-views` | The partition's threshold round on a routed variant (LVT and SLVT twins only, every wire kept), to GDS as the variant START_vt; the Liberty views of the variant of record, with its LEF checked against the base's |
 | `make top-eco` | The top's threshold round on its routed database (LVT and SLVT twins only, every wire kept), on the partition's final views, to GDS as the variant eco; `TOP_ECO_WIRES=1` puts the wire round first; both ran on the top of f2a86f7's RTL |
-| `make mutant-proofs`, `make mutant-proofs-fails` | Formal proofs that partition mutant 12 (the survivor on the mended RTL) and mutant 29 (a survivor of the recorded draw) change no output in mode func, each by signal correspondence on lemmas proved first, and their failing twins (up to `MUTANT_SECONDS` a solver run, outside CI) |
+| `make mutant-proofs`, `make mutant-proofs-fails` | Formal proofs that partition mutant 12 (the survivor on the mended RTL) and mutant 29 (a survivor of the draw recorded on the RTL of f2a86f7) change no output in mode func, each by signal correspondence on lemmas proved first, and their failing twins (up to `MUTANT_SECONDS` a solver run, outside CI) |
 | `make part-tree-views` | The partition's LEF and Liberty views from its tree, on which the top is built |
 | `make top-place`, `make top` | The top through placement, or to GDS |
 | `make top-abstract`, `make top-abstract-check` | The top's abstract LEF and its Liberty views at WC, TC and BC from its final database (`TOP_ABSTRACT_SOURCE` names another stage), and the check of that LEF against the database |
@@ -219,28 +220,23 @@ integration notes in `doc/integration.rst`. Run records are in `runs/`.
 
 ## Open work
 
-- Both levels on the mended RTL. The partition of 5ad6c01 needs a global
-  route whose incremental pass after the design repair ends: it stopped on
-  seven gcells one track over capacity at the top of the second channel,
-  bank 2's north-east corner, where the route of dd0c538 kept most of its
-  485 violations after eleven passes. The channel's top gcell row between
-  banks 2 and 3 (13 um wide) is full on its vertical layers, so a wider
-  second channel or fewer wires through it is the next change to judge at
-  global routing. Then its detailed routing, threshold round, views and
-  sign-off. The top, routed on its tree views,
-  then gets its ECO and sign-off on the final views, and both levels are
-  flushed and timed flat on their new netlists.
-- The partition's setup and slew. Its variant of record misses setup by
-  55.5 ps at SS on the hash lane and on the shared write data net into banks
-  1 and 3, whose far pins keep 0.83 ns of slew. The ECO round buffers that
-  net and, with its threshold round, meets setup, but its route keeps one
-  router marker at bank 3's west edge, hold misses by 2.4 ps at FF on three
-  scanner shift paths and 16 slew pins remain. The second round meets setup
-  and hold but ends with a marker at bank 2's east edge, 27 slew pins and
-  three clock pins just over their limit (`runs/cee_part_eco.rst`). Routing
-  blockages along the SRAM edges that face a channel would keep vias off
-  them in every route. The cause of the base's misses is the synthesis
-  sharing of write data between the timer wheel and the banks.
+- Both levels on the mended RTL. The partition of 9e3ab56 is routed and
+  recorded, and fails on four router markers (three M3 end-of-line
+  keep-outs beside the root net of a holding-queue entry's gated clock, one
+  V4 cut spacing, which DRC also fails), 5.5 ps of setup at SS on one
+  endpoint and 39 slew pins at SS. A marker repair and an ECO round for the
+  slew pins are next. The top, routed on the tree views of 9e3ab56, then
+  gets its ECO round and sign-off on the final views, and flat timing, the
+  IR sum and the targets run on the new results.
+- The partition's setup and slew. The variant of record of the RTL of
+  f2a86f7 missed setup by 55.5 ps at SS on the hash lane and on the shared
+  write data net into banks 1 and 3; on the mended RTL the worst path before
+  the threshold round runs through an OA222x2 into bank 2's write data
+  (-69.2 ps), and the round leaves 5.5 ps on the reset register's path into
+  the compare stage's clock gate. The ECO rounds of f2a86f7 buffered the
+  shared write data net and met setup, but each route kept one router marker
+  at an SRAM edge (`runs/cee_part_eco.rst`). The cause of the misses is the
+  synthesis sharing of write data between the timer wheel and the banks.
 - Each partition route takes over three hours, and an ECO round that adds
   cells routes the whole block again, because kept wires end on pin bars
   away from the access points that the router computes afresh (DRT-1231).
