@@ -325,5 +325,8 @@ Mutants             29 of 30, survivor 12          passes
 LVS, equivalence, the bench on the final netlist, coverage, crossings, the
 exceptions and SDC checks pass in both. The recorded run read FAIL, not
 OPEN, because the routing and DRC rows were added to ``signoff/pending``
-after it started. The run renewed ``runs/signoff.csv``.
+after it started. With those rows, ``signoff run signoff/cee_part.toml
+--only routing,drc --out build/signoff/cee_part_pending_check`` at 56d1548
+read both checks OPEN on the same database. The run renewed
+``runs/signoff.csv``.
 
