@@ -5,8 +5,8 @@ override PART_RTL := $(abspath $(PART_RTL))
 PART_RESULTS  := $(PART_BUILD)/results/asap7/cee_part/base
 PART_ECO      := $(PART_BUILD)/results/asap7/cee_part/eco
 # The variant of record, which the sign-off, the hand-off and the top's ECO
-# round take: base, the ECO rounds eco and eco2, or a threshold round on one
-# of them (base_vt, eco_vt, eco2_vt).
+# round take: base, the ECO rounds eco and eco2, a threshold round on one of
+# them (base_vt, eco_vt, eco2_vt), or the wire round on base_vt (wires).
 PART_FINAL_VARIANT ?= base_vt
 PART_FINAL    := $(PART_BUILD)/results/asap7/cee_part/$(PART_FINAL_VARIANT)
 PART_LOGS     := $(PART_BUILD)/logs/asap7/cee_part/base
@@ -83,13 +83,10 @@ $(PART_RESULTS)/5_1_grt.odb: $(PART_RESULTS)/4_cts.odb $(S)/routing.mk $(F)/cee_
 $(PART_RESULTS)/5_route.odb: $(PART_RESULTS)/5_1_grt.odb $(S)/detailed.mk
 	$(part_orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(PART_RESULTS)/6_final.odb: $(PART_RESULTS)/5_route.odb $(S)/finishing.mk
+# The finishing step writes the filled database a few seconds before the
+# final one, and the threshold round starts from it, so both are its targets.
+$(PART_RESULTS)/6_final.odb $(PART_RESULTS)/6_1_fill.odb &: $(PART_RESULTS)/5_route.odb $(S)/finishing.mk
 	$(part_orfs) do-finish
-
-# The finishing step writes the filled database beside the final one, and
-# the threshold round starts from it.
-$(PART_RESULTS)/6_1_fill.odb: $(PART_RESULTS)/6_final.odb
-	test -s $@
 
 $(PART_RESULTS)/6_final.gds: $(PART_RESULTS)/6_final.odb
 	$(part_orfs) do-gds
@@ -145,6 +142,30 @@ PART_ECO2 := $(PART_BUILD)/results/asap7/cee_part/eco2
 part-eco2: $(PART_ECO2)/6_final.gds
 $(eval $(call part_eco_round,eco2,eco/6_1_fill,$(BUILD)/signoff/cee_part_eco/parasitics,10,25))
 
+# WIRE ROUND
+# On the threshold round of the base route: the sign-off's slew pins and
+# setup miss repaired, and only the nets that change or that the base
+# route's markers name routed again (wires.tcl).
+PART_WIRES_START := base_vt
+PART_WIRES       := $(PART_BUILD)/results/asap7/cee_part/wires
+.PHONY: part-wires
+part-wires: $(PART_WIRES)/6_final.gds
+
+$(PART_WIRES)/6_1_fill.odb: $(PART_BUILD)/results/asap7/cee_part/$(PART_WIRES_START)/6_1_fill.odb \
+    $(BUILD)/signoff/cee_part_$(PART_WIRES_START)/parasitics/SS.spef $(PART_RESULTS)/5_route.odb \
+    $(S)/routing.mk $(F)/cee_part/wires.tcl
+	$(call part_run,$(F)/cee_part/wires.tcl,5_5_wires,ECO_START=../$(PART_WIRES_START)/6_1_fill ECO_RESULTS=$(@D) \
+	  ECO_VARIANT=wires ECO_SPEF_DIR=$(BUILD)/signoff/cee_part_$(PART_WIRES_START)/parasitics \
+	  ECO_MARKERS=$(PART_REPORTS)/5_route_drc.rpt ECO_LOG=$(PART_LOGS)/5_5_wires.log \
+	  ECO_SLEW_MARGIN=20 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=4 ECO_ROUTE_END_ITERATION=30 CORNERS='WC BC TC')
+
+$(PART_WIRES)/6_final.odb: $(PART_WIRES)/6_1_fill.odb
+	cp $(@D)/6_1_fill.sdc $(@D)/6_final.sdc
+	$(part_orfs) FLOW_VARIANT=wires do-6_report
+
+$(PART_WIRES)/6_final.gds: $(PART_WIRES)/6_final.odb
+	$(part_orfs) FLOW_VARIANT=wires do-gds
+
 # The top is routed on the partition's abstract, so the ECO must leave its
 # pins, outline and blockages exactly as they are.
 .PHONY: part-eco-lef part-eco-lef-fails
@@ -180,7 +201,7 @@ $(PART_BUILD)/abstract_$(1)/cee_part_%.lib: $(PART_BUILD)/results/asap7/cee_part
 	$$(call part_run,$(F)/lib/abstract.tcl,abstract_$(1)_$$*,ABSTRACT_ODB=$$< ABSTRACT_LIB=$$@ \
 	  ABSTRACT_CORNER=$$* ABSTRACT_SDC=$(PART_SRC)/constraints/cee_part.func.sdc)
 endef
-$(foreach variant,eco eco2 base_vt eco_vt eco2_vt,$(eval $(call part_views,$(variant))))
+$(foreach variant,eco eco2 base_vt eco_vt eco2_vt wires,$(eval $(call part_views,$(variant))))
 
 # TREE VIEWS
 # The top is built on views of the partition's tree, so that both levels are

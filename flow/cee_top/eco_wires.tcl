@@ -47,52 +47,134 @@ foreach net [$block getNets] {
 global_route -start_incremental
 
 # SLEW
-repair_design -slew_margin 0 -cap_margin 0
+# The margin covers the gap between placement estimates and extraction on
+# the nets that the repair builds.
+repair_design -slew_margin 10 -cap_margin 10
 report_slack "after repair_design"
 
-# CLOCK PIN ON A BRANCH NET
+# CLOCK PINS FAR FROM THEIR LEAF
 # The tree builder left an egress FIFO register on a branch net that feeds
-# seven leaf buffers over 70 um, and its clock pin read 115 ps of slew at TT
-# against the specification's 60 ps. A register on a net that otherwise feeds
-# buffers of the tree moves to the nearest leaf net of the same branch if its
-# clock slew at SS is over that limit.
-set moved 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set registers {}
-  set buffers {}
+# seven leaf buffers over 70 um, and on the route of the mended RTL it hung
+# an inbound register 106 um from its leaf buffer and two edge registers
+# 60 um from theirs, whose clock pins read 82 to 115 ps of slew at TT against
+# the specification's 60 ps. A register whose clock slew at SS is over that
+# limit moves to the leaf net of the same tree whose buffer is nearest to it:
+# among the buffers on its own net if that is a branch net, else among the
+# leaves that share its leaf's branch or that branch's parent, and failing
+# a nearer one there, among all leaves of its tree.
+proc buffer_outputs {net} {
+  set outputs {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
-    set master [[[$iterm getInst] getMaster] getName]
-    if {[string match SDFH* $master]} {
-      set pin [get_pins [[$iterm getInst] getName]/CLK]
-      if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > 60.0} {
-        lappend registers $iterm
-      }
-    } elseif {[string match BUF* $master]} {
-      lappend buffers [$iterm getInst]
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL"} {
+      lappend outputs $output
     }
   }
-  if {[llength $registers] == 0 || [llength $buffers] < 2} continue
-  foreach iterm $registers {
-    lassign [[$iterm getInst] getLocation] x y
-    set best ""
-    foreach buffer $buffers {
-      lassign [$buffer getLocation] bx by
-      set distance [expr {abs($bx - $x) + abs($by - $y)}]
-      if {$best eq "" || $distance < [lindex $best 1]} {
-        set best [list $buffer $distance]
+  return $outputs
+}
+proc clock_parent {net} {
+  set output [$net getFirstOutput]
+  if {$output eq "NULL" || ![string match BUF* [[[$output getInst] getMaster] getName]]} {
+    return NULL
+  }
+  [[$output getInst] findITerm A] getNet
+}
+# A net that a port drives counts as infinitely far from its driver.
+proc driver_distance {net x y} {
+  set output [$net getFirstOutput]
+  if {$output eq "NULL"} {
+    return Inf
+  }
+  lassign [[$output getInst] getLocation] bx by
+  expr {abs($bx - $x) + abs($by - $y)}
+}
+
+proc nearest {candidates net x y} {
+  set best $net
+  foreach leaf [lsort -unique $candidates] {
+    if {[driver_distance $leaf $x $y] < [driver_distance $best $x $y]} {
+      set best $leaf
+    }
+  }
+  return $best
+}
+proc registers_on {net} {
+  foreach iterm [$net getITerms] {
+    if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+# Every leaf net of the tree below the highest buffer above a net that
+# clocks registers; a partition's clock net is no leaf here, since the top's
+# tree clocks the partitions early for their own insertion delay.
+proc tree_leaves {net} {
+  while {[set parent [clock_parent $net]] ne "NULL"} {
+    set net $parent
+  }
+  set leaves {}
+  set front [list $net]
+  while {[llength $front]} {
+    set next {}
+    foreach branch $front {
+      set outputs [buffer_outputs $branch]
+      if {[llength $outputs] == 0 && [registers_on $branch]} {
+        lappend leaves $branch
+      }
+      lappend next {*}$outputs
+    }
+    set front $next
+  }
+  return $leaves
+}
+
+set far {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set pin [get_pins [$inst getName]/CLK]
+  if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > 60.0} {
+    lappend far [$inst findITerm CLK]
+  }
+}
+set moved 0
+foreach iterm $far {
+  set net [$iterm getNet]
+  lassign [[$iterm getInst] getLocation] x y
+  set candidates [buffer_outputs $net]
+  if {[llength $candidates] == 0 && [set parent [clock_parent $net]] ne "NULL"} {
+    set candidates [buffer_outputs $parent]
+    if {[set grandparent [clock_parent $parent]] ne "NULL"} {
+      foreach branch [buffer_outputs $grandparent] {
+        lappend candidates {*}[buffer_outputs $branch]
       }
     }
-    set leaf [[[lindex $best 0] findITerm Y] getNet]
-    $iterm disconnect
-    $iterm connect $leaf
-    incr moved
-    puts "eco: [[$iterm getInst] getName] from [$net getName] to [$leaf getName]"
+    if {[nearest $candidates $net $x $y] eq $net} {
+      set candidates [tree_leaves $net]
+    }
   }
+  set best [nearest $candidates $net $x $y]
+  if {$best eq $net} {
+    puts "eco: [[$iterm getInst] getName] on [$net getName] has no nearer leaf"
+    continue
+  }
+  $iterm disconnect
+  $iterm connect $best
+  incr moved
+  puts [format "eco: %s from %s to %s, its buffer %.1f um away instead of %.1f" [[$iterm getInst] getName] \
+    [$net getName] [$best getName] [ord::dbu_to_microns [driver_distance $best $x $y]] [ord::dbu_to_microns [driver_distance $net $x $y]]]
 }
 puts "eco: $moved registers moved to leaf nets"
 report_slack "after the clock pins"
+
+# HOLD
+# The base route on the partition's tree views misses hold at FF by up to
+# 6 ps on ten egress FIFO registers fed from the configuration registers.
+repair_timing -hold -hold_margin 3 -skip_buffer_removal -verbose
+report_slack "after hold repair"
 
 # LEGALIZE
 set locked {}
@@ -138,22 +220,17 @@ write_db $::env(ECO_RESULTS)/5_4_wires_grt.odb
 
 # DETAILED ROUTING
 # The router can stop with DRT-1231 on a pin of a cell whose kept wires end
-# where it now finds no access point: that cell's nets lose their wires too,
-# and the route runs again, three times at most.
+# where it now finds no access point: the nets of every cell that the log
+# names so lose their wires too, and the route runs again, three times at
+# most.
 set tries 0
 while {[catch {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_wires_drc.rpt -droute_end_iter 30 -drc_report_iter_step 5 -verbose 1
 } message]} {
-  set text ""
+  set cells {}
   set log [open $::env(ECO_LOG)]
   foreach line [split [read $log] \n] {
-    if {[string match *DRT-1231* $line]} {
-      set text $line
-    }
-  }
-  close $log
-  set cells {}
-  if {[regexp {Pin (\S+)/[A-Za-z0-9_]+ does not have access point} $text -> name]} {
+    if {![regexp {DRT-1231\] Pin (\S+)/[A-Za-z0-9_]+ does not have access point} $line -> name]} continue
     foreach candidate [list $name [string map {\\ {}} $name]] {
       set inst [$block findInst $candidate]
       if {$inst ne "NULL"} {
@@ -162,6 +239,8 @@ while {[catch {
       }
     }
   }
+  close $log
+  set cells [lsort -unique $cells]
   if {![string match *1231* $message] || [llength $cells] == 0 || [incr tries] > 3} {
     error "eco: $message"
   }
