@@ -1,5 +1,5 @@
 # SIGN-OFF
-# Both levels from RTL to GDS with their ECO rounds, the partition's views
+# Both levels from RTL to GDS with their ECO and hold rounds, the partition's views
 # from its base and its final database, the top's bump feed points from its
 # floorplan, then the sign-off of each level and every own script. Each step after the builds runs even when one
 # before it fails; the target fails if any did, and release.rpt lists each.
@@ -14,7 +14,7 @@ release_step = { echo "== $(1)"; if $(2); then echo "PASS $(1)" >> $(SIGNOFF_REP
 levels-built:
 	$(MAKE) part part-abstract part-final-views
 	$(MAKE) top-ir-sources
-	$(MAKE) top top-eco
+	$(MAKE) top top-eco top-hold
 
 signoff: levels-built
 	rm -f $(SIGNOFF_REPORT)

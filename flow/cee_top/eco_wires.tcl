@@ -6,7 +6,7 @@
 # route's sign-off parasitics and reads the partition views that the top was
 # built on, since its repairs are the top's own nets.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+load_design 6_final.odb 6_final.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set corners {WC BC TC}

@@ -11,9 +11,9 @@ override TOP_PART_VIEWS := $(abspath $(TOP_PART_VIEWS))
 TOP_PART_GDS   ?= $(BUILD)/cee_part/results/asap7/cee_part/base/6_final.gds
 override TOP_PART_GDS := $(abspath $(TOP_PART_GDS))
 TOP_MERGE_GDS  := $(abspath $(BUILD))/cee_top/cee_part_merge.gds
-# The variant of record, base or eco, and the partition views and GDS that the
-# top's ECO round and sign-off take.
-TOP_FINAL_VARIANT ?= eco
+# The variant of record, base, eco or eco_hold (the hold round on eco), and
+# the partition views and GDS that the top's ECO round and sign-off take.
+TOP_FINAL_VARIANT ?= eco_hold
 TOP_FINAL       := $(TOP_BUILD)/results/asap7/cee_top/$(TOP_FINAL_VARIANT)
 TOP_FINAL_VIEWS ?= $(PART_FINAL_VIEWS)
 override TOP_FINAL_VIEWS := $(abspath $(TOP_FINAL_VIEWS))
@@ -124,8 +124,13 @@ TOP_ECO          := $(TOP_BUILD)/results/asap7/cee_top/eco
 # the whole top, about 90 minutes on two threads, and stopped with DRT-1231 on
 # an untouched flop after 46 minutes, so the round is left out.
 TOP_ECO_WIRES    ?= 0
-TOP_ECO_START    := $(if $(filter 1,$(TOP_ECO_WIRES)),../eco/5_4_wires,5_route)
-TOP_ECO_START_DB := $(if $(filter 1,$(TOP_ECO_WIRES)),$(TOP_ECO)/5_4_wires.odb,$(TOP_RESULTS)/5_route.odb)
+# Both rounds start from a database whose net names match the sign-off's
+# extraction: finishing renames the nets that the tree step named like their
+# buffers, and on the base route's own database read_spef missed the top's
+# root clock nets (STA-1650), so that the partitions' outputs into the
+# outbound return registers read 31 ps more hold at SS than the sign-off.
+TOP_ECO_START    := $(if $(filter 1,$(TOP_ECO_WIRES)),../eco/5_4_wires,6_final)
+TOP_ECO_START_DB := $(if $(filter 1,$(TOP_ECO_WIRES)),$(TOP_ECO)/5_4_wires.odb,$(TOP_RESULTS)/6_final.odb)
 TOP_ECO_STAMP    := $(call stamp_text,$(TOP_BUILD)/settings/eco.txt,'TOP_ECO_START=$(TOP_ECO_START)')
 TOP_ECO_SPEF_DIR ?= $(BUILD)/signoff/cee_top_base/parasitics
 top_tc_libs = $$(TC_NLDM_LIB_FILES) $(foreach name,fakeram7_64x256 fakeram_256x64 fakeram_256x128,$$(PLATFORM_DIR)/lib/NLDM/$(name).lib) \
@@ -139,7 +144,7 @@ $(BUILD)/signoff/cee_top_base/parasitics/SS.spef: $(TOP_RESULTS)/6_final.gds
 	signoff run signoff/cee_top.toml --only parasitics -D variant=base -D part_variant=base -D part_views=abstract_tree \
 	  --out $(BUILD)/signoff/cee_top_base
 
-$(TOP_ECO)/5_4_wires.odb: $(TOP_RESULTS)/5_route.odb $(TOP_ECO_SPEF_DIR)/SS.spef $(TF)/cee_top/eco_wires.tcl
+$(TOP_ECO)/5_4_wires.odb: $(TOP_RESULTS)/6_final.odb $(TOP_ECO_SPEF_DIR)/SS.spef $(TF)/cee_top/eco_wires.tcl
 	$(call top_run,$(TF)/cee_top/eco_wires.tcl,5_4_eco_wires,ECO_RESULTS=$(TOP_ECO) ECO_SPEF_DIR=$(TOP_ECO_SPEF_DIR) \
 	  ECO_LOG=$(TOP_LOGS)/5_4_eco_wires.log CORNERS='WC BC TC' TC_LIB_FILES='$(call top_tc_libs,$(TOP_PART_VIEWS))')
 
@@ -160,6 +165,29 @@ $(TOP_ECO)/6_final.gds: $(TOP_ECO)/6_final.odb $(TOP_ECO_MERGE_GDS)
 
 $(TOP_ECO_MERGE_GDS): $(PART_FINAL)/6_final.gds $(TF)/cee_top/part_gds.py
 	$(PYTHON_EXE) $(TF)/cee_top/part_gds.py $< $@
+
+# HOLD ROUND
+# Clock buffer swaps for hold on the ECO round's result, once for each
+# corner in a session of its own (hold.tcl), SS first, then FF and TT, to
+# GDS as the variant eco_hold.
+TOP_HOLD := $(TOP_BUILD)/results/asap7/cee_top/eco_hold
+top_hold_run = $(top_eco_orfs) run RUN_SCRIPT=$(TF)/cee_top/hold.tcl RUN_LOG_NAME_STEM=5_6_hold_$(1) \
+  CORNERS=$(1) TC_LIB_FILES='$(TOP_TC_LIB_FILES)' ECO_CORNER=$(1) ECO_EXTRACTION=$(2) ECO_START=$(3) ECO_OUTPUT=$(4) \
+  ECO_RESULTS=$(TOP_HOLD) ECO_SPEF_DIR=$(TOP_ECO_SPEF_DIR) ECO_HOLD_MARGIN=2 ECO_PORT_SKEW=42 ECO_CLOCK_MARGIN=8
+.PHONY: top-hold
+top-hold: $(TOP_HOLD)/6_final.gds
+
+$(TOP_HOLD)/6_1_fill.odb: $(TOP_ECO)/6_1_fill.odb $(TF)/cee_top/hold.tcl $(TF)/lib/port_clock.tcl
+	$(call top_hold_run,WC,SS,../eco/6_1_fill,6_1_fill_SS)
+	$(call top_hold_run,BC,FF,../eco_hold/6_1_fill_SS,6_1_fill_FF)
+	$(call top_hold_run,TC,TT,../eco_hold/6_1_fill_FF,6_1_fill)
+
+$(TOP_HOLD)/6_final.odb: $(TOP_HOLD)/6_1_fill.odb
+	cp $(TOP_HOLD)/6_1_fill.sdc $(TOP_HOLD)/6_final.sdc
+	$(top_eco_orfs) FLOW_VARIANT=eco_hold do-6_report
+
+$(TOP_HOLD)/6_final.gds: $(TOP_HOLD)/6_final.odb $(TOP_ECO_MERGE_GDS)
+	$(top_eco_orfs) FLOW_VARIANT=eco_hold do-gds
 
 # ABSTRACT
 # The top's own views for chip integration, written as the partition's are:
