@@ -4,8 +4,8 @@
 # session with three corners, the partitions' outputs into the outbound
 # return registers read +20.8 ps of hold at SS, where a session with SS
 # alone reads -10.8 ps, as the sign-off does. A register that misses hold
-# gets the buffers of its clock path as SLVT, from its leaf up to its clock
-# gate, one at a time while it misses, each kept if it improves that hold
+# gets the buffers and gates of its clock path as SLVT, from its leaf up to
+# the clock port, one at a time while it misses, each kept if it improves that hold
 # and leaves the corner's worst setup and hold no worse below zero, and the
 # port registers within the port skew or their spread no wider. A change of
 # the spread under 0.1 ps counts as none: a branch buffer of the return
@@ -43,15 +43,21 @@ proc hold_ends {margin} {
   }
   return $ends
 }
-# The clock buffers from a register's leaf up to the first cell that is no buffer
+# The clock buffers and gates from a register's leaf up to the clock port
 proc clock_path {inst} {
   set drivers {}
   set net [[$inst findITerm CLK] getNet]
   while {[set output [$net getFirstOutput]] ne "NULL"} {
     set driver [$output getInst]
-    if {![string match BUF* [[$driver getMaster] getName]]} break
+    set master [[$driver getMaster] getName]
+    if {[string match BUF* $master]} {
+      set net [[$driver findITerm A] getNet]
+    } elseif {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      break
+    }
     lappend drivers $driver
-    set net [[$driver findITerm A] getNet]
   }
   return $drivers
 }
