@@ -330,3 +330,44 @@ after it started. With those rows, ``signoff run signoff/cee_part.toml
 read both checks OPEN on the same database. The run renewed
 ``runs/signoff.csv``.
 
+
+A wire round on the threshold round of 9e3ab56
+-----------------------------------------------
+
+``make part-wires`` at d092683 (``flow/cee_part/wires.tcl``, eight threads)
+starts from ``base_vt`` with its own sign-off extraction
+(``signoff run signoff/cee_part.toml --only parasitics -D variant=base_vt``)
+and the base route's marker report, and routes again only the nets that it
+changes and the nets that the markers name. Its repairs, on the sign-off's
+parasitics and placement estimates for changed nets:
+
+================== ==========================================================
+Step               Result (its own timer, WC / BC)
+================== ==========================================================
+Start              setup -5.5 ps, hold +3.3 ps at BC, 51 slew pins; the same
+                   figures as the recorded sign-off
+repair_design      78 pins under the 20% margin: 68 buffers, 5 cells resized;
+                   0 slew pins, setup +2.5 ps, hold -8.9 ps at BC (bank 0
+                   write data)
+Setup repair       1 cell resized, 2 pin swaps: setup +5.7 ps
+Hold repair (4 ps) 6 buffers: hold +4.6 ps at BC
+Nets to route      185 changed and 4 named by the 8 markers, 189 in all
+================== ==========================================================
+
+The first try stopped at global routing: the incremental route of the
+changed nets ended with GRT-0116 and reported no overflow. It now allows
+congestion, as the flow's own stage does, and reroutes 165 nets.
+
+Detailed routing did not finish. Each try left 5,194 to 7,956 violations
+after the router's first pass over the whole block (about 20 minutes) and
+1,407 to 4,084 after the next, and each stopped in its third pass with
+DRT-1231 on the data pin of an untouched lane register
+(``u_lane.u_view3.q[42]``, then ``u_lane.g_stage[6].u_register.q[116]``
+twice, and ``u_lane.g_stage[12].u_register.q[124]``), 15 to 30 um from the
+nearest cell that the round changed. Clearing that register's nets and
+routing again brought the same error on the same pin, so we stopped the
+fourth try after 2 h 20 min. A scratch session that ran ``pin_access`` alone
+on the round's database found a preferred access point for every one of
+its 127,912 signal pins, those registers' pins included, so the error comes
+from the router's passes over kept wires and not from the pins themselves.
+``base_vt`` stays the variant of record.

@@ -162,3 +162,114 @@ on, which had not changed since its synthesis.
 cycles, 350 to 402 flops a chain. The same flush at ``4_cts`` did not build
 in Icarus: before the finishing step renames them, the nets that the tree
 step makes beside the partition clock buffers carry their buffers' names.
+
+ECO and hold rounds on the partition's final views
+--------------------------------------------------
+
+The partition of record stays ``base_vt`` of 9e3ab56 (its wire round did not
+finish, ``runs/cee_part_mended.rst``), so ``make part-final-views
+PART_FINAL_VARIANT=base_vt`` wrote its views; their LEF equals the tree
+views' LEF. ``signoff run signoff/cee_top.toml --only parasitics -D
+variant=base -D part_variant=base -D part_views=abstract_tree`` wrote the
+base route's extraction, and an unrecorded run of ``--only
+slack,clocks,electrical`` with the same variables read the base route on the
+tree views: hold -5.9 ps at FF on 10 egress FIFO registers fed from the
+configuration registers, 9 slew pins at SS (worst 0.362 ns at an inbound
+detour register), port skew 48.2 ps at SS (2 of 750 port registers over
+42 ps) and clock slew 94.3 ps at TT at 3 pins.
+
+Those three clock pins hang far from their leaf buffers: an inbound
+register 106 um and two edge registers 60 um away. The wire round
+(``flow/cee_top/eco_wires.tcl``) now moves a register whose clock slew at SS
+is over 60 ps to the nearest leaf of its own tree, and it moved seven, but
+like the partition's it cannot finish routing (DRT-1231 on an untouched
+configuration register after its first pass), so ``TOP_ECO_WIRES`` stays 0.
+
+Two faults of the ECO round came to light on the way. The round loaded the
+base route's own database, whose root clock nets still carry the names of
+their buffers, since finishing renames them only in the final database; the
+sign-off's extraction names them with the suffix, so ``read_spef`` missed
+them (STA-1650) and the round timed the top's root clock on placement
+estimates. On that database the round read hold +20.8 ps at SS where the
+sign-off read -10.8 ps on the partitions' outputs into the outbound return
+registers. Both rounds now start from the finished database. Even with the
+right names, the round's session with three corners read those paths at
+-22.1 ps at SS, where a session with SS alone read -20.2 ps. The new hold
+round (``flow/cee_top/hold.tcl``) therefore runs once for each corner in a
+session of its own, and swaps the buffers and clock gates on a missing
+register's clock path to SLVT, one at a time, while that improves its hold
+and keeps the corner's worst setup and hold and the port registers' spread.
+
+``make top-eco top-hold PART_FINAL_VARIANT=base_vt`` at a9a7640, on the
+sign-off's extraction of the base route:
+
+================= ==========================================================
+Round             Result (its own timer)
+================= ==========================================================
+ECO (three        setup -13.0 ps to +12.8 ps at SS by 237 swaps to SLVT,
+corners)          19 undone for hold, 6 slew drivers; the port registers'
+                  spread from 59.8 ps to 53.1 ps about their mean; hold at
+                  SS -22.1 ps to -20.2 ps
+Hold, SS alone    16 clock cells to SLVT: hold -20.2 ps (54 endpoints) to
+                  +2.5 ps, setup +12.8 ps
+Hold, FF alone    23 clock cells to SLVT: hold -6.0 ps (5 endpoints) to
+                  +1.7 ps
+Hold, TT alone    none needed: hold +6.0 ps
+================= ==========================================================
+
+``signoff run signoff/cee_top.toml -j 6 --record`` at a9a7640 on
+``eco_hold`` (the top's variant of record) with the partition's ``base_vt``
+and its views: SIGNOFF FAIL, 26 checks pass (49 min).
+
+=================== =========================================================
+Check               Result
+=================== =========================================================
+slack               passes in both modes at every corner: setup +12.8 ps at
+                    SS, +118.8 ps at TT, +154.5 ps at FF; hold +2.5 ps at SS,
+                    +3.9 ps at TT, +1.2 ps at FF
+clocks              fails: port skew 43.5 ps at SS at one of 750 port
+                    registers (``u_crossbar.u_egress.g_entry[6].word[195]``);
+                    clock slew 94.3 ps at TT at 3 pins, the registers far from
+                    their leaf buffers above
+electrical          open: 3 pins over the slew limit at SS, worst 0.332 ns at
+                    bit 161 of two inbound detour registers, which one BUFx2
+                    drives across the die
+levels              open: the partition's recorded run says FAIL
+routing, drc, lvs   pass (DRC on 189 of 945 windows)
+ir                  pass: 1.30% (9.10 mV)
+power               170.4 mW at TT on the workload run
+bench, coverage,    pass: receive and transmit 595.2 Mpps, reply latency 28
+mutants, gatesim    cycles at each partition, 99.9% of lines and 99.4% of
+                    branches, mutants 100%
+=================== =========================================================
+
+The port skew row went into ``signoff/pending`` after the run started, so the
+run reads FAIL rather than OPEN on clocks. It renewed ``runs/signoff.csv``.
+
+On these two recorded runs:
+
+* ``make flat-timing`` meets setup in both modes (+1.3 ps at SS in func, the
+  partition's reset register into its compare stage's clock gate) and fails
+  hold: -34.4 ps at SS on 390 endpoints in func and -17.5 ps at FF on 244,
+  the worst from the partitions' output ports into the top's outbound return
+  registers, which the sign-off reads at +2.5 ps and +1.2 ps through the
+  partition's views. The hold round closed those paths on the views; flat,
+  they need hold buffers on the top's nets, which only a wire round can add.
+* ``make ir-sum`` passes: 2.02% on VDD (0.72% + 1.30%) and 1.78% on VSS.
+* ``make targets`` fails 7 rows: the partition's routed utilization (58.3%)
+  with its floorplan row, and the four flat rows with the flat verdict. The
+  SLVT share is 10.5% in the partition and 7.0% in the top.
+* ``make part-scan-flush SCAN_STAGE=6_final`` on ``base_vt`` flushed all 20
+  chains in 463 cycles, and ``make top-scan-flush SCAN_STAGE=6_final`` on
+  ``eco_hold`` with that partition all 108 chains in 502 cycles (350 to 402
+  flops a chain).
+* ``make top-abstract`` wrote the top's LEF and its Liberty views at WC, TC
+  and BC from ``eco_hold``'s final database, each in a session of its own,
+  and ``make top-abstract-check`` passes on them (its failing twin fails).
+
+.. image:: cee_top_mended.png
+
+The finished top of the mended RTL, from ``make top-picture
+TOP_PICTURE_STAGE=6_final`` (the base route, whose cells and wires the ECO
+and hold rounds keep), with the partition's cells and SRAMs from its own
+database.

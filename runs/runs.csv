@@ -144,3 +144,7 @@ cee_top,on the tree views of 9e3ab56's partition,grt,2.45,,,0,,,cee_top_mended.r
 cee_top,on the tree views of 9e3ab56's partition,route (7 passes),,,,,0,,cee_top_mended.rst
 cee_part,wider second channel at 9e3ab56,route (26 passes),,,,,8,,cee_part_mended.rst
 cee_part,wider second channel at 9e3ab56,finish,-69.22,-3532.85,,,,,cee_part_mended.rst
+cee_part,wire round on base_vt of 9e3ab56,repair (own timer),5.7,0.0,4.6,,,,cee_part_mended.rst
+cee_top,ECO round on base_vt views of 9e3ab56,eco (own timer),12.8,0.0,-20.2,,,,cee_top_mended.rst
+cee_top,hold round on the ECO round,eco_hold (own timers),12.8,0.0,1.7,,,,cee_top_mended.rst
+cee_top,hold round on the ECO round,sign-off,12.8,0.0,1.2,,0,6512.6,cee_top_mended.rst

@@ -39,18 +39,18 @@ cee_top,bench_rx_segments,2400
 cee_top,bench_rx_window_cycles,4800
 cee_top,bench_tx_segments,3424
 cee_top,bench_tx_window_cycles,6848
-cee_top,cell_area_um2,6426.95
+cee_top,cell_area_um2,6512.62
 cee_top,core_area_um2,92085.5
 cee_top,die_area_um2,92085.5
 cee_top,excepted_endpoints,0
 cee_top,exceptions,2
-cee_top,hold_slack_ns,1.9e-05
+cee_top,hold_slack_ns,0.001185
 cee_top,period_ns,0.84
-cee_top,power_mw,168.978
+cee_top,power_mw,170.439
 cee_top,reply_latency_spread,0
 cee_top,rx_mpps,595.238
-cee_top,setup_slack_ns,0.00644
-cee_top,synth_cells,26155
+cee_top,setup_slack_ns,0.012833
+cee_top,synth_cells,26248
 cee_top,timed_endpoints,49444
 cee_top,tx_mpps,595.238
-cee_top,wire_length_um,556924
+cee_top,wire_length_um,567580

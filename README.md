@@ -128,27 +128,38 @@ recorded at b7ea277, passes hold, LVS, IR drop, port skew, the bench on the
 final netlist, coverage and mutants, and leaves setup -5.5 ps at SS on one
 endpoint (the reset register into the compare stage's clock gate), 39 slew
 pins at SS, and the router's markers: three M3 end-of-line keep-outs beside
-a gated clock's root net and one V4 cut spacing, which DRC also fails
-(`runs/cee_part_mended.rst`). The top is built on the partition's tree views
-(`make part-tree-views`), so that it is laid out while the partition routes;
-on the views of 9e3ab56 it routed to 0 violations after seven passes
-(`runs/cee_top_mended.rst`), but its ECO round on the final views and its
-sign-off have not run. The partition rows of the table below name the run on
-9e3ab56; the top's rows and `signoff/pending`'s top rows belong to the RTL
-of f2a86f7, unless a row names a later run.
+a gated clock's root net and one V4 cut spacing, which DRC also fails. A
+wire round that repairs those on the sign-off's extraction and routes only
+the nets that it changes (`make part-wires`) stopped in detailed routing on
+DRT-1231 four times (`runs/cee_part_mended.rst`).
+
+The top is built on the partition's tree views (`make part-tree-views`), so
+that it is laid out while the partition routes; on the views of 9e3ab56 it
+routed to 0 violations after seven passes. On the final views of `base_vt`
+its ECO round and a hold round (`make top-eco top-hold`) swap cells between
+their LVT and SLVT twins and keep every wire. Its sign-off, recorded at
+a9a7640, passes slack in both modes at every corner (setup +12.8 ps at SS,
+hold +1.2 ps at FF), routing, DRC, LVS, IR drop (1.30%), the bench,
+coverage and mutants, and fails on port skew (43.5 ps at one of 750 port
+registers); three clock pins far from their leaf buffers (94.3 ps of clock
+slew), three slew pins and the partition's verdict stay open. Flat timing
+meets setup and misses hold by 34.4 ps at SS on the partitions' outputs into
+the top's return registers, which the partition's views time more kindly
+(`runs/cee_top_mended.rst`). The table below gives the runs on the mended
+RTL unless a row names an older one.
 
 ## Targets and results
 
-Figures come from `signoff run signoff/NAME.toml --record` on the finished
-levels (the partition's threshold round `base_vt` on the routed layout of
-52fb285, recorded at 39267d9, and the top's ECO, rebuilt at 39267d9 on the
-top of 80f24bc and that partition's views, recorded at e2d8b48), and from
-`make flat-timing`, `make ir-sum` and `make targets` on those runs' outputs,
-unless a row names another run.
+Figures come from `signoff run signoff/NAME.toml --record` on the mended
+RTL's levels (the partition's threshold round `base_vt` on the routed layout
+of 9e3ab56, recorded at b7ea277, and the top's hold round `eco_hold` on that
+partition's views, recorded at a9a7640), and from `make flat-timing`,
+`make ir-sum` and `make targets` on those runs' outputs, unless a row names
+another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Receive rate | at least 595.2 Mpps | 595.2 Mpps (2,400 segments in 4,800 cycles) | the top's sign-off on its rebuild at 80f24bc, bench `+test=workload` |
+| Receive rate | at least 595.2 Mpps | 595.2 Mpps (2,400 segments in 4,800 cycles) | the top's sign-off at a9a7640, bench `+test=workload` |
 | Transmit rate | at least 595.2 Mpps | 595.2 Mpps (3,424 segments in 6,848 cycles) | same run |
 | Reply latency | at most 29 cycles, equal for every partition | 28 cycles at each of the four partitions (min = max) | same run, `+test=latency`; `make targets` |
 | Send rate | 595.2 Mpps at queue depths 4 to 7 | one partition alone 2,048 sends in 2,048 slots at each depth; at the top, `send_alone` 2,048 sends in 4,096 cycles; under silent receive traffic 0.982 SYNs a slot (584.7 Mpps) from one partition, 0.989 spread over four, 0.989 with one slot in 2 or in 8 idle and 0.995 to 0.996 with 10% idle at random, at each depth; with receive idle and a busy scanner the longest wait of a held send is 584 cycles at depth 4 and 760 at depth 7 (`held_send_wait`, bound 1,024) | `tests/unit/part/part_check.py --scenario rate` and `tests/run_depth.sh` in CI's run at b0d547c |
@@ -161,25 +172,25 @@ unless a row names another run.
 | Clock, partition, tree | 840 ps at SS | -1.00 ps setup, +6.02 ps hold (961 hold buffers) | same record |
 | Partition global routing | no overflow | 0 after 9 extra iterations, setup -4.26 ps, hold met after 7 more buffers | `make part-grt` at 9e3ab56, `runs/cee_part_mended.rst` |
 | Partition detailed routing | no violations | 8 markers after 26 passes (4 h 11 min on eleven threads); sign-off's routing check counts 4: three M3 end-of-line keep-outs beside a gated clock's root net and one V4 cut spacing | `make part-route` at 9e3ab56, `runs/cee_part_mended.rst`; the sign-off above |
-| Partition utilization | 54% | 52.9% placed, 59.5% routed on the RTL of f2a86f7; on the mended RTL 57.5% placed at 7bcb7cd, then 53.5% with the wider core, 53.8% at 9e3ab56 | `make part-check-floorplan` at 7e33319, 7bcb7cd, d1cd492, dd0c538 and 9e3ab56; `make targets` on the RTL of f2a86f7 |
+| Partition utilization | 54% | on the mended RTL 57.5% placed at 7bcb7cd, then 53.5% with the wider core, 53.8% placed and 58.3% routed at 9e3ab56 (`base_vt`); 52.9% placed and 59.5% routed on the RTL of f2a86f7 | `make part-check-floorplan` at 7bcb7cd, d1cd492 and 9e3ab56; `make targets` |
 | Static IR drop, partition | at most 0.8% | 0.770% (5.39 mV) | `signoff run signoff/cee_part.toml --record` at b7ea277 on `base_vt` of the partition of 9e3ab56 |
 | Clock skew at the partition ports | at most 42 ps | 27.6 ps, the sign-off's worst corner | same run |
 | Slew, partition | at most 320 ps | 39 pins over at SS (62 before the threshold round), worst 0.345 ns; 25 at TT, 50 at FF; clock slew 59.4 ps | same run |
-| Top sign-off | SIGNOFF PASS | OPEN: 26 checks pass; clocks (one pin's clock slew), electrical and levels (the partition's verdict) open | `signoff run signoff/cee_top.toml --record` at e2d8b48 on the top's ECO (`make top-eco` at 39267d9 on the rebuild of 80f24bc) |
-| Clock, top, routed | 840 ps at SS and FF, setup and hold | setup +6.4 ps at SS, +143.1 ps at TT, +172.6 ps at FF; hold +0.02 ps at FF, +20.0 ps at SS (-19.6 ps and -0.35 ps before the ECO) | same run |
-| Top detailed routing | no violations | 0 after 33 passes, 3 h 15 min on seven threads | `make top-finish` at 80f24bc, `runs/cee_top_port_register.rst` |
-| Top DRC and LVS | clean | DRC passes (189 of 945 windows drawn); LVS passes, partitions traced to their pins | the top's sign-off on its ECO |
-| Static IR drop, top and sum | at most 1.7% at the top, 2.5% in all | top 1.36% VDD, 1.07% VSS; sum 1.84% VDD, 1.79% VSS | the top's sign-off on its ECO; `make ir-sum` |
-| Power | reported | top 169.0 mW (the top's recorded sign-off), partition 35.5 mW (the partition's sign-off at b7ea277), at TT on the workload run | both recorded sign-offs |
-| Flat timing, both levels | no negative slack at SS and FF in both modes | func SS setup -55.5 ps (212 endpoints, inside the partitions); hold +5.3 ps at SS, met at FF; shift passes | `make flat-timing` |
-| Slew and clock slew, top | at most 320 ps; 60 ps at TT | 6 pins over at SS (15 before the ECO), worst 0.346 ns; clock slew 115.2 ps at 1 pin | the top's sign-off on its ECO |
-| Port skew, top | at most 42 ps | 34.3 ps at SS, 37.4 ps at TT, 40.0 ps at FF, 0 of 752 port registers over (52.5 ps at SS before the ECO) | same run |
+| Top sign-off | SIGNOFF PASS | FAIL: 26 checks pass; clocks fails on port skew, electrical and levels (the partition's verdict) open | `signoff run signoff/cee_top.toml --record` at a9a7640 on `eco_hold` (`make top-eco top-hold PART_FINAL_VARIANT=base_vt` at a9a7640, on the top of 9e3ab56's tree views) |
+| Clock, top, routed | 840 ps at SS and FF, setup and hold | setup +12.8 ps at SS, +118.8 ps at TT, +154.5 ps at FF; hold +2.5 ps at SS, +3.9 ps at TT, +1.2 ps at FF (-10.8 ps at SS on the ECO round alone, unrecorded) | same run |
+| Top detailed routing | no violations | 0 after 7 passes, 1 h 24 min on eight threads | `make top-route` on the tree views of 9e3ab56, `runs/cee_top_mended.rst` |
+| Top DRC and LVS | clean | DRC passes (189 of 945 windows drawn); LVS passes, partitions traced to their pins | the top's sign-off at a9a7640 |
+| Static IR drop, top and sum | at most 1.7% at the top, 2.5% in all | top 1.30% VDD, 1.01% VSS; sum 2.02% VDD, 1.78% VSS | the top's sign-off at a9a7640; `make ir-sum` |
+| Power | reported | top 170.4 mW, partition 35.5 mW, at TT on the workload run | both recorded sign-offs |
+| Flat timing, both levels | no negative slack at SS and FF in both modes | setup met (+1.3 ps at SS in func); hold -34.4 ps at SS (390 endpoints in func, 338 in shift) and -17.5 ps at FF, the worst from the partitions' outputs into the top's outbound return registers | `make flat-timing` |
+| Slew and clock slew, top | at most 320 ps; 60 ps at TT | 3 pins over at SS, worst 0.332 ns; clock slew 94.3 ps at 3 pins | the top's sign-off at a9a7640 |
+| Port skew, top | at most 42 ps | 43.5 ps at SS, 1 of 750 port registers over | same run |
 | Plain channels | at most 12 um | 11.976 um, no cells | `make targets` |
 | Keep-out | 20 x 20 um with a 2 um halo, no cells, no M1 to M4 | no cells and no M1 to M4 shapes on the finished top | same run |
-| SLVT share | at most 32% of cells | 12.4% in the partition, 6.8% in the top | `make targets` |
-| Scan chains | at most 500 flops | mended partition 20 chains of 348 to 363 (7,242 flops), flushed in 463 cycles on the global-routing netlist of 9e3ab56; all 108 chains of the top flushed in 502 cycles, longest 402, on the top's final netlist built on that partition's tree views, with the partition's global-routing netlist in its four places; no flush has run on the final netlists of a signed-off pair | `make part-scan-flush SCAN_STAGE=5_1_grt`; `make top-scan-flush SCAN_STAGE=6_final` with `SCAN_PART_RESULTS` a folder that links the partition's `5_1_grt.odb` as `6_final.odb` (`runs/cee_top_mended.rst`) |
+| SLVT share | at most 32% of cells | 10.5% in the partition, 7.0% in the top | `make targets` |
+| Scan chains | at most 500 flops | partition 20 chains of 348 to 363 (7,245 flops), flushed in 463 cycles on the final netlist of `base_vt`; all 108 chains of the top flushed in 502 cycles, longest 402, on the final netlist of `eco_hold` with that partition in its four places | `make part-scan-flush SCAN_STAGE=6_final` and `make top-scan-flush SCAN_STAGE=6_final` with `SCAN_PART_RESULTS` and `SCAN_TOP_RESULTS` naming those variants |
 | Four-state reset | no control output unknown after reset | known from cycle 1 at the top ports and cycle 4 at the partition ports | `make xstate` |
-| Cells | about 25,000 a partition, 15,000 top | partition synthesis 31,441 on the mended RTL at depth 4 (28,312 before the mends); top 26,155 in synthesis on the RTL of f2a86f7 | `synth_cells.rpt` of `make part-synth` at 5ad6c01; sign-off figure `synth_cells` |
+| Cells | about 25,000 a partition, 15,000 top | partition synthesis 31,441 on the mended RTL at depth 4 (28,312 before the mends); top 26,248 in synthesis | `synth_cells.rpt` of `make part-synth` at 5ad6c01; the top's sign-off figure `synth_cells` |
 | Die area | partition at most 18,200 um2, top at most 93,000 um2 | partition 127.44 x 142.56 um, 18,168 um2; top 266.868 x 345.060 um, 92,085 um2, 1.29:1 (a 1.10 die lost at global routing) | both recorded sign-offs (goals); `runs/cee_top_square.rst` |
 
 ## Using the repository
@@ -193,8 +204,9 @@ Python 3 with pytest, and the ASAP7 kit of the flow.
 | `make test` | The CI run: lock, model tests, unit tests, holding-queue depth runs, the four-state reset simulation, the bench with coverage and mutants on both levels, the partition through placement with the flow and floorplan checks and its scan flush, and the early sign-off of both levels |
 | `make part-place`, `make part` | The partition through placement, or to GDS and its abstract views |
 | `make part-eco`, `make part-eco2` | The partition's ECO rounds on a routed database (the base route, then the first round's), timed on that route's sign-off extraction and on global routes for the nets they change, routed again in a session of their own, to GDS as the variants eco and eco2; both ran on the layout of f2a86f7, and the mended RTL's layout has not used them |
+| `make part-wires` | The partition's wire round on `base_vt`: slew, setup and hold repair on its sign-off extraction, and only the changed nets and the nets of the base route's markers routed again, to GDS as the variant wires; it ran at d092683 and its detailed routing stopped on DRT-1231 four times (`runs/cee_part_mended.rst`) |
 | `make part-vt PART_VT_START=...`, `make part-final-views` | The partition's threshold round on a routed variant (LVT and SLVT twins only, every wire kept), to GDS as the variant START_vt; the Liberty views of the variant of record, with its LEF checked against the base's |
-| `make top-eco` | The top's threshold round on its routed database (LVT and SLVT twins only, every wire kept), on the partition's final views, to GDS as the variant eco; `TOP_ECO_WIRES=1` puts the wire round first; both ran on the top of f2a86f7's RTL |
+| `make top-eco`, `make top-hold` | The top's threshold round on its finished database (LVT and SLVT twins only, every wire kept), on the partition's final views, to GDS as the variant eco; `TOP_ECO_WIRES=1` puts the wire round first, which has not finished a route; then the hold round, clock cells to SLVT once for each corner in a session of its own, to GDS as the variant eco_hold, the top's variant of record |
 | `make mutant-proofs`, `make mutant-proofs-fails` | Formal proofs that partition mutant 12 (the survivor on the mended RTL) and mutant 29 (a survivor of the draw recorded on the RTL of f2a86f7) change no output in mode func, each by signal correspondence on lemmas proved first, and their failing twins (up to `MUTANT_SECONDS` a solver run, outside CI) |
 | `make part-tree-views` | The partition's LEF and Liberty views from its tree, on which the top is built |
 | `make top-place`, `make top` | The top through placement, or to GDS |
@@ -220,42 +232,36 @@ integration notes in `doc/integration.rst`. Run records are in `runs/`.
 
 ## Open work
 
-- Both levels on the mended RTL. The partition of 9e3ab56 is routed and
-  recorded, and fails on four router markers (three M3 end-of-line
-  keep-outs beside the root net of a holding-queue entry's gated clock, one
-  V4 cut spacing, which DRC also fails), 5.5 ps of setup at SS on one
-  endpoint and 39 slew pins at SS. A marker repair and an ECO round for the
-  slew pins are next. The top, routed on the tree views of 9e3ab56, then
-  gets its ECO round and sign-off on the final views, and flat timing, the
-  IR sum and the targets run on the new results.
-- The partition's setup and slew. The variant of record of the RTL of
-  f2a86f7 missed setup by 55.5 ps at SS on the hash lane and on the shared
-  write data net into banks 1 and 3; on the mended RTL the worst path before
-  the threshold round runs through an OA222x2 into bank 2's write data
+- Both levels on the mended RTL are laid out and recorded, and neither is
+  signed off. The partition of 9e3ab56 fails on four router markers (three
+  M3 end-of-line keep-outs beside the root net of a holding-queue entry's
+  gated clock, one V4 cut spacing, which DRC also fails), 5.5 ps of setup at
+  SS on one endpoint and 39 slew pins at SS. The top fails on port skew
+  (43.5 ps at one register) and leaves three clock pins far from their leaf
+  buffers and three slew pins, all of which need new wires.
+- Wire rounds do not finish. An ECO that adds cells and routes only the
+  nets that it changes (`make part-wires`, and the top's round with
+  `TOP_ECO_WIRES=1`) stops in the router's third pass with DRT-1231 on the
+  pin of an untouched register, the same pin again after its nets are
+  cleared, although `pin_access` alone finds an access point for every pin.
+  A whole-block route after an ECO takes three to four hours on the
+  partition.
+- Flat timing misses hold by 34.4 ps at SS on the partitions' outputs into
+  the top's outbound return registers, which the sign-off passes through the
+  partition's views (+2.5 ps). The views' minimum clock-to-output on those
+  ports is too long against the partition's own netlist; those nets need
+  hold buffers at the top, or the views a shorter clock-to-output.
+- The partition's setup. On the mended RTL the worst path before the
+  threshold round runs through an OA222x2 into bank 2's write data
   (-69.2 ps), and the round leaves 5.5 ps on the reset register's path into
-  the compare stage's clock gate. The ECO rounds of f2a86f7 buffered the
-  shared write data net and met setup, but each route kept one router marker
-  at an SRAM edge (`runs/cee_part_eco.rst`). The cause of the misses is the
-  synthesis sharing of write data between the timer wheel and the banks.
-- Each partition route takes over three hours, and an ECO round that adds
-  cells routes the whole block again, because kept wires end on pin bars
-  away from the access points that the router computes afresh (DRT-1231).
-  The top's wire round met the same error.
-- The top's own misses need new wires: 6 slew pins at the end of long
-  `scan_in` wires and one transmit port net, and one egress FIFO register's
-  clock pin at 115 ps of slew on a branch net of the tree. The wire round
-  (`TOP_ECO_WIRES=1`) buffers and moves them but did not finish routing.
-- Once the partition changes, its views change and the top's ECO and
-  sign-off have to run again on them.
-- The receive port registers sit behind the classifier's port gate about
-  35 ps after the mean of the top's registers; three attempts at the gated
-  branches were withdrawn (`runs/cee_top_rebuild.rst`).
+  the compare stage's clock gate. The cause of the misses on both RTLs is
+  the synthesis sharing of write data between the timer wheel and the banks.
+- Once the partition changes, its views change and the top's ECO, hold round
+  and sign-off have to run again on them.
 - The top stays 1.29:1 (`signoff/pending`, `top_aspect`).
-- `make signoff` from a clean checkout has not run; `make handoff` ran on the
-  release build's results, not from a clean checkout.
-- The top's abstract and Liberty views (`make top-abstract`) have been
-  written only from a top built to its clock tree, not from its final
-  database, and `make handoff` has not run since it takes them (run record
-  *Top views on an early top*).
+- `make signoff` from a clean checkout has not run. `make handoff` ran on
+  the mended RTL's recorded results, with the top's LEF and its Liberty views
+  at WC, TC and BC written from its final database (`make top-abstract` on
+  `eco_hold`, checked by `make top-abstract-check`).
 
 Open items with their figures are listed in `signoff/pending`.
