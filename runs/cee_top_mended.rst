@@ -245,6 +245,9 @@ mutants, gatesim    cycles at each partition, 99.9% of lines and 99.4% of
 
 The port skew row went into ``signoff/pending`` after the run started, so the
 run reads FAIL rather than OPEN on clocks. It renewed ``runs/signoff.csv``.
+With the rows of 62d04b9, ``signoff run signoff/cee_top.toml --only
+clocks,electrical,levels --out build/signoff/cee_top_pending_check`` on the
+same database read all three OPEN.
 
 On these two recorded runs:
 
@@ -273,3 +276,44 @@ The finished top of the mended RTL, from ``make top-picture
 TOP_PICTURE_STAGE=6_final`` (the base route, whose cells and wires the ECO
 and hold rounds keep), with the partition's cells and SRAMs from its own
 database.
+
+A port register step in the hold round
+--------------------------------------
+
+The ECO round's port step reads the port registers' clocks in its session
+of three corners, and left one egress FIFO register 43.5 ps after their
+mean at SS. The hold round now runs a port step of its own ahead of the hold
+step, in each corner's session: a port register later than 34 ps after the
+mean gets the cells of its clock path as SLVT while that narrows the spread
+and keeps the corner's worst setup and hold. ``make top-hold
+PART_FINAL_VARIANT=base_vt`` at f355f1e:
+
+======= ================================= ============================== ==========
+Session Port registers                    Hold                           Setup
+======= ================================= ============================== ==========
+SS      spread 53.1 ps, 11 late, to       -20.2 ps to +2.4 ps, 14 clock  +6.7 ps
+        39.5 ps                           cells to SLVT
+FF      spread 35.2 ps, 3 late, to        -2.4 ps to +1.7 ps, 19 clock   +166.5 ps
+        34.0 ps                           cells to SLVT
+TT      spread 33.8 ps, none late         +7.1 ps                        +128.6 ps
+======= ================================= ============================== ==========
+
+``signoff run signoff/cee_top.toml -j 8 --record`` at f355f1e on this
+``eco_hold``: SIGNOFF FAIL, 26 checks pass (about 40 minutes). Slack passes in both
+modes at every corner: setup +2.3 ps at SS, +115.9 ps at TT, +152.5 ps at
+FF; hold +7.3 ps at SS, +2.6 ps at TT, +0.9 ps at FF. Port skew passes at
+30.2 ps, so the run failed clocks on its now stale pending row for port
+skew (removed after it) beside the clock slew of the three far clock pins
+(94.3 ps at TT). Electrical (the same 3 slew pins) and levels stay open;
+routing, DRC (189 of 945 windows), LVS, IR drop (1.30%), power (170.4 mW),
+the bench, coverage and mutants pass. It renewed ``runs/signoff.csv``.
+
+On this run and the partition's recorded run, ``make flat-timing`` meets
+setup (+1.3 ps at SS in func) and misses hold by 29.7 ps at SS on 259
+endpoints in func (245 in shift) and by 18.2 ps at FF on 201, the worst
+again from the partitions' outputs into the outbound return registers;
+``make ir-sum`` passes (2.02% VDD, 1.78% VSS); ``make targets`` fails the
+same 7 rows, with the top's SLVT share at 7.0%; ``make top-scan-flush
+SCAN_STAGE=6_final`` on the new ``eco_hold`` flushed all 108 chains in 502
+cycles; ``make top-abstract`` wrote the top's views again from it, and
+``make handoff`` ran on these results.

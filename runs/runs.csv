@@ -148,3 +148,4 @@ cee_part,wire round on base_vt of 9e3ab56,repair (own timer),5.7,0.0,4.6,,,,cee_
 cee_top,ECO round on base_vt views of 9e3ab56,eco (own timer),12.8,0.0,-20.2,,,,cee_top_mended.rst
 cee_top,hold round on the ECO round,eco_hold (own timers),12.8,0.0,1.7,,,,cee_top_mended.rst
 cee_top,hold round on the ECO round,sign-off,12.8,0.0,1.2,,0,6512.6,cee_top_mended.rst
+cee_top,port step in the hold round,sign-off,2.3,0.0,0.9,,0,6512.6,cee_top_mended.rst

@@ -44,12 +44,12 @@ cee_top,core_area_um2,92085.5
 cee_top,die_area_um2,92085.5
 cee_top,excepted_endpoints,0
 cee_top,exceptions,2
-cee_top,hold_slack_ns,0.001185
+cee_top,hold_slack_ns,0.000909
 cee_top,period_ns,0.84
-cee_top,power_mw,170.439
+cee_top,power_mw,170.442
 cee_top,reply_latency_spread,0
 cee_top,rx_mpps,595.238
-cee_top,setup_slack_ns,0.012833
+cee_top,setup_slack_ns,0.002298
 cee_top,synth_cells,26248
 cee_top,timed_endpoints,49444
 cee_top,tx_mpps,595.238

@@ -136,16 +136,15 @@ DRT-1231 four times (`runs/cee_part_mended.rst`).
 The top is built on the partition's tree views (`make part-tree-views`), so
 that it is laid out while the partition routes; on the views of 9e3ab56 it
 routed to 0 violations after seven passes. On the final views of `base_vt`
-its ECO round and a hold round (`make top-eco top-hold`) swap cells between
-their LVT and SLVT twins and keep every wire. Its sign-off, recorded at
-a9a7640, passes slack in both modes at every corner (setup +12.8 ps at SS,
-hold +1.2 ps at FF), routing, DRC, LVS, IR drop (1.30%), the bench,
-coverage and mutants, and fails on port skew (43.5 ps at one of 750 port
-registers); three clock pins far from their leaf buffers (94.3 ps of clock
-slew), three slew pins and the partition's verdict stay open. Flat timing
-meets setup and misses hold by 34.4 ps at SS on the partitions' outputs into
-the top's return registers, which the partition's views time more kindly
-(`runs/cee_top_mended.rst`). The table below gives the runs on the mended
+its ECO round and a round for port skew and hold (`make top-eco top-hold`)
+swap cells between their LVT and SLVT twins and keep every wire. Its sign-off, recorded at
+f355f1e, passes slack in both modes at every corner (setup +2.3 ps at SS,
+hold +0.9 ps at FF), port skew (30.2 ps), routing, DRC, LVS, IR drop
+(1.30%), the bench, coverage and mutants; three clock pins far from their
+leaf buffers (94.3 ps of clock slew), three slew pins and the partition's
+verdict stay open. Flat timing meets setup and misses hold by 29.7 ps at SS
+on the partitions' outputs into the top's return registers, which the
+partition's views time more kindly (`runs/cee_top_mended.rst`). The table below gives the runs on the mended
 RTL unless a row names an older one.
 
 ## Targets and results
@@ -153,13 +152,13 @@ RTL unless a row names an older one.
 Figures come from `signoff run signoff/NAME.toml --record` on the mended
 RTL's levels (the partition's threshold round `base_vt` on the routed layout
 of 9e3ab56, recorded at b7ea277, and the top's hold round `eco_hold` on that
-partition's views, recorded at a9a7640), and from `make flat-timing`,
+partition's views, recorded at f355f1e), and from `make flat-timing`,
 `make ir-sum` and `make targets` on those runs' outputs, unless a row names
 another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Receive rate | at least 595.2 Mpps | 595.2 Mpps (2,400 segments in 4,800 cycles) | the top's sign-off at a9a7640, bench `+test=workload` |
+| Receive rate | at least 595.2 Mpps | 595.2 Mpps (2,400 segments in 4,800 cycles) | the top's sign-off at f355f1e, bench `+test=workload` |
 | Transmit rate | at least 595.2 Mpps | 595.2 Mpps (3,424 segments in 6,848 cycles) | same run |
 | Reply latency | at most 29 cycles, equal for every partition | 28 cycles at each of the four partitions (min = max) | same run, `+test=latency`; `make targets` |
 | Send rate | 595.2 Mpps at queue depths 4 to 7 | one partition alone 2,048 sends in 2,048 slots at each depth; at the top, `send_alone` 2,048 sends in 4,096 cycles; under silent receive traffic 0.982 SYNs a slot (584.7 Mpps) from one partition, 0.989 spread over four, 0.989 with one slot in 2 or in 8 idle and 0.995 to 0.996 with 10% idle at random, at each depth; with receive idle and a busy scanner the longest wait of a held send is 584 cycles at depth 4 and 760 at depth 7 (`held_send_wait`, bound 1,024) | `tests/unit/part/part_check.py --scenario rate` and `tests/run_depth.sh` in CI's run at b0d547c |
@@ -176,15 +175,15 @@ another run.
 | Static IR drop, partition | at most 0.8% | 0.770% (5.39 mV) | `signoff run signoff/cee_part.toml --record` at b7ea277 on `base_vt` of the partition of 9e3ab56 |
 | Clock skew at the partition ports | at most 42 ps | 27.6 ps, the sign-off's worst corner | same run |
 | Slew, partition | at most 320 ps | 39 pins over at SS (62 before the threshold round), worst 0.345 ns; 25 at TT, 50 at FF; clock slew 59.4 ps | same run |
-| Top sign-off | SIGNOFF PASS | FAIL: 26 checks pass; clocks fails on port skew, electrical and levels (the partition's verdict) open | `signoff run signoff/cee_top.toml --record` at a9a7640 on `eco_hold` (`make top-eco top-hold PART_FINAL_VARIANT=base_vt` at a9a7640, on the top of 9e3ab56's tree views) |
-| Clock, top, routed | 840 ps at SS and FF, setup and hold | setup +12.8 ps at SS, +118.8 ps at TT, +154.5 ps at FF; hold +2.5 ps at SS, +3.9 ps at TT, +1.2 ps at FF (-10.8 ps at SS on the ECO round alone, unrecorded) | same run |
+| Top sign-off | SIGNOFF PASS | FAIL: 26 checks pass; clocks fails on clock slew and on the port skew row that this run found passing (30.2 ps), electrical and levels (the partition's verdict) open | `signoff run signoff/cee_top.toml --record` at f355f1e on `eco_hold` (`make top-eco top-hold PART_FINAL_VARIANT=base_vt` at f355f1e, on the top of 9e3ab56's tree views) |
+| Clock, top, routed | 840 ps at SS and FF, setup and hold | setup +2.3 ps at SS, +115.9 ps at TT, +152.5 ps at FF; hold +7.3 ps at SS, +2.6 ps at TT, +0.9 ps at FF (-10.8 ps at SS on the ECO round alone, unrecorded) | same run |
 | Top detailed routing | no violations | 0 after 7 passes, 1 h 24 min on eight threads | `make top-route` on the tree views of 9e3ab56, `runs/cee_top_mended.rst` |
-| Top DRC and LVS | clean | DRC passes (189 of 945 windows drawn); LVS passes, partitions traced to their pins | the top's sign-off at a9a7640 |
-| Static IR drop, top and sum | at most 1.7% at the top, 2.5% in all | top 1.30% VDD, 1.01% VSS; sum 2.02% VDD, 1.78% VSS | the top's sign-off at a9a7640; `make ir-sum` |
+| Top DRC and LVS | clean | DRC passes (189 of 945 windows drawn); LVS passes, partitions traced to their pins | the top's sign-off at f355f1e |
+| Static IR drop, top and sum | at most 1.7% at the top, 2.5% in all | top 1.30% VDD, 1.01% VSS; sum 2.02% VDD, 1.78% VSS | the top's sign-off at f355f1e; `make ir-sum` |
 | Power | reported | top 170.4 mW, partition 35.5 mW, at TT on the workload run | both recorded sign-offs |
-| Flat timing, both levels | no negative slack at SS and FF in both modes | setup met (+1.3 ps at SS in func); hold -34.4 ps at SS (390 endpoints in func, 338 in shift) and -17.5 ps at FF, the worst from the partitions' outputs into the top's outbound return registers | `make flat-timing` |
-| Slew and clock slew, top | at most 320 ps; 60 ps at TT | 3 pins over at SS, worst 0.332 ns; clock slew 94.3 ps at 3 pins | the top's sign-off at a9a7640 |
-| Port skew, top | at most 42 ps | 43.5 ps at SS, 1 of 750 port registers over | same run |
+| Flat timing, both levels | no negative slack at SS and FF in both modes | setup met (+1.3 ps at SS in func); hold -29.7 ps at SS (259 endpoints in func, 245 in shift) and -18.2 ps at FF, the worst from the partitions' outputs into the top's outbound return registers | `make flat-timing` |
+| Slew and clock slew, top | at most 320 ps; 60 ps at TT | 3 pins over at SS, worst 0.332 ns; clock slew 94.3 ps at 3 pins | the top's sign-off at f355f1e |
+| Port skew, top | at most 42 ps | 30.2 ps, the sign-off's worst corner (43.5 ps at SS before the hold round's port step, recorded at a9a7640) | same run |
 | Plain channels | at most 12 um | 11.976 um, no cells | `make targets` |
 | Keep-out | 20 x 20 um with a 2 um halo, no cells, no M1 to M4 | no cells and no M1 to M4 shapes on the finished top | same run |
 | SLVT share | at most 32% of cells | 10.5% in the partition, 7.0% in the top | `make targets` |
@@ -236,9 +235,9 @@ integration notes in `doc/integration.rst`. Run records are in `runs/`.
   signed off. The partition of 9e3ab56 fails on four router markers (three
   M3 end-of-line keep-outs beside the root net of a holding-queue entry's
   gated clock, one V4 cut spacing, which DRC also fails), 5.5 ps of setup at
-  SS on one endpoint and 39 slew pins at SS. The top fails on port skew
-  (43.5 ps at one register) and leaves three clock pins far from their leaf
-  buffers and three slew pins, all of which need new wires.
+  SS on one endpoint and 39 slew pins at SS. The top leaves three clock pins
+  far from their leaf buffers and three slew pins open, all of which need
+  new wires.
 - Wire rounds do not finish. An ECO that adds cells and routes only the
   nets that it changes (`make part-wires`, and the top's round with
   `TOP_ECO_WIRES=1`) stops in the router's third pass with DRT-1231 on the
@@ -246,9 +245,9 @@ integration notes in `doc/integration.rst`. Run records are in `runs/`.
   cleared, although `pin_access` alone finds an access point for every pin.
   A whole-block route after an ECO takes three to four hours on the
   partition.
-- Flat timing misses hold by 34.4 ps at SS on the partitions' outputs into
+- Flat timing misses hold by 29.7 ps at SS on the partitions' outputs into
   the top's outbound return registers, which the sign-off passes through the
-  partition's views (+2.5 ps). The views' minimum clock-to-output on those
+  partition's views (+7.3 ps). The views' minimum clock-to-output on those
   ports is too long against the partition's own netlist; those nets need
   hold buffers at the top, or the views a shorter clock-to-output.
 - The partition's setup. On the mended RTL the worst path before the
