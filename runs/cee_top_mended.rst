@@ -307,6 +307,9 @@ skew (removed after it) beside the clock slew of the three far clock pins
 (94.3 ps at TT). Electrical (the same 3 slew pins) and levels stay open;
 routing, DRC (189 of 945 windows), LVS, IR drop (1.30%), power (170.4 mW),
 the bench, coverage and mutants pass. It renewed ``runs/signoff.csv``.
+With the row removed, ``signoff run signoff/cee_top.toml --only clocks --out
+build/signoff/cee_top_pending_check`` on the same database read clocks OPEN
+(8 of 10 items pass, clock slew open).
 
 On this run and the partition's recorded run, ``make flat-timing`` meets
 setup (+1.3 ps at SS in func) and misses hold by 29.7 ps at SS on 259

@@ -175,7 +175,7 @@ another run.
 | Static IR drop, partition | at most 0.8% | 0.770% (5.39 mV) | `signoff run signoff/cee_part.toml --record` at b7ea277 on `base_vt` of the partition of 9e3ab56 |
 | Clock skew at the partition ports | at most 42 ps | 27.6 ps, the sign-off's worst corner | same run |
 | Slew, partition | at most 320 ps | 39 pins over at SS (62 before the threshold round), worst 0.345 ns; 25 at TT, 50 at FF; clock slew 59.4 ps | same run |
-| Top sign-off | SIGNOFF PASS | FAIL: 26 checks pass; clocks fails on clock slew and on the port skew row that this run found passing (30.2 ps), electrical and levels (the partition's verdict) open | `signoff run signoff/cee_top.toml --record` at f355f1e on `eco_hold` (`make top-eco top-hold PART_FINAL_VARIANT=base_vt` at f355f1e, on the top of 9e3ab56's tree views) |
+| Top sign-off | SIGNOFF PASS | FAIL: 26 checks pass; clocks fails on clock slew and on the port skew row that this run found passing (30.2 ps), and reads OPEN with that row removed (`--only clocks`); electrical and levels (the partition's verdict) open | `signoff run signoff/cee_top.toml --record` at f355f1e on `eco_hold` (`make top-eco top-hold PART_FINAL_VARIANT=base_vt` at f355f1e, on the top of 9e3ab56's tree views) |
 | Clock, top, routed | 840 ps at SS and FF, setup and hold | setup +2.3 ps at SS, +115.9 ps at TT, +152.5 ps at FF; hold +7.3 ps at SS, +2.6 ps at TT, +0.9 ps at FF (-10.8 ps at SS on the ECO round alone, unrecorded) | same run |
 | Top detailed routing | no violations | 0 after 7 passes, 1 h 24 min on eight threads | `make top-route` on the tree views of 9e3ab56, `runs/cee_top_mended.rst` |
 | Top DRC and LVS | clean | DRC passes (189 of 945 windows drawn); LVS passes, partitions traced to their pins | the top's sign-off at f355f1e |
