@@ -137,15 +137,16 @@ The top is built on the partition's tree views (`make part-tree-views`), so
 that it is laid out while the partition routes; on the views of 9e3ab56 it
 routed to 0 violations after seven passes. On the final views of `base_vt`
 its ECO round and a round for port skew and hold (`make top-eco top-hold`)
-swap cells between their LVT and SLVT twins and keep every wire. Its sign-off, recorded at
-f355f1e, passes slack in both modes at every corner (setup +2.3 ps at SS,
-hold +0.9 ps at FF), port skew (30.2 ps), routing, DRC, LVS, IR drop
-(1.30%), the bench, coverage and mutants; three clock pins far from their
-leaf buffers (94.3 ps of clock slew), three slew pins and the partition's
-verdict stay open. Flat timing meets setup and misses hold by 29.7 ps at SS
-on the partitions' outputs into the top's return registers, which the
-partition's views time more kindly (`runs/cee_top_mended.rst`). The table below gives the runs on the mended
-RTL unless a row names an older one.
+swap cells between their LVT and SLVT twins and keep every wire. Its
+sign-off, recorded at f355f1e, passes slack in both modes at every corner
+(setup +2.3 ps at SS, hold +0.9 ps at FF), port skew (30.2 ps), routing,
+DRC, LVS, IR drop (1.30%), the bench, coverage and mutants; three clock pins
+far from their leaf buffers (94.3 ps of clock slew), three slew pins and the
+partition's verdict stay open. Flat timing meets setup and misses hold by
+29.7 ps at SS on the partitions' outputs into the top's return registers,
+which the partition's views time more kindly (`runs/cee_top_mended.rst`).
+The table below gives the runs on the mended RTL unless a row names an older
+one.
 
 ## Targets and results
 
