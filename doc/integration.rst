@@ -59,10 +59,20 @@ Folder                          From                                       Conte
   corner (slow WC, typical TC, fast BC) from the committed functional SDC
   without ``set_driving_cell``. With several corners loaded the fast view
   gets the slow clock-to-output, and a driving cell at the clock port is
-  counted into every arc. The views take the flow's own extraction of the
-  database that they are written from (``6_final.spef``), and the top's
-  views time the four partitions by the partition's final views of the
-  same corner.
+  counted into every arc. The partition's final views take the sign-off's
+  extraction of their corner (SS, TT or FF), the top's views the flow's own
+  extraction of the database that they are written from (``6_final.spef``),
+  and the top's views time the four partitions by the partition's final
+  views of the same corner.
+* Each output has two clock-to-output arcs, written from the block's own
+  arrivals at each load of the table without derates: the latest, and the
+  earliest under the condition ``when`` the clock is high, which holds at
+  every rising edge. A timer takes the earlier for hold and the later for
+  setup. ``write_timing_model`` alone gives one arc from the latest
+  arrival, so that a parent timed hold with the latest clock-to-output
+  (``runs/cee_part_mended.rst``, Views with the earliest clock-to-output).
+  ``make part-views-check`` holds the partition's final views at SS and FF
+  to its own netlist and the sign-off's extraction.
 * The clock pin's ``min_clock_tree_path`` and ``max_clock_tree_path`` give
   the earliest and latest register, the partitions' registers included
   through their own views, without derates. The tool itself ends the

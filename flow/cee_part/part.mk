@@ -196,11 +196,14 @@ $(PART_BUILD)/abstract_$(1)/cee_part.lef: $(PART_BUILD)/results/asap7/cee_part/$
 	cp $$< $$@
 
 $(PART_BUILD)/abstract_$(1)/cee_part_%.lib: $(PART_BUILD)/results/asap7/cee_part/$(1)/6_final.odb \
-    $(PART_SRC)/constraints/cee_part.func.sdc $(F)/lib/abstract.tcl
+    $(BUILD)/signoff/cee_part_$(1)/parasitics/SS.spef $(PART_SRC)/constraints/cee_part.func.sdc $(F)/lib/abstract.tcl
 	mkdir -p $$(@D)
 	$$(call part_run,$(F)/lib/abstract.tcl,abstract_$(1)_$$*,ABSTRACT_ODB=$$< ABSTRACT_LIB=$$@ \
-	  ABSTRACT_CORNER=$$* ABSTRACT_SDC=$(PART_SRC)/constraints/cee_part.func.sdc)
+	  ABSTRACT_CORNER=$$* ABSTRACT_SDC=$(PART_SRC)/constraints/cee_part.func.sdc \
+	  ABSTRACT_SPEF=$(BUILD)/signoff/cee_part_$(1)/parasitics/$$(call part_spef_corner,$$*).spef)
 endef
+# The sign-off's extraction of each view's corner.
+part_spef_corner = $(if $(filter WC,$(1)),SS,$(if $(filter BC,$(1)),FF,TT))
 $(foreach variant,eco eco2 base_vt eco_vt eco2_vt wires,$(eval $(call part_views,$(variant))))
 
 # TREE VIEWS
@@ -223,6 +226,36 @@ $(PART_TREE_VIEWS)/cee_part_%.lib: $(PART_RESULTS)/4_cts.odb $(PART_SRC)/constra
 PART_FINAL_VIEWS := $(if $(filter base,$(PART_FINAL_VARIANT)),$(PART_ABSTRACT),$(PART_BUILD)/abstract_$(PART_FINAL_VARIANT))
 .PHONY: part-final-views
 part-final-views: $(foreach file,cee_part.lef cee_part_WC.lib cee_part_TC.lib cee_part_BC.lib,$(PART_FINAL_VIEWS)/$(file))
+
+# VIEW CHECK
+# The final views against the partition's own netlist and the sign-off's
+# extraction at SS and FF: no output's earliest clock-to-output in a view may
+# come after its own earliest arrival, nor its latest before its own latest,
+# at 8 fF on each output, a load between the tables' points. The failing twin
+# takes the earliest arcs out of the slow view, as write_timing_model leaves
+# it, and must fail.
+.PHONY: part-views-check part-views-check-fails
+part-views-check: $(PART_CHECKS)/views_WC.txt $(PART_CHECKS)/views_BC.txt $(PART_FINAL_VIEWS)/cee_part_WC.lib \
+    $(PART_FINAL_VIEWS)/cee_part_BC.lib $(F)/lib/check_views.py
+	for corner in WC BC; do \
+	  python3 $(F)/lib/check_views.py --view $(PART_FINAL_VIEWS)/cee_part_$$corner.lib \
+	    --own $(PART_CHECKS)/views_$$corner.txt --load 8 || exit 1; \
+	done
+
+$(PART_CHECKS)/views_%.txt: $(PART_FINAL)/6_final.odb $(BUILD)/signoff/cee_part_$(PART_FINAL_VARIANT)/parasitics/SS.spef \
+    $(PART_SRC)/constraints/cee_part.func.sdc $(F)/lib/check_views.tcl
+	mkdir -p $(@D)
+	$(call part_run,$(F)/lib/check_views.tcl,check_views_$*,CHECK_ODB=$< CHECK_CORNER=$* CHECK_LOAD=8 CHECK_OWN=$@ \
+	  CHECK_SPEF=$(BUILD)/signoff/cee_part_$(PART_FINAL_VARIANT)/parasitics/$(call part_spef_corner,$*).spef \
+	  CHECK_SDC=$(PART_SRC)/constraints/cee_part.func.sdc)
+
+part-views-check-fails: $(PART_CHECKS)/views_WC.txt $(PART_FINAL_VIEWS)/cee_part_WC.lib $(F)/lib/check_views.py
+	awk '/^ *timing\(\) \{$$/ { group = $$0; open = 1; earliest = 0; next } \
+	  open { group = group "\n" $$0; if ($$0 ~ /when :/) earliest = 1; \
+	    if ($$0 ~ /^      \}$$/) { open = 0; if (!earliest) print group } next } { print }' \
+	  $(PART_FINAL_VIEWS)/cee_part_WC.lib > $(PART_CHECKS)/latest_only_WC.lib
+	! python3 $(F)/lib/check_views.py --view $(PART_CHECKS)/latest_only_WC.lib --own $(PART_CHECKS)/views_WC.txt --load 8
+	@echo "views: a view with the latest clock-to-output alone is caught"
 
 # THRESHOLD ROUND
 # Swaps between the LVT and SLVT twins on a routed variant, every wire kept,

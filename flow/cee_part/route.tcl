@@ -56,27 +56,31 @@ foreach inst $banks {
 }
 
 # REPAIR AT GLOBAL ROUTING
-# Slew and load are repaired with a fifth of margin, as after the tree, since
-# the routed partition kept 153 pins over the slew limit at SS. Mode func
-# holds scan_en at 0, so the scan enables show no slew there: they get a
-# pass of their own with the case taken off.
+# Slew is repaired with 35% of margin and load with a fifth. With 20% the
+# routed partition of 9e3ab56 kept 39 pins over the slew limit at SS on the
+# sign-off's extraction, the worst at 0.345 ns, 35% over the 0.256 ns that
+# global routing had allowed. Mode func holds scan_en at 0, so the scan
+# enables show no slew there: they get a pass of their own with the case
+# taken off.
 proc ::repair_design_helper {args} {
-  log_cmd repair_design -slew_margin 20 -cap_margin 20 -verbose
+  log_cmd repair_design -slew_margin 35 -cap_margin 20 -verbose
   unset_case_analysis [get_ports scan_en]
-  log_cmd repair_design -slew_margin 20 -cap_margin 20 -verbose
+  log_cmd repair_design -slew_margin 35 -cap_margin 20 -verbose
   set_case_analysis 0 [get_ports scan_en]
 }
 
-# Setup first, then hold with the tree step's margin: the routed partition of
-# the last rebuild missed hold by 28.5 ps at FF on 49 paths that this stage had
-# not repaired. A setup margin of 20 ps took 17 minutes over 422 endpoints and
-# left the worst, a bitmap read into the scanner's timeout count, where it was.
-# On the global router's parasitics the scanner's gated registers see their
-# clock later than on the tree step's, and 452 endpoints missed hold by up to
-# 82 ps. The hold pass is capped at 4% of the cells, and the cap ends the
-# pass, not the stage.
+# Setup first, with 10 ps of margin: the threshold round of 9e3ab56 left one
+# endpoint 5.5 ps short at SS on the sign-off's extraction (the reset register
+# into the compare stage's clock gate). A margin of 20 ps took 17 minutes over
+# 422 endpoints and left the worst, a bitmap read into the scanner's timeout
+# count, where it was. Then hold with the tree step's margin: the routed
+# partition of an earlier rebuild missed hold by 28.5 ps at FF on 49 paths
+# that this stage had not repaired. On the global router's parasitics the
+# scanner's gated registers see their clock later than on the tree step's,
+# and 452 endpoints missed hold by up to 82 ps. The hold pass is capped at 4%
+# of the cells, and the cap ends the pass, not the stage.
 proc ::repair_timing_helper {args} {
-  log_cmd repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -verbose
+  log_cmd repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal -verbose
   if {!$::env(GRT_HOLD_REPAIR)} {
     puts "route: hold pass off (GRT_HOLD_REPAIR)"
     return

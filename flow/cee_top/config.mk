@@ -72,10 +72,11 @@ export TOP_SCAN_CHAINS        = 28
 # The stock step bound of 1.05 diverged (GPL-0307) once the RTL of the day
 # grew the decoder's region group; a smaller bound converges more slowly.
 export GLOBAL_PLACEMENT_ARGS  = -max_phi_coef 1.02
-# Slew repair here and at global routing aims 20% below each limit. The global
+# Slew repair here and at global routing aims 35% below each limit. The global
 # router's parasitics read 310 ps on a scan net of 71 um that the sign-off's
-# extraction read at 421 ps.
-export SLEW_MARGIN            = 20
+# extraction read at 421 ps, 36% more, and at 20% the top of f355f1e kept
+# three pins over the limit at SS, the worst at 0.332 ns.
+export SLEW_MARGIN            = 35
 
 # CLOCK TREE
 # The egress FIFO's eighteen gated entries and the stations' gates hang

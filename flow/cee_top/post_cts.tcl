@@ -217,6 +217,27 @@ while {abs($top_arrival - $partition_arrival) > 10.0 && $stages < 20} {
 }
 puts "cee_top clock: $stages delay buffers added"
 
+# CLOCK PINS FAR FROM THEIR LEAF
+# The tree of f355f1e hung an inbound register 106 um from its leaf buffer and
+# two edge registers 60 um from theirs, whose clock pins read 82 to 115 ps of
+# slew at TT on the routed top against the specification's 60 ps. Leaves
+# gather registers within 30 um, so a register more than 40 um from its leaf
+# buffer moves to the nearest leaf net of its tree.
+source $::env(TOP_FLOW)/clock_leaves.tcl
+set far {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set iterm [$inst findITerm CLK]
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} continue
+  lassign [$inst getLocation] x y
+  if {[driver_distance $net $x $y] > [ord::microns_to_dbu 40.0]} {
+    lappend far $iterm
+  }
+}
+set moved [move_to_nearest_leaves $far "cee_top clock"]
+puts "cee_top clock: $moved of [llength $far] registers over 40 um from their leaf buffer moved"
+
 # TREE REPORTS
 # Skew, latency and the hold endpoints of the tree as built, before any
 # repair, and the database at that point for reading by hand.

@@ -92,7 +92,8 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TS)/placement.mk $(
     $(TF)/cee_top/place.tcl $(TF)/cee_top/scan_stitch.tcl $(TF)/cee_top/placed.tcl
 	$(top_orfs) do-place
 
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TS)/clock.mk $(TF)/cee_top/clock.tcl $(TF)/cee_top/post_cts.tcl
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TS)/clock.mk $(TF)/cee_top/clock.tcl $(TF)/cee_top/post_cts.tcl \
+    $(TF)/cee_top/clock_leaves.tcl
 	$(top_orfs) do-cts
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TS)/routing.mk $(TF)/cee_top/route.tcl
@@ -144,7 +145,8 @@ $(BUILD)/signoff/cee_top_base/parasitics/SS.spef: $(TOP_RESULTS)/6_final.gds
 	signoff run signoff/cee_top.toml --only parasitics -D variant=base -D part_variant=base -D part_views=abstract_tree \
 	  --out $(BUILD)/signoff/cee_top_base
 
-$(TOP_ECO)/5_4_wires.odb: $(TOP_RESULTS)/6_final.odb $(TOP_ECO_SPEF_DIR)/SS.spef $(TF)/cee_top/eco_wires.tcl
+$(TOP_ECO)/5_4_wires.odb: $(TOP_RESULTS)/6_final.odb $(TOP_ECO_SPEF_DIR)/SS.spef $(TF)/cee_top/eco_wires.tcl \
+    $(TF)/cee_top/clock_leaves.tcl
 	$(call top_run,$(TF)/cee_top/eco_wires.tcl,5_4_eco_wires,ECO_RESULTS=$(TOP_ECO) ECO_SPEF_DIR=$(TOP_ECO_SPEF_DIR) \
 	  ECO_LOG=$(TOP_LOGS)/5_4_eco_wires.log CORNERS='WC BC TC' TC_LIB_FILES='$(call top_tc_libs,$(TOP_PART_VIEWS))')
 

@@ -53,7 +53,9 @@ if {[info exists ::env(ABSTRACT_LIB)]} {
   }
   read_db $database
   source $::env(PLATFORM_DIR)/setRC.tcl
-  if {[file exists $parasitics]} {
+  if {[info exists ::env(ABSTRACT_SPEF)]} {
+    read_spef $::env(ABSTRACT_SPEF)
+  } elseif {[file exists $parasitics]} {
     read_spef $parasitics
   } elseif {[string index [file tail $database] 0] >= 3} {
     estimate_parasitics -placement
@@ -99,9 +101,108 @@ if {[info exists ::env(ABSTRACT_LIB)]} {
       error "abstract: no ${bound}_clock_tree_path on the clock pin of $::env(ABSTRACT_LIB)"
     }
   }
+  puts "abstract: clock tree paths $rise(min) to $rise(max) ps rising, $fall(min) to $fall(max) ps falling"
+
+  # CLOCK-TO-OUTPUT
+  # A Liberty arc has one delay table, and write_timing_model fills it from
+  # the latest arrival, so a parent timed hold from the block's outputs with
+  # the latest clock-to-output. The partition's earliest arrivals lie 12 to 25
+  # ps before its latest without derates, from its pins' early and late
+  # capacitances. The tool also draws the table's load axis from the driver's
+  # own table, which put some outputs 6 ps late at BC. Each clock-to-output
+  # table is written again from the block's own latest arrivals with each of
+  # its loads on the outputs, and gets a twin with the earliest arrivals under
+  # the condition that its clock is high, which is true at every rising edge.
+  # The timer keeps both arcs and takes the earlier for hold and the later for
+  # setup. As in the model, no derate applies.
+  unset_timing_derate
+  set loads {}
+  foreach {-> axis} [regexp -all -inline {index_1\("([^"]*)"\)} $library] {
+    foreach load [split $axis ,] {
+      lappend loads [string trim $load]
+    }
+  }
+  foreach load [lsort -unique -real $loads] {
+    set_load $load [all_outputs]
+    foreach port [get_ports -filter "direction == output"] {
+      set name [get_full_name $port]
+      foreach rf {rise fall} {
+        foreach bound {min max} {
+          set paths [find_timing_paths -${rf}_to $port -path_delay $bound -group_path_count 1]
+          if {[llength $paths] == 1} {
+            set point [lindex [get_property [lindex $paths 0] points] end]
+            set arrival($name,$rf,$bound,[expr {double($load)}]) [get_property $point arrival]
+          }
+        }
+      }
+    }
+  }
+
+  # Arrivals at the axis loads of one table, earliest or latest.
+  proc arrivals_at {pin rf bound axis} {
+    upvar arrival arrival
+    set values {}
+    foreach load [split $axis ,] {
+      set key $pin,$rf,$bound,[expr {double([string trim $load])}]
+      if {![info exists arrival($key)]} {
+        error "abstract: no $bound $rf arrival at output $pin for its clock-to-output arc"
+      }
+      lappend values [format %.5f $arrival($key)]
+    }
+    return [join $values ,]
+  }
+
+  set lines {}
+  set pin ""
+  set group {}
+  set twins 0
+  set widest 0.0
+  foreach line [split [string trimright $library "\n"] "\n"] {
+    if {[regexp {^\s*pin\("(.+)"\) \{$} $line -> name]} {
+      set pin $name
+    }
+    if {[llength $group] == 0 && ![regexp {^(\s*)timing\(\) \{$} $line -> indent]} {
+      lappend lines $line
+      continue
+    }
+    lappend group $line
+    if {$line ne "$indent\}"} {
+      continue
+    }
+    set text [join $group "\n"]
+    set group {}
+    if {![regexp {related_pin : "([^"]+)";} $text -> clock] || ![string match "*timing_type : rising_edge;*" $text]} {
+      lappend lines {*}[split $text "\n"]
+      continue
+    }
+    foreach bound {max min} {
+      set table ""
+      foreach arc_line [split $text "\n"] {
+        if {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $arc_line -> table]} {
+        } elseif {[regexp {^\s*index_1\("([^"]*)"\);$} $arc_line -> axis]} {
+        } elseif {[regexp {^(\s*values\(")[^"]*("\);)$} $arc_line -> head tail] && \
+            [regexp {^cell_(rise|fall)$} $table -> rf]} {
+          set arc_line "$head[arrivals_at $pin $rf $bound $axis]$tail"
+        }
+        lappend lines $arc_line
+        if {$bound eq "min" && [string match "*timing_type : rising_edge;" $arc_line]} {
+          lappend lines [regsub {timing_type : rising_edge;} $arc_line "when : \"$clock\";"]
+        }
+      }
+    }
+    foreach rf {rise fall} {
+      set load [lindex [lsort -real $loads] 0]
+      set gap [expr {$arrival($pin,$rf,max,[expr {double($load)}]) - $arrival($pin,$rf,min,[expr {double($load)}])}]
+      set widest [expr {max($widest, $gap)}]
+    }
+    incr twins
+  }
+  set library "[join $lines "\n"]\n"
+  puts [format "abstract: clock-to-output of %d outputs from own arrivals, earliest up to %.2f ps before latest" \
+    $twins $widest]
+
   set target [open $::env(ABSTRACT_LIB) w]
   puts -nonewline $target $library
   close $target
-  puts "abstract: clock tree paths $rise(min) to $rise(max) ps rising, $fall(min) to $fall(max) ps falling"
   puts "abstract: $::env(ABSTRACT_LIB) at $corner from $database"
 }
