@@ -114,62 +114,42 @@ passed.
 Partition
 ---------
 
-The partition is 127.440 x 142.560 um (18,168 um2) with its core 2.16 um in
-from every edge. In its own frame the spine is to the north and east. The
-figures are read from its tree database
-(``build/cee_part/results/asap7/cee_part/base/4_cts.odb``) and its abstract,
-in the build of record *Partition on the merged grid*. The build of record
-at 08fc4fb is that of 52fb285, with 13 um channels; the 14 um channels of
-bccc8fb did not finish detailed routing within a session (run record
-*Partition: closure round on the release's misses*).
+The partition is 127.440 x 142.560 um (18,168 um2). It has no ring, so its
+core reaches to within 0.432 um of the die on the west and east and 0.54 um
+on the north; the south edge stays 2.16 um in, so that the SRAMs' pins lie on
+M4 tracks. In its own frame the spine is to the north and east. The figures
+are those of the layout of record, the partition of 9e3ab56
+(``flow/cee_part/config.mk`` and ``floorplan.tcl``).
 
 ================ =============== =========== ======================== ==================================
 Macro            Master          Orientation Lower-left corner (um)   Pins face
 ================ =============== =========== ======================== ==================================
-Bitmap bank 0    fakeram_256x128 MY          2.160, 2.160             east, into the first channel
-Bitmap bank 1    fakeram_256x128 R0          31.914, 2.160            west, into the first channel
-Bitmap bank 2    fakeram_256x128 MY          50.652, 2.160            east, into the second channel
-Bitmap bank 3    fakeram_256x128 R0          80.406, 2.160            west, into the second channel
-Timer wheel      fakeram_256x64  MY          99.144, 2.160            east, toward the open core
+Bitmap bank 0    fakeram_256x128 MY          0.432, 2.160             east, into the first channel
+Bitmap bank 1    fakeram_256x128 R0          30.186, 2.160            west, into the first channel
+Bitmap bank 2    fakeram_256x128 MY          48.924, 2.160            east, into the second channel
+Bitmap bank 3    fakeram_256x128 R0          81.648, 2.160            west, into the second channel
+Timer wheel      fakeram_256x64  MY          100.386, 2.160           east, toward the open core
 ================ =============== =========== ======================== ==================================
 
-The bitmap SRAMs stand on the core's south edge as two facing pairs. Each pair
-shares a 13.034 um channel for its read-modify-write logic, and 2.018 um
-separates the pairs and the wheel. The SRAMs sit at a height whose pins lie on
-M4 tracks. During global placement each channel is a fence that holds the
-cells serving its pair alone. The fence does not keep other cells out: after
-global placement 318 cells of no fence stood in the first channel and 384 in
-the second, among them the NOR that joins both pairs' words on the worst
-setup path (record *Partition on the merged grid*, Cause of the four scanner
-paths). The band north of
-the macros, from y 86.16 um to the core's top at 140.4 um, carries every
-east-west wire of the partition. The floorplan has 2,769 tap cells.
+The bitmap SRAMs stand on the core's south edge as two facing pairs, and
+2.018 um separates the pairs and the wheel. Each pair shares a channel for
+its read-modify-write logic: the first is 13.034 um wide and the second
+16.004 um, since at 13 um the top row of the second channel's mouth was one
+track over its vertical capacity after the design repair at global routing.
+The column east of the wheel is 9.9 um wide. During global placement each
+channel is a fence that holds the cells serving its pair alone; the fence
+does not keep other cells out. The band north of the macros, from y 86.16 um
+to the core's top at 142.02 um, carries every east-west wire of the
+partition. During global placement, fixed spacer cells cover every other row
+of the 20 um of band above banks 2 and 3, where the second channel's words
+rise and turn, and are removed after it (``flow/cee_part/mouth.tcl``, run
+record *Partition rebuild on the mended RTL*).
 
 The layout has one route that crosses a macro's width: the scanner's
 registers sit above the timer wheel, east of bank 3, and read the bitmap
-logic of both channels. On the tree's database 165 nets join the east
-channel to that region, and each climbs the channel to the band and comes
-down again. Global routing holds back only 8% of M2 and M4 and 5% of M3 and
-M5 for them (record *Partition on the merged grid*), and the partition's
-worst setup paths, from bank 0's read data at the west edge into the
-scanner's byte timeouts, cross the whole partition.
-
-On the mended RTL (specification, Holding-queue depth) the cells grew by
-8.9%, and the partition's core reaches to within 0.432 um of the die on the
-west and east and 0.54 um on the north, since the partition has no ring; the
-south edge stays 2.16 um in, so that the SRAMs' pins stay on M4 tracks. The
-macros keep their order and orientation, 1.728 um further west: bank 0 at
-x 0.432 um, bank 1 at 30.186, bank 2 at 48.924, bank 3 at 81.648 and the
-timer wheel at 100.386, all at y 2.16 um. The first channel is 13.034 um
-wide and the second 16.004 um, since at 13 um the top row of the second
-channel's mouth was one track over its vertical capacity after the design
-repair at global routing; the 3 um come from the column east of the wheel,
-now 9.9 um wide. The band then runs from
-y 86.16 um to the core's top at 142.02 um. During global placement, fixed
-spacer cells cover every other row of the 20 um of band above banks 2 and 3,
-where the second channel's words rise and turn, and are removed after it
-(``flow/cee_part/mouth.tcl``, run record *Partition rebuild on the mended
-RTL*, fifth attempt). The die is unchanged, so the top's floorplan is too.
+logic of both channels, so those nets climb the east channel to the band and
+come down again. Global routing holds back only 8% of M2 and M4 and 5% of M3
+and M5 for them (record *Partition on the merged grid*).
 
 Side A runs along the north edge on M5 from x 68.9 um (the scan inputs) to
 124.4 um (the clock), and side B along the east edge on M4 from y 85.3 um (the
