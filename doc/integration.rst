@@ -69,10 +69,10 @@ Folder                          From                                       Conte
   earliest under the condition ``when`` the clock is high, which holds at
   every rising edge. A timer takes the earlier for hold and the later for
   setup. ``write_timing_model`` alone gives one arc from the latest
-  arrival, so that a parent timed hold with the latest clock-to-output
-  (``runs/cee_part_mended.rst``, Views with the earliest clock-to-output).
-  ``make part-views-check`` holds the partition's final views at SS and FF
-  to its own netlist and the sign-off's extraction.
+  arrival, so that a parent timed hold with the latest clock-to-output (run
+  record *Partition rebuild on the mended RTL*, Views with the earliest
+  clock-to-output). ``make part-views-check`` holds the partition's final
+  views at SS and FF to its own netlist and the sign-off's extraction.
 * The clock pin's ``min_clock_tree_path`` and ``max_clock_tree_path`` give
   the earliest and latest register, the partitions' registers included
   through their own views, without derates. The tool itself ends the

@@ -371,3 +371,46 @@ on the round's database found a preferred access point for every one of
 its 127,912 signal pins, those registers' pins included, so the error comes
 from the router's passes over kept wires and not from the pins themselves.
 ``base_vt`` stays the variant of record.
+
+Views with the earliest clock-to-output
+---------------------------------------
+
+Flat timing on the layouts of record misses hold from the partitions'
+outputs into the top's return registers, which the top's sign-off passes
+through the partition's views. We read the view against the partition's own
+timing in one session a corner on the partition of 9e3ab56's flow rebuilt
+at 79ad4e5 (its tree, ``4_cts.odb``, placement parasitics), without derates
+and with the view's clock set-up:
+
+* Each output has one clock-to-output arc, and ``write_timing_model`` fills
+  it from the latest arrival (OpenSTA's ``MakeTimingModel``, which takes
+  ``MinMax::max()``). Without derates the partition's earliest arrivals lie
+  up to 14.3 ps before its latest at BC, 18.5 ps at TC and 25.6 ps at WC,
+  from the pins' early and late capacitances; on ``seg_out_data[5]`` at BC
+  the clock reaches the launching register at 210.4 ps early and 220.4 ps
+  late. A parent then times hold with the latest clock-to-output, and the
+  top's own derates come on top of that.
+* The tool draws the table's load axis from the driving cell's own table,
+  which put ``seg_out_data[85]`` 6.1 ps late at BC and 11.9 ps at WC at
+  5.76 fF, for both its earliest and latest arrivals.
+
+OpenSTA keeps a second clock-to-output arc on the same pins only when the
+arcs carry different conditions (a second plain arc is dropped, and
+``min_delay_flag`` is not read), and then takes the earlier arc for early
+and the later for late arrivals: a scratch library with arcs of 100 and
+70 ps gave 70 ps for hold and 100 ps for setup. ``abstract.tcl`` now writes
+each clock-to-output table again from the block's own latest arrivals with
+each of the table's loads on the outputs, and adds a twin from the earliest
+arrivals under ``when`` the clock is high, which holds at every rising
+edge. The partition's final views take the sign-off's extraction of their
+corner (SS for WC, FF for BC, TT for TC).
+
+``make part-views-check`` times the partition's own netlist on the sign-off's
+extraction at SS and FF with 8 fF on each output, a load between the
+tables' points, and fails an output whose earliest arc in the view comes
+after its own earliest arrival or whose latest comes before its own latest.
+On the tree views of e0dd511 against placement parasitics, in a scratch
+session (the check itself needs an extraction), every one of the 556 edges
+was within 0.001 ps at 8 fF; with the twins taken out, as
+``make part-views-check-fails`` does, all 556 failed, by up to 25.6 ps at
+WC.

@@ -59,7 +59,7 @@ finished:
   clock-to-output from the block's own arrivals, so a parent times hold by
   the earliest; the partition's final views take the sign-off's extraction
   of their corner, and `make part-views-check` holds them to the
-  partition's own netlist at SS and FF (`doc/integration.rst`, Views).
+  partition's own netlist at SS and FF (integration notes, Views).
 
 Each miss has a row in `signoff/pending`, and the run records in `runs/`
 tell how the layouts came about.
