@@ -414,3 +414,60 @@ session (the check itself needs an extraction), every one of the 556 edges
 was within 0.001 ps at 8 fF; with the twins taken out, as
 ``make part-views-check-fails`` does, all 556 failed, by up to 25.6 ps at
 WC.
+
+Margins at global routing, from synthesis at e0dd511
+----------------------------------------------------
+
+The layout of record left 39 slew pins at SS on the sign-off's extraction,
+the worst at 0.345 ns, 35% over the 0.256 ns that global routing's repair
+with 20% of margin had allowed, and its threshold round left setup 5.5 ps
+short. Global routing now repairs slew with 35% of margin and setup with
+10 ps (``flow/cee_part/route.tcl``). The partition of e0dd511 (the RTL of
+5ad6c01 and 9e3ab56's floorplan) from synthesis on eleven threads, after the
+machine's build folder was lost; synthesis, placement and the tree gave the
+figures of 9e3ab56 again:
+
+================= ==========================================================
+Stage             Result (flow's own estimates at SS)
+================= ==========================================================
+Synthesis         31,441 cells, 7,245 flops
+Placement         setup -1.90 ps
+Clock tree        setup -1.00 ps, hold +6.02 ps after 961 hold buffers
+Global routing    0 overflow (422,212 um before repair); slew repair 441
+                  buffers on 222 nets and 27 resized cells, then 44 buffers
+                  on the scan enable's 30 nets; setup +10.0 ps after 119
+                  buffers and 363 resized cells (285 threshold swaps); hold
+                  +6.0 ps after 88 buffers; 8 min 15 s
+Detailed routing  22,365, 6,350, 5,724, 1,527, 934, 636, 520, 463, 365,
+                  318, 165, 129, 98, 36, 12, 12, 7, 12, 9, 9, 9, 6, 6, 6, 6,
+                  11 and 7 violations after the initial pass and the 26
+                  optimization passes, 3 h 03 min
+Threshold round   on the sign-off's extraction of the base: setup -37.0 ps
+                  at SS (TNS -1,347.5 ps; -69.2 ps at 9e3ab56) and 3 slew
+                  pins by its own count (51); 312 cells to SLVT, 4 undone
+                  for hold, 2 slew drivers: setup +1.8 ps at SS, hold
+                  +1.6 ps at BC, no slew pin, port registers within 31.2 ps
+                  of their mean (``base_vt``)
+================= ==========================================================
+
+The seven markers are worse in kind than the eight of 9e3ab56, since four
+are shorts:
+
+* an M4 short between ``station_next[222]`` and the root net of the gated
+  clock of holding-queue entry 6's value at (101.87, 99.07) um, and an M4
+  spacing between ``net3761`` and the same net beside it;
+* an M2 short between ``net3957`` and ``net4052`` at (100.78, 100.01) um;
+* two M4 shorts of bank 1's ``read_data[88]`` with the SRAM's own shapes at
+  its pin edge, at (30.21, 27.55) and (30.19, 43.06) um, with an M4 spacing
+  to VSS and a minimum area there.
+
+As at 9e3ab56, the markers above the timer wheel lie beside the root net of
+a queue entry's gated clock, which the tree gives double spacing, between
+x 100.6 and 101.9 um and y 99.1 and 101.1 um.
+
+In a scratch session on this route's database before fill, with the wires
+of the six signal nets that the markers name destroyed and no other change,
+``detailed_route`` stopped after 2.5 minutes in its first pass with DRT-1231
+on the scan enable pin of an untouched lane register
+(``u_lane.g_stage[14].u_register.q[23]``). The error thus comes with routing
+again on a routed database, not with the cells that an ECO changes.

@@ -320,3 +320,34 @@ same 7 rows, with the top's SLVT share at 7.0%; ``make top-scan-flush
 SCAN_STAGE=6_final`` on the new ``eco_hold`` flushed all 108 chains in 502
 cycles; ``make top-abstract`` wrote the top's views again from it, and
 ``make handoff`` ran on these results.
+
+Top on the tree views of e0dd511's partition
+--------------------------------------------
+
+The top of e0dd511 from synthesis on four threads, after the machine's
+build folder was lost, on the tree views of the partition of e0dd511
+(``make part-tree-views``), whose clock-to-output arcs now come in pairs,
+the earliest beside the latest (``runs/cee_part_mended.rst``, Views with
+the earliest clock-to-output). The top's slew repair aims 35% below each
+limit (20% before), and after the tree a register more than 40 um from its
+leaf buffer moves to the nearest leaf of its own tree
+(``flow/cee_top/clock_leaves.tcl``).
+
+================= ==========================================================
+Stage             Result (flow's own estimates at SS)
+================= ==========================================================
+Placement         setup -1.01 ps
+Clock tree        16 registers over 40 um from their leaf buffers moved,
+                  among them ``scan_in_register_52`` (107.2 um to 34.9 um)
+                  and ``u_crossbar.g_inbound[1].u_edge.data_out[112]``
+                  (60.8 um to 8.6 um); 2 delay buffers to meet the
+                  partitions' clock; hold repair on 1,278 endpoints with
+                  2,576 buffers: setup +2.03 ps, hold +2.85 ps
+Global routing    0 overflow (641,166 um); slew repair 760 buffers on 453
+                  nets and 50 resized cells; setup +0.35 ps after 8 buffers;
+                  hold +6.0 ps after 498 buffers on 384 endpoints; 20 min
+                  35 s
+Detailed routing  21,079, 4,065, 3,486, 255, 72, 32 and 32 violations after
+                  the initial pass and six passes, then 1 for eleven passes
+                  and 0 after the eighteenth; 2 h 18 min
+================= ==========================================================

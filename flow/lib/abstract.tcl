@@ -119,10 +119,19 @@ if {[info exists ::env(ABSTRACT_LIB)]} {
   set loads {}
   foreach {-> axis} [regexp -all -inline {index_1\("([^"]*)"\)} $library] {
     foreach load [split $axis ,] {
-      lappend loads [string trim $load]
+      lappend loads [expr {double([string trim $load])}]
     }
   }
-  foreach load [lsort -unique -real $loads] {
+  set loads [lsort -unique -real $loads]
+  # A timer interpolates between the table's loads, which on the extracted
+  # partition put an earliest arrival 1.4 ps late at 8 fF. Arrivals are also
+  # taken halfway between the loads, and each table moves by the most that
+  # its chords miss them, earlier for the earliest and later for the latest.
+  set timed $loads
+  foreach low [lrange $loads 0 end-1] high [lrange $loads 1 end] {
+    lappend timed [expr {($low + $high) / 2.0}]
+  }
+  foreach load $timed {
     set_load $load [all_outputs]
     foreach port [get_ports -filter "direction == output"] {
       set name [get_full_name $port]
@@ -131,25 +140,46 @@ if {[info exists ::env(ABSTRACT_LIB)]} {
           set paths [find_timing_paths -${rf}_to $port -path_delay $bound -group_path_count 1]
           if {[llength $paths] == 1} {
             set point [lindex [get_property [lindex $paths 0] points] end]
-            set arrival($name,$rf,$bound,[expr {double($load)}]) [get_property $point arrival]
+            set arrival($name,$rf,$bound,$load) [get_property $point arrival]
           }
         }
       }
     }
   }
 
-  # Arrivals at the axis loads of one table, earliest or latest.
-  proc arrivals_at {pin rf bound axis} {
+  # Earliest or latest arrivals at the loads of one table's axis, moved by
+  # the most that the chords between them miss the arrivals halfway.
+  proc table_values {pin rf bound axis} {
     upvar arrival arrival
-    set values {}
+    set points {}
     foreach load [split $axis ,] {
-      set key $pin,$rf,$bound,[expr {double([string trim $load])}]
-      if {![info exists arrival($key)]} {
+      lappend points [expr {double([string trim $load])}]
+    }
+    set values {}
+    foreach load $points {
+      if {![info exists arrival($pin,$rf,$bound,$load)]} {
         error "abstract: no $bound $rf arrival at output $pin for its clock-to-output arc"
       }
-      lappend values [format %.5f $arrival($key)]
+      lappend values $arrival($pin,$rf,$bound,$load)
     }
-    return [join $values ,]
+    set shift 0.0
+    foreach low [lrange $points 0 end-1] high [lrange $points 1 end] \
+        low_value [lrange $values 0 end-1] high_value [lrange $values 1 end] {
+      set middle $arrival($pin,$rf,$bound,[expr {($low + $high) / 2.0}])
+      set miss [expr {($low_value + $high_value) / 2.0 - $middle}]
+      if {$bound eq "max"} {
+        set miss [expr {-$miss}]
+      }
+      set shift [expr {max($shift, $miss)}]
+    }
+    if {$bound eq "min"} {
+      set shift [expr {-$shift}]
+    }
+    set table {}
+    foreach value $values {
+      lappend table [format %.5f [expr {$value + $shift}]]
+    }
+    return [join $table ,]
   }
 
   set lines {}
@@ -182,7 +212,7 @@ if {[info exists ::env(ABSTRACT_LIB)]} {
         } elseif {[regexp {^\s*index_1\("([^"]*)"\);$} $arc_line -> axis]} {
         } elseif {[regexp {^(\s*values\(")[^"]*("\);)$} $arc_line -> head tail] && \
             [regexp {^cell_(rise|fall)$} $table -> rf]} {
-          set arc_line "$head[arrivals_at $pin $rf $bound $axis]$tail"
+          set arc_line "$head[table_values $pin $rf $bound $axis]$tail"
         }
         lappend lines $arc_line
         if {$bound eq "min" && [string match "*timing_type : rising_edge;" $arc_line]} {
@@ -191,9 +221,8 @@ if {[info exists ::env(ABSTRACT_LIB)]} {
       }
     }
     foreach rf {rise fall} {
-      set load [lindex [lsort -real $loads] 0]
-      set gap [expr {$arrival($pin,$rf,max,[expr {double($load)}]) - $arrival($pin,$rf,min,[expr {double($load)}])}]
-      set widest [expr {max($widest, $gap)}]
+      set load [lindex $loads 0]
+      set widest [expr {max($widest, $arrival($pin,$rf,max,$load) - $arrival($pin,$rf,min,$load))}]
     }
     incr twins
   }
