@@ -1,7 +1,8 @@
 # SIGN-OFF
 # Both levels from RTL to GDS with their ECO and hold rounds, the partition's views
 # from its base and its final database, the top's bump feed points from its
-# floorplan, then the sign-off of each level and every own script. Each step after the builds runs even when one
+# floorplan, then the sign-off of each level, the check of the partition's
+# final views and every own script. Each step after the builds runs even when one
 # before it fails; the target fails if any did, and release.rpt lists each.
 SIGNOFF_JOBS   := 8
 SIGNOFF_REPORT := $(BUILD)/release.rpt
@@ -19,6 +20,7 @@ levels-built:
 signoff: levels-built
 	rm -f $(SIGNOFF_REPORT)
 	@$(call release_step,signoff cee_part,signoff run signoff/cee_part.toml -j $(SIGNOFF_JOBS))
+	@$(call release_step,views cee_part,$(MAKE) part-views-check)
 	@$(call release_step,signoff cee_top,signoff run signoff/cee_top.toml -j $(SIGNOFF_JOBS))
 	@$(call release_step,flat timing,$(MAKE) flat-timing)
 	@$(call release_step,ir sum,$(MAKE) ir-sum)
