@@ -231,21 +231,22 @@ part-final-views: $(foreach file,cee_part.lef cee_part_WC.lib cee_part_TC.lib ce
 # The final views against the partition's own netlist and the sign-off's
 # extraction at SS and FF: no output's earliest clock-to-output in a view may
 # come after its own earliest arrival, nor its latest before its own latest,
-# at 8 fF on each output, a load between the tables' points. The failing twin
+# at 4 fF on each output, a load between the tables' points and near that of
+# the top's nets. The failing twin
 # takes the earliest arcs out of the slow view, as write_timing_model leaves
 # it, and must fail.
 .PHONY: part-views-check part-views-check-fails
 part-views-check: $(PART_CHECKS)/views_WC.txt $(PART_CHECKS)/views_BC.txt $(PART_FINAL_VIEWS)/cee_part_WC.lib \
     $(PART_FINAL_VIEWS)/cee_part_BC.lib $(F)/lib/check_views.py
-	for corner in WC BC; do \
+	status=0; for corner in WC BC; do \
 	  python3 $(F)/lib/check_views.py --view $(PART_FINAL_VIEWS)/cee_part_$$corner.lib \
-	    --own $(PART_CHECKS)/views_$$corner.txt --load 8 || exit 1; \
-	done
+	    --own $(PART_CHECKS)/views_$$corner.txt --load 4 || status=1; \
+	done; exit $$status
 
 $(PART_CHECKS)/views_%.txt: $(PART_FINAL)/6_final.odb $(BUILD)/signoff/cee_part_$(PART_FINAL_VARIANT)/parasitics/SS.spef \
     $(PART_SRC)/constraints/cee_part.func.sdc $(F)/lib/check_views.tcl
 	mkdir -p $(@D)
-	$(call part_run,$(F)/lib/check_views.tcl,check_views_$*,CHECK_ODB=$< CHECK_CORNER=$* CHECK_LOAD=8 CHECK_OWN=$@ \
+	$(call part_run,$(F)/lib/check_views.tcl,check_views_$*,CHECK_ODB=$< CHECK_CORNER=$* CHECK_LOAD=4 CHECK_OWN=$@ \
 	  CHECK_SPEF=$(BUILD)/signoff/cee_part_$(PART_FINAL_VARIANT)/parasitics/$(call part_spef_corner,$*).spef \
 	  CHECK_SDC=$(PART_SRC)/constraints/cee_part.func.sdc)
 
@@ -254,7 +255,7 @@ part-views-check-fails: $(PART_CHECKS)/views_WC.txt $(PART_FINAL_VIEWS)/cee_part
 	  open { group = group "\n" $$0; if ($$0 ~ /when :/) earliest = 1; \
 	    if ($$0 ~ /^      \}$$/) { open = 0; if (!earliest) print group } next } { print }' \
 	  $(PART_FINAL_VIEWS)/cee_part_WC.lib > $(PART_CHECKS)/latest_only_WC.lib
-	! python3 $(F)/lib/check_views.py --view $(PART_CHECKS)/latest_only_WC.lib --own $(PART_CHECKS)/views_WC.txt --load 8
+	! python3 $(F)/lib/check_views.py --view $(PART_CHECKS)/latest_only_WC.lib --own $(PART_CHECKS)/views_WC.txt --load 4
 	@echo "views: a view with the latest clock-to-output alone is caught"
 
 # THRESHOLD ROUND

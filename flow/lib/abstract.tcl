@@ -2,8 +2,11 @@
 # The LEF blocks every layer that the block uses, so its parent can route over
 # it only above them: M5 for the partition, M9 for the top. A Liberty view is
 # written in a session of one corner from the committed SDC without
-# set_driving_cell: with several corners loaded every view gets the slow
-# clock-to-output, and a port's driving cell would be counted into every arc.
+# set_driving_cell and set_load: with several corners loaded every view gets
+# the slow clock-to-output, and a port's driving cell would be counted into
+# every arc. A set_load after the SDC's did not replace its 10 fF in this
+# tool but read as the larger of the two, so that each arc below 10 fF took
+# the arrival at 10 fF, on the partition at FF about 8 ps late at 3 fF.
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 set database $::env(ABSTRACT_ODB)
@@ -65,7 +68,7 @@ if {[info exists ::env(ABSTRACT_LIB)]} {
   set source [open $::env(ABSTRACT_SDC)]
   set target [open $sdc w]
   foreach line [split [read $source] "\n"] {
-    if {![string match set_driving_cell* $line]} {
+    if {![string match set_driving_cell* $line] && ![string match set_load* $line]} {
       puts $target $line
     }
   }
@@ -124,12 +127,19 @@ if {[info exists ::env(ABSTRACT_LIB)]} {
   }
   set loads [lsort -unique -real $loads]
   # A timer interpolates between the table's loads, which on the extracted
-  # partition put an earliest arrival 1.4 ps late at 8 fF. Arrivals are also
-  # taken halfway between the loads, and each table moves by the most that
-  # its chords miss them, earlier for the earliest and later for the latest.
+  # partition put an earliest arrival 1.4 ps late at 8 fF. Nor is the
+  # earliest arrival monotonic in the load: on one output with a long wire
+  # inside the partition it was 378.0 ps from 1.44 to 3.2 fF, 376.8 ps at
+  # 4 fF and 381.5 ps at 5.76 fF at SS. Arrivals are also taken at every
+  # eighth of the way between the loads, and each table moves by the most
+  # that its chords miss them, earlier for the earliest and later for the
+  # latest.
+  set steps {1 2 3 4 5 6 7}
   set timed $loads
   foreach low [lrange $loads 0 end-1] high [lrange $loads 1 end] {
-    lappend timed [expr {($low + $high) / 2.0}]
+    foreach step $steps {
+      lappend timed [expr {$low + $step * ($high - $low) / 8.0}]
+    }
   }
   foreach load $timed {
     set_load $load [all_outputs]
@@ -148,7 +158,7 @@ if {[info exists ::env(ABSTRACT_LIB)]} {
   }
 
   # Earliest or latest arrivals at the loads of one table's axis, moved by
-  # the most that the chords between them miss the arrivals halfway.
+  # the most that the chords between them miss the arrivals in between.
   proc table_values {pin rf bound axis} {
     upvar arrival arrival
     set points {}
@@ -165,12 +175,14 @@ if {[info exists ::env(ABSTRACT_LIB)]} {
     set shift 0.0
     foreach low [lrange $points 0 end-1] high [lrange $points 1 end] \
         low_value [lrange $values 0 end-1] high_value [lrange $values 1 end] {
-      set middle $arrival($pin,$rf,$bound,[expr {($low + $high) / 2.0}])
-      set miss [expr {($low_value + $high_value) / 2.0 - $middle}]
-      if {$bound eq "max"} {
-        set miss [expr {-$miss}]
+      foreach step $::steps {
+        set between $arrival($pin,$rf,$bound,[expr {$low + $step * ($high - $low) / 8.0}])
+        set miss [expr {$low_value + $step * ($high_value - $low_value) / 8.0 - $between}]
+        if {$bound eq "max"} {
+          set miss [expr {-$miss}]
+        }
+        set shift [expr {max($shift, $miss)}]
       }
-      set shift [expr {max($shift, $miss)}]
     }
     if {$bound eq "min"} {
       set shift [expr {-$shift}]

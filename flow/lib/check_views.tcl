@@ -18,8 +18,9 @@ read_spef $::env(CHECK_SPEF)
 set sdc $::env(OBJECTS_DIR)/check_views_$corner.sdc
 set source [open $::env(CHECK_SDC)]
 set target [open $sdc w]
+# Without the SDC's own loads, which a later set_load does not replace.
 foreach line [split [read $source] "\n"] {
-  if {![string match set_driving_cell* $line]} {
+  if {![string match set_driving_cell* $line] && ![string match set_load* $line]} {
     puts $target $line
   }
 }
