@@ -471,3 +471,59 @@ of the six signal nets that the markers name destroyed and no other change,
 on the scan enable pin of an untouched lane register
 (``u_lane.g_stage[14].u_register.q[23]``). The error thus comes with routing
 again on a routed database, not with the cells that an ECO changes.
+
+``signoff run signoff/cee_part.toml -j 6 --out build/signoff_new/cee_part``
+on this ``base_vt`` at 9eaf5f5, unrecorded: SIGNOFF FAIL, 23 checks pass
+(12 min).
+
+=================== ========================================================
+Check               Result
+=================== ========================================================
+Slack               passes in both modes at every corner: setup +1.8 ps at
+                    SS, +139.3 ps at TT, +199.0 ps at FF; hold +9.0 ps at
+                    SS, +9.2 ps at TT, +1.6 ps at FF
+Electrical          passes: no pin over the slew limit at any corner, the
+                    worst 0.315 ns at SS
+Clocks              port skew passes (26.5 ps at SS); clock slew 60.4 ps at
+                    TT at 4 of 7,245 clock pins, the worst
+                    ``u_scan.u_next.q[29]``, against 60 ps
+Routing             fails on the seven markers above, two of them shorts
+                    between signal nets
+LVS                 fails on those two shorts (``net3957`` to ``net4052``,
+                    the queue entry's clock root to ``station_next[222]``)
+DRC                 the kit's deck finds none of its rules broken
+IR drop, power      0.770% (5.39 mV); 35.5 mW at TT
+=================== ========================================================
+
+Design, equivalence, the bench on the final netlist, coverage (99.8% and
+99.0%) and mutants (96.7%, survivor 12) pass. Slack, electrical and DRC
+fail only on their pending rows for the layout of record, which this layout
+no longer needs. The layout meets the slack and slew that the layout of
+record misses, but it fails LVS, which the layout of record passes, so the
+layout of record stays ``base_vt`` of 9e3ab56.
+
+The view check on the extracted partition
+-----------------------------------------
+
+``make part-views-check`` on the final views of this ``base_vt``, written
+from the sign-off's extraction:
+
+* At 9eaf5f5 (own arrivals at 8 fF) it first failed 542 of 556 edges by up
+  to 1.4 ps, since a timer interpolates between the tables' loads; with each
+  table moved by the most that its chords miss the arrivals halfway between
+  the loads, it passed at SS and FF, and its failing twin failed on all 556
+  edges, by up to 23.7 ps.
+* Both the views and the check had taken their arrivals from the SDC with
+  its ``set_load 10``, which a later ``set_load`` did not replace in this
+  tool, so every arc below 10 fF held the arrival at 10 fF and the check
+  could not see it (the top's record above, flat timing). At f86e3ac both
+  drop the SDC's loads, tables move by their chords' misses at every eighth
+  between the loads, and the check takes its own arrivals at 4 fF and reads
+  both corners before it fails.
+* At f86e3ac it fails on one output, ``seg_out_data[85]``: the view's
+  earliest arrival is 0.47 ps after the partition's own at SS and 0.29 ps at
+  FF, rise and fall. There the delay calculator's earliest arrival is
+  378.0 ps from 1.44 to 3.96 fF, drops to 376.8 ps at exactly 4.0 fF and
+  rises again to 377.7 ps at 4.32 fF, a step that no table between 2.88 and
+  5.76 fF follows unless it is sampled at the step. The failing twin fails on
+  all 556 edges (by up to 23.1 ps). The miss stays listed.

@@ -351,3 +351,58 @@ Detailed routing  21,079, 4,065, 3,486, 255, 72, 32 and 32 violations after
                   the initial pass and six passes, then 1 for eleven passes
                   and 0 after the eighteenth; 2 h 18 min
 ================= ==========================================================
+
+ECO and hold rounds on the final views of e0dd511's partition, and flat
+timing
+-------------------------------------------------------------------------
+
+``make top-eco top-hold`` on the routed top above, on the final views of
+the partition's ``base_vt`` of e0dd511 as 9eaf5f5 wrote them, with make's
+``-o`` on the partition's tree views: ``abstract.tcl`` had changed since
+they were written, and remaking them would have rebuilt the top. The ECO
+round's three-corner session read hold -35.1 ps at SS at the outbound return
+registers; the hold round, one corner a session, read -35.1 ps at SS (254
+endpoints), -2.3 ps at FF and +6.7 ps at TT before its steps and swapped 22,
+15 and no clock cells to SLVT, the top's root delay buffer among them, to
++2.9 ps at SS. ``signoff run signoff/cee_top.toml -j 8 --out
+build/signoff_new/cee_top`` on that ``eco_hold``, unrecorded (31 min): SIGNOFF
+FAIL, 25 checks pass.
+
+=================== ========================================================
+Check               Result
+=================== ========================================================
+Slack               setup -8.0 ps at SS on 2 endpoints (a crossbar request
+                    count into inbound 3's detour clock gate), +96.9 ps at
+                    TT, +133.9 ps at FF; hold +3.9 ps at SS, +6.7 ps at TT,
+                    +1.9 ps at FF
+Clocks              clock slew 47.9 ps, port skew 38.5 ps: both pass; the
+                    far clock pins of f355f1e are gone
+Electrical          6 pins over the slew limit at SS, the worst 0.380 ns at
+                    the input of the repair's wire buffer ``wire10550``; 2
+                    at TT
+Routing, DRC, LVS   pass
+Levels              open: the partition's run says FAIL
+IR drop, power      1.28%; 170.5 mW at TT
+=================== ========================================================
+
+``make flat-timing FLAT_SIGNOFF=build/signoff_new`` on this run and the
+partition's unrecorded run above: setup -8.0 ps at SS (the same two
+endpoints); hold -2.2 ps at SS on 3 endpoints and -5.1 ps at FF on 24, the
+worst from the south-west partition's station into outbound 2's return
+registers, where the layouts of record miss by 29.7 and 18.2 ps.
+
+The 5 to 8 ps that the sign-off still read better than flat timing came from
+the views: a ``set_load`` after the SDC's own 10 fF did not replace it in the
+view's session, so every clock-to-output arc below 10 fF held the arrival at
+10 fF. On ``seg_out_data[31]`` of the south-west copy at FF the view gave
+208.2 ps after the clock pin at 3.1 fF, where flat timing reads 200.3 ps:
+the output buffer drives 3.1 fF in flat timing and took 10 fF in the view.
+The views are written without the SDC's loads since f86e3ac.
+
+A top built on the final views of e0dd511's partition (``make top-grt
+BUILD=... TOP_PART_VIEWS=build/cee_part/abstract_base_vt`` at 9eaf5f5, six
+threads, in a build folder of its own) reached global routing: its tree
+repaired hold on 835 endpoints with 2,146 buffers (setup +1.97 ps, hold
++6.0 ps), and global routing ran without overflow, repaired slew with 718
+buffers and hold on 241 endpoints with 338 buffers. It was not routed in
+detail.

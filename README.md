@@ -47,8 +47,7 @@ On these layouts:
 - The holding queue (`QUEUE_DEPTH` + 8 entries) and the top's 1.29:1 are
   listed misses.
 
-The flow at HEAD differs from the flow of record, and no layout of it has
-finished:
+The flow at HEAD differs from the flow of record:
 
 - The partition's global routing repairs slew with 35% of margin and setup
   with 10 ps (20% and 0 ps of record).
@@ -56,10 +55,25 @@ finished:
   tree a register more than 40 um from its leaf buffer moves to the nearest
   leaf of its tree.
 - Each Liberty view has, for every output, the latest and the earliest
-  clock-to-output from the block's own arrivals, so a parent times hold by
-  the earliest; the partition's final views take the sign-off's extraction
-  of their corner, and `make part-views-check` holds them to the
-  partition's own netlist at SS and FF (integration notes, Views).
+  clock-to-output from the block's own arrivals at each load of the table,
+  so a parent times hold by the earliest; the partition's final views take
+  the sign-off's extraction of their corner, and `make part-views-check`
+  holds them to the partition's own netlist at SS and FF (integration
+  notes, Views).
+
+Both levels were laid out again from synthesis with this flow (e0dd511 to
+9eaf5f5, `runs/cee_part_mended.rst` and `runs/cee_top_mended.rst`) and signed
+off unrecorded. They are not the layouts of record, since the partition's
+route ends with two shorts that fail LVS, which the layout of record passes:
+
+| Level | Passes that the layout of record misses | Misses |
+|---|---|---|
+| `cee_part` (`base_vt` of e0dd511) | slack at every corner (setup +1.8 ps at SS, hold +1.6 ps at FF); no pin over the slew limit | 7 router markers, two of them shorts between signal nets, so routing and LVS fail; clock slew 60.4 ps at TT at 4 pins |
+| `cee_top` (`eco_hold` on those views) | clock slew (47.9 ps); hold at every corner | setup -8.0 ps at SS on 2 endpoints; 6 slew pins at SS, worst 0.380 ns; the partition's verdict |
+
+Flat timing on these two misses hold by 2.2 ps at SS and 5.1 ps at FF,
+where the layouts of record miss by 29.7 and 18.2 ps. `make
+part-views-check` fails on one output of the partition, by 0.47 ps at SS.
 
 Each miss has a row in `signoff/pending`, and the run records in `runs/`
 tell how the layouts came about.
@@ -168,21 +182,24 @@ integration notes in `doc/integration.rst`. Run records are in `runs/`.
 
 ## Open work
 
-- Both levels are to be laid out again with the flow at HEAD: the
-  partition's routing markers, setup and slew, the top's far clock pins and
-  slew pins, and hold across the partition boundary are open on the layouts
-  of record.
-- Wire rounds on a routed database (`make part-wires`, and the top's with
-  `TOP_ECO_WIRES=1`) stop in the router's third pass with DRT-1231 on the pin
-  of a register that they did not touch, the same pin again after its nets
-  are cleared, although `pin_access` alone finds an access point for every
-  pin. A whole-block route takes about four hours on the partition.
-- The partition's setup rests on the synthesis sharing of write data
-  between the timer wheel and the SRAM banks; the worst path before the
-  threshold round runs through an OA222x2 into bank 2's write data.
-- Once the partition changes, its views change, and the top's ECO, hold
-  round and sign-off run again on them, then flat timing, the IR sum, the
-  targets, the scan flush, the top's abstract and the hand-off.
+- The partition's route at HEAD ends with seven markers above the timer
+  wheel and at bank 1's pins, two of them shorts. Routing again on a routed
+  database stops with DRT-1231 on the pin of a register that nothing
+  touched, even when only the markers' six nets lose their wires, although
+  `pin_access` alone finds an access point for every pin; a whole-block
+  route takes three hours on the partition.
+- The partition's clock slew at HEAD is 60.4 ps at TT at four pins, against
+  60 ps.
+- The top at HEAD misses setup by 8.0 ps at SS on a request count into an
+  inbound detour's clock gate and has six slew pins at the inputs of the
+  repair's wire buffers; flat timing at HEAD misses hold by up to 5.1 ps at
+  FF from the south-west partition into outbound 2's return registers.
+- The top was built on the partition's tree views, whose latency and
+  clock-to-output differ from the final views; a top built on the final
+  views repairs the boundary's hold before routing (such a top at 9eaf5f5
+  reached global routing with 0 overflow), but it has not been routed.
+- `make part-views-check` fails by 0.47 ps on `seg_out_data[85]`, where the
+  delay calculator's earliest arrival steps at 4.0 fF.
 - The holding queue has `QUEUE_DEPTH` + 8 entries and the top is 1.29:1
   (`signoff/pending`, `queue_depth` and `top_aspect`).
 - `make signoff` from a clean checkout has not run. `make handoff` ran on
