@@ -406,3 +406,24 @@ repaired hold on 835 endpoints with 2,146 buffers (setup +1.97 ps, hold
 +6.0 ps), and global routing ran without overflow, repaired slew with 718
 buffers and hold on 241 endpoints with 338 buffers. It was not routed in
 detail.
+
+The rounds again on the views of f86e3ac
+----------------------------------------
+
+``make top-eco top-hold`` at f86e3ac on the same routed top, with the
+partition's final views written without the SDC's loads: the hold round's SS
+session started at -48.0 ps on 318 endpoints (-35.1 ps on the earlier views)
+and ended at +2.2 ps after 22 clock cells to SLVT; FF went from -5.3 ps to
++1.7 ps after 18; TT needed none (+5.8 ps). ``signoff run
+signoff/cee_top.toml -j 8 --only parasitics,slack,electrical --out
+build/signoff_new2/cee_top`` on it, unrecorded: hold passes at every corner
+(+5.5 ps at SS, +5.8 ps at TT, +1.7 ps at FF); setup -10.6 ps at SS on 11
+endpoints, the worst the same request count into inbound 3's detour clock
+gate; the same 6 slew pins.
+
+``make flat-timing FLAT_SIGNOFF=build/signoff_new2`` (the partition's
+unrecorded run above beside it) meets hold in both modes, +8.2 ps at SS and
++1.6 ps at FF, and misses setup by 10.6 ps at SS on the same 11 endpoints.
+The sign-off's hold at FF through the views (+1.7 ps) and flat timing's
+(+1.6 ps) now agree. IR sum, targets and the scan flush were not run on
+these layouts.

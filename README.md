@@ -69,11 +69,15 @@ route ends with two shorts that fail LVS, which the layout of record passes:
 | Level | Passes that the layout of record misses | Misses |
 |---|---|---|
 | `cee_part` (`base_vt` of e0dd511) | slack at every corner (setup +1.8 ps at SS, hold +1.6 ps at FF); no pin over the slew limit | 7 router markers, two of them shorts between signal nets, so routing and LVS fail; clock slew 60.4 ps at TT at 4 pins |
-| `cee_top` (`eco_hold` on those views) | clock slew (47.9 ps); hold at every corner | setup -8.0 ps at SS on 2 endpoints; 6 slew pins at SS, worst 0.380 ns; the partition's verdict |
+| `cee_top` (`eco_hold` on those views) | clock slew (47.9 ps); hold at every corner (+1.7 ps at FF), which flat timing confirms | setup -10.6 ps at SS on 11 endpoints; 6 slew pins at SS, worst 0.380 ns; the partition's verdict |
 
-Flat timing on these two misses hold by 2.2 ps at SS and 5.1 ps at FF,
-where the layouts of record miss by 29.7 and 18.2 ps. `make
-part-views-check` fails on one output of the partition, by 0.47 ps at SS.
+Flat timing on these two meets hold in both modes (+8.2 ps at SS, +1.6 ps
+at FF, where the top's sign-off reads +1.7 ps through the views) and misses
+setup by 10.6 ps at SS, the top's own paths; the layouts of record miss
+hold by 29.7 and 18.2 ps. `make part-views-check` fails on one output of the
+partition, by 0.47 ps at SS. The top's sign-off at HEAD ran slack,
+electrical and parasitics only after its last hold round, and the IR sum,
+targets and scan flush were not run on these layouts.
 
 Each miss has a row in `signoff/pending`, and the run records in `runs/`
 tell how the layouts came about.
@@ -190,10 +194,10 @@ integration notes in `doc/integration.rst`. Run records are in `runs/`.
   route takes three hours on the partition.
 - The partition's clock slew at HEAD is 60.4 ps at TT at four pins, against
   60 ps.
-- The top at HEAD misses setup by 8.0 ps at SS on a request count into an
-  inbound detour's clock gate and has six slew pins at the inputs of the
-  repair's wire buffers; flat timing at HEAD misses hold by up to 5.1 ps at
-  FF from the south-west partition into outbound 2's return registers.
+- The top at HEAD misses setup by 10.6 ps at SS on a request count into an
+  inbound detour's clock gate, which its hold round's clock swaps worsened
+  from 8.0 ps, and has six slew pins at the inputs of the repair's wire
+  buffers.
 - The top was built on the partition's tree views, whose latency and
   clock-to-output differ from the final views; a top built on the final
   views repairs the boundary's hold before routing (such a top at 9eaf5f5
