@@ -149,3 +149,11 @@ cee_top,ECO round on base_vt views of 9e3ab56,eco (own timer),12.8,0.0,-20.2,,,,
 cee_top,hold round on the ECO round,eco_hold (own timers),12.8,0.0,1.7,,,,cee_top_mended.rst
 cee_top,hold round on the ECO round,sign-off,12.8,0.0,1.2,,0,6512.6,cee_top_mended.rst
 cee_top,port step in the hold round,sign-off,2.3,0.0,0.9,,0,6512.6,cee_top_mended.rst
+cee_part,margins at global routing from synthesis at e0dd511,grt,10.02,,6.00,0,,,cee_part_mended.rst
+cee_part,margins at global routing from synthesis at e0dd511,route (26 passes),,,,,7,,cee_part_mended.rst
+cee_part,threshold round base_vt of e0dd511,sign-off (unrecorded),1.8,0.0,1.6,,7,5789.0,cee_part_mended.rst
+cee_top,on the tree views of e0dd511's partition,cts,2.03,,2.85,,,,cee_top_mended.rst
+cee_top,on the tree views of e0dd511's partition,grt,0.35,,6.0,0,,,cee_top_mended.rst
+cee_top,on the tree views of e0dd511's partition,route (18 passes),,,,,0,,cee_top_mended.rst
+cee_top,hold round on the views of f86e3ac,sign-off (partial; unrecorded),-10.6,-56.8,1.7,,,6664.9,cee_top_mended.rst
+cee_top,hold round on the views of f86e3ac,flat timing,-10.6,-56.8,1.6,,,,cee_top_mended.rst

@@ -62,8 +62,8 @@ The flow at HEAD differs from the flow of record:
   notes, Views).
 
 Both levels were laid out again from synthesis with this flow (e0dd511 to
-9eaf5f5, `runs/cee_part_mended.rst` and `runs/cee_top_mended.rst`) and signed
-off unrecorded. They are not the layouts of record, since the partition's
+f86e3ac, `runs/cee_part_mended.rst` and `runs/cee_top_mended.rst`) and
+signed off unrecorded. They are not the layouts of record, since the partition's
 route ends with two shorts that fail LVS, which the layout of record passes:
 
 | Level | Passes that the layout of record misses | Misses |
