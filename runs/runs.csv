@@ -155,5 +155,5 @@ cee_part,threshold round base_vt of e0dd511,sign-off (unrecorded),1.8,0.0,1.6,,7
 cee_top,on the tree views of e0dd511's partition,cts,2.03,,2.85,,,,cee_top_mended.rst
 cee_top,on the tree views of e0dd511's partition,grt,0.35,,6.0,0,,,cee_top_mended.rst
 cee_top,on the tree views of e0dd511's partition,route (18 passes),,,,,0,,cee_top_mended.rst
-cee_top,hold round on the views of f86e3ac,sign-off (partial; unrecorded),-10.6,-56.8,1.7,,,6664.9,cee_top_mended.rst
+cee_top,hold round on the views of f86e3ac,sign-off (partial; unrecorded),-10.6,-56.8,1.7,,,,cee_top_mended.rst
 cee_top,hold round on the views of f86e3ac,flat timing,-10.6,-56.8,1.6,,,,cee_top_mended.rst
