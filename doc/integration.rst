@@ -65,9 +65,11 @@ Folder                          From                                       Conte
   and the top's views time the four partitions by the partition's final
   views of the same corner.
 * Each output has two clock-to-output arcs, written from the block's own
-  arrivals at each load of the table without derates: the latest, and the
-  earliest under the condition ``when`` the clock is high, which holds at
-  every rising edge. A timer takes the earlier for hold and the later for
+  arrivals at each load of the table, without derates and without the
+  SDC's loads, and moved by the most that the table's chords miss the
+  arrivals at every eighth between its loads: the latest, and the earliest
+  under the condition ``when`` the clock is high, which holds at every
+  rising edge. A timer takes the earlier for hold and the later for
   setup. ``write_timing_model`` alone gives one arc from the latest
   arrival, so that a parent timed hold with the latest clock-to-output (run
   record *Partition rebuild on the mended RTL*, Views with the earliest
