@@ -6,7 +6,9 @@ MAKEFLAGS   += --no-builtin-rules
 
 ROOT      := $(CURDIR)
 BUILD     := $(ROOT)/build
-NUM_CORES := 8
+# The partition's threads; the top's are TOP_CORES. The two levels run side by
+# side in make signoff, on the machine's 15 cores.
+NUM_CORES := 11
 export TMPDIR := /tmp
 
 .DEFAULT_GOAL := all

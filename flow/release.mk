@@ -6,16 +6,24 @@
 # before it fails; the target fails if any did, and release.rpt lists each.
 SIGNOFF_JOBS   := 8
 SIGNOFF_REPORT := $(BUILD)/release.rpt
+LEVELS_PART_LOG := $(BUILD)/cee_part/levels.log
 
 # Name, then command. A step's status goes into the report.
 release_step = { echo "== $(1)"; if $(2); then echo "PASS $(1)" >> $(SIGNOFF_REPORT); \
   else echo "FAIL $(1)" >> $(SIGNOFF_REPORT); fi; };
 
 .PHONY: signoff levels-built
+# The top is built on the partition's tree views, so once they are written the
+# partition's route and the top's run side by side, on NUM_CORES and
+# TOP_CORES threads. The partition's output goes to its own log. The top's
+# rounds then take the partition's final views.
 levels-built:
-	$(MAKE) part part-abstract part-final-views
-	$(MAKE) top-ir-sources
-	$(MAKE) top top-eco top-hold
+	$(MAKE) part-tree-views
+	$(MAKE) part part-abstract part-final-views > $(LEVELS_PART_LOG) 2>&1 & part=$$!; \
+	  $(MAKE) top-ir-sources top && top=0 || top=1; \
+	  wait $$part && part=0 || part=1; \
+	  tail -n 20 $(LEVELS_PART_LOG); test $$part = 0 -a $$top = 0
+	$(MAKE) top-eco top-hold
 
 signoff: levels-built
 	rm -f $(SIGNOFF_REPORT)

@@ -18,7 +18,7 @@ TOP_FINAL       := $(TOP_BUILD)/results/asap7/cee_top/$(TOP_FINAL_VARIANT)
 TOP_FINAL_VIEWS ?= $(PART_FINAL_VIEWS)
 override TOP_FINAL_VIEWS := $(abspath $(TOP_FINAL_VIEWS))
 TOP_ECO_MERGE_GDS := $(abspath $(BUILD))/cee_top/cee_part_$(PART_FINAL_VARIANT)_merge.gds
-TOP_CORES      := 8
+TOP_CORES      := 4
 
 # Yosys maps every flop to DFFHQx4, which has no scan twin, and the platform
 # bans every scan flop and clock gate. The platform overwrites this list, so it
@@ -141,7 +141,10 @@ top_eco_orfs = $(top_orfs) TOP_PART_VIEWS=$(TOP_FINAL_VIEWS) TOP_MERGE_GDS=$(TOP
 .PHONY: top-eco
 top-eco: $(TOP_ECO)/6_final.gds
 
-$(BUILD)/signoff/cee_top_base/parasitics/SS.spef: $(TOP_RESULTS)/6_final.gds
+# The base route's extraction loads the partition as the top was built on it:
+# the tree views at every corner, the base route's LEF and GDS.
+$(BUILD)/signoff/cee_top_base/parasitics/SS.spef: $(TOP_RESULTS)/6_final.gds $(PART_ABSTRACT)/cee_part.lef $(PART_RESULTS)/6_final.gds \
+    $(foreach corner,WC TC BC,$(PART_TREE_VIEWS)/cee_part_$(corner).lib)
 	signoff run signoff/cee_top.toml --only parasitics -D variant=base -D part_variant=base -D part_views=abstract_tree \
 	  --out $(BUILD)/signoff/cee_top_base
 
