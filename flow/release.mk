@@ -16,14 +16,15 @@ release_step = { echo "== $(1)"; if $(2); then echo "PASS $(1)" >> $(SIGNOFF_REP
 # The top is built on the partition's tree views, so once they are written the
 # partition's route and the top's run side by side, on NUM_CORES and
 # TOP_CORES threads. The partition's output goes to its own log. The top's
-# rounds then take the partition's final views.
+# GDS merges the partition's, so the top stops at its final database there and
+# takes its GDS and rounds once the partition and its final views are built.
 levels-built:
 	$(MAKE) part-tree-views
 	$(MAKE) part part-abstract part-final-views > $(LEVELS_PART_LOG) 2>&1 & part=$$!; \
-	  $(MAKE) top-ir-sources top && top=0 || top=1; \
+	  $(MAKE) top-ir-sources $(TOP_RESULTS)/6_final.odb && top=0 || top=1; \
 	  wait $$part && part=0 || part=1; \
 	  tail -n 20 $(LEVELS_PART_LOG); test $$part = 0 -a $$top = 0
-	$(MAKE) top-eco top-hold
+	$(MAKE) top top-eco top-hold
 
 signoff: levels-built
 	rm -f $(SIGNOFF_REPORT)
