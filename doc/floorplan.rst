@@ -118,8 +118,8 @@ The partition is 127.440 x 142.560 um (18,168 um2). It has no ring, so its
 core reaches to within 0.432 um of the die on the west and east and 0.54 um
 on the north; the south edge stays 2.16 um in, so that the SRAMs' pins lie on
 M4 tracks. In its own frame the spine is to the north and east. The figures
-are those of the layout of record, the partition of 9e3ab56
-(``flow/cee_part/config.mk`` and ``floorplan.tcl``).
+are those of the layout of record, the partition that ``make signoff``
+built at 0da6969 (``flow/cee_part/config.mk`` and ``floorplan.tcl``).
 
 ================ =============== =========== ======================== ==================================
 Macro            Master          Orientation Lower-left corner (um)   Pins face

@@ -157,3 +157,12 @@ cee_top,on the tree views of e0dd511's partition,grt,0.35,,6.0,0,,,cee_top_mende
 cee_top,on the tree views of e0dd511's partition,route (18 passes),,,,,0,,cee_top_mended.rst
 cee_top,hold round on the views of f86e3ac,sign-off (partial; unrecorded),-10.6,-56.8,1.7,,,,cee_top_mended.rst
 cee_top,hold round on the views of f86e3ac,flat timing,-10.6,-56.8,1.6,,,,cee_top_mended.rst
+cee_part,make signoff from a clean checkout (0da6969),cts,-1.00,-2.13,6.02,,,,signoff_clean.rst
+cee_part,make signoff from a clean checkout (0da6969),grt,6.40,,4.68,0,,,signoff_clean.rst
+cee_part,make signoff from a clean checkout (0da6969),route (26 passes),,,,,7,,signoff_clean.rst
+cee_part,threshold round base_vt in make signoff (0da6969),sign-off (recorded),6.5,0.0,1.9,,6,5789.0,signoff_clean.rst
+cee_top,make signoff from a clean checkout (0da6969),cts,2.03,,2.85,,,,signoff_clean.rst
+cee_top,make signoff from a clean checkout (0da6969),grt,,,,0,,,signoff_clean.rst
+cee_top,make signoff from a clean checkout (0da6969),route (19 passes),,,,,0,,signoff_clean.rst
+cee_top,hold round eco_hold in make signoff (0da6969),sign-off (recorded),-10.6,-56.8,1.6,,0,6664.9,signoff_clean.rst
+cee_top,hold round eco_hold in make signoff (0da6969),flat timing,-10.6,-56.8,1.9,,,,signoff_clean.rst

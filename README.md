@@ -8,79 +8,57 @@ own from a timer wheel, at one segment every two cycles each way. It is built in
 ASAP7 at 840 ps as a top level `cee_top` with four copies of one hardened
 partition `cee_part` and 23 SRAM macros.
 
-![Finished top](runs/cee_top_mended.png)
+![Finished top](runs/cee_top_clean.png)
 
 The picture is the top of record, from `make top-picture
-TOP_PICTURE_STAGE=6_final` on the base route under `eco_hold`, whose ECO and
-hold rounds keep every cell's place and every wire: the partitions' cells in
-grey and their SRAMs in orange, drawn in their four orientations, the
-spine's cells in dark grey, the partitions' outlines in green and the
-keep-out in red.
+TOP_PICTURE_STAGE=6_final` on the build of `make signoff` at 0da6969: the
+base route, whose ECO and hold rounds under `eco_hold` keep every cell's
+place and every wire. Cells are grey, SRAMs orange, drawn in the
+partitions' four orientations, the partitions' outlines green and the
+keep-out red.
 
 ## Status
 
-**Ledbury-CEE is not signed off.** Neither level says SIGNOFF PASS, flat
-timing misses hold, and `make signoff` has not run from a clean checkout.
-The layouts of record:
+**Ledbury-CEE is not signed off.** Neither level says SIGNOFF PASS. The
+layouts of record are those that `make signoff` builds from a clean
+checkout; it ran at 0da6969 (`runs/signoff_clean.rst`), and both sign-offs
+were recorded with `--record` on that build:
 
 | Level | Layout | Sign-off |
 |---|---|---|
-| `cee_part` | the threshold round `base_vt` on the routed partition of 9e3ab56 (RTL of 5ad6c01) | FAIL, 24 checks pass, recorded at b7ea277 |
-| `cee_top` | the hold round `eco_hold` on the top routed on 9e3ab56's tree views, with its ECO and hold rounds on `base_vt`'s final views | FAIL, 26 checks pass, recorded at f355f1e; with a stale pending row for port skew removed, its clocks check reads OPEN |
+| `cee_part` | the threshold round `base_vt` on the routed partition | FAIL, 23 checks pass |
+| `cee_top` | the hold round `eco_hold` on the top routed on the partition's tree views, with its ECO and hold rounds on `base_vt`'s final views | FAIL, 25 checks pass |
 
 On these layouts:
 
-- The partition fails routing and DRC on four router markers (three M3
-  end-of-line keep-outs beside the root net of a holding-queue entry's gated
-  clock, one V4 cut spacing), misses setup by 5.5 ps at SS on one endpoint
-  and has 39 pins over the slew limit at SS.
-- The top leaves three clock pins far from their leaf buffers (94.3 ps of
-  clock slew at TT), three pins over the slew limit at SS and the
-  partition's verdict open.
-- Flat timing misses hold by 29.7 ps at SS and 18.2 ps at FF from the
-  partitions' outputs into the top's outbound return registers. The
-  partition's views of record give those outputs their latest
-  clock-to-output only, so the top's sign-off reads the same paths at
-  +7.3 ps.
-- `make targets` fails 7 rows; the IR sum, the scan flush of both final
-  netlists and the four-state reset pass.
+- The partition fails routing on 6 router markers: two M4 shorts of bank
+  1's `read_data[88]` with its SRAM's obstruction, with their spacing and
+  minimum-area markers, and a V3 cut spacing on a holding-queue entry's
+  gated-clock root. The kit's DRC deck and LVS pass. Its clock slew is
+  60.4 ps at TT at 4 pins, against 60 ps. Slack passes at every corner
+  (setup +6.5 ps at SS, hold +1.9 ps at FF) and no pin is over the slew
+  limit.
+- The top misses setup by 10.6 ps at SS on 11 endpoints, a request count
+  into an inbound detour's clock gate; its port skew is 44.9 ps at SS
+  against 42 ps; six pins are over the slew limit at SS (worst 0.380 ns, at
+  wire buffers of the repair). Hold passes at every corner; clock slew
+  (47.9 ps), routing, DRC and LVS pass. Its level check is open on the
+  partition's verdict.
+- Flat timing meets hold in both modes (+8.0 ps at SS, +1.9 ps at FF) and
+  misses setup by 10.6 ps at SS, the top's own paths.
+- `make part-views-check` fails on one output of the partition,
+  `seg_out_data[85]`, by 0.47 ps at SS and 0.29 ps at FF.
+- `make targets` fails 4 rows: the partition's routed utilization (58.9%
+  against 54% within 3 points), the floorplan row that carries it, and flat
+  timing's setup at SS with its verdict. The IR sum (2.00% on VDD), the scan
+  flush of both final netlists and the four-state reset pass.
 - The holding queue (`QUEUE_DEPTH` + 8 entries) and the top's 1.29:1 are
   listed misses.
 
-The flow at HEAD differs from the flow of record:
-
-- The partition's global routing repairs slew with 35% of margin and setup
-  with 10 ps (20% and 0 ps of record).
-- The top repairs slew with 35% of margin (20% of record), and after its
-  tree a register more than 40 um from its leaf buffer moves to the nearest
-  leaf of its tree.
-- Each Liberty view has, for every output, the latest and the earliest
-  clock-to-output from the block's own arrivals at each load of the table,
-  so a parent times hold by the earliest; the partition's final views take
-  the sign-off's extraction of their corner, and `make part-views-check`
-  holds them to the partition's own netlist at SS and FF (integration
-  notes, Views).
-
-Both levels were laid out again from synthesis with this flow (e0dd511 to
-f86e3ac, `runs/cee_part_mended.rst` and `runs/cee_top_mended.rst`) and
-signed off unrecorded. They are not the layouts of record, since the partition's
-route ends with two shorts that fail LVS, which the layout of record passes:
-
-| Level | Passes that the layout of record misses | Misses |
-|---|---|---|
-| `cee_part` (`base_vt` of e0dd511) | slack at every corner (setup +1.8 ps at SS, hold +1.6 ps at FF); no pin over the slew limit | 7 router markers, two of them shorts between signal nets, so routing and LVS fail; clock slew 60.4 ps at TT at 4 pins |
-| `cee_top` (`eco_hold` on those views) | clock slew (47.9 ps); hold at every corner (+1.7 ps at FF), which flat timing confirms | setup -10.6 ps at SS on 11 endpoints; 6 slew pins at SS, worst 0.380 ns; the partition's verdict |
-
-Flat timing on these two meets hold in both modes (+8.2 ps at SS, +1.6 ps
-at FF, where the top's sign-off reads +1.7 ps through the views) and misses
-setup by 10.6 ps at SS, the top's own paths; the layouts of record miss
-hold by 29.7 and 18.2 ps. `make part-views-check` fails on one output of the
-partition, by 0.47 ps at SS. The top's sign-off at HEAD ran slack,
-electrical and parasitics only after its last hold round, and the IR sum,
-targets and scan flush were not run on these layouts.
-
-Each miss has a row in `signoff/pending`, and the run records in `runs/`
-tell how the layouts came about.
+Each miss has a row in `signoff/pending`. The sign-offs inside that
+`make signoff` still read the pending rows of the earlier layouts, so each
+also failed on rows under which nothing fails now; the rows now name this
+build's misses. The run records in `runs/` tell how the layouts came about.
 
 ## Layout
 
@@ -105,46 +83,46 @@ tell how the layouts came about.
 
 ## Targets and results
 
-Figures come from `signoff run signoff/NAME.toml --record` on the layouts of
-record (the partition at b7ea277, the top at f355f1e), and from `make
-flat-timing`, `make ir-sum` and `make targets` on those runs' outputs,
-unless a row names another run.
+Figures come from `make signoff` from a clean checkout at 0da6969 (its
+sign-off of each level, `make flat-timing`, `make ir-sum`, `make targets`
+and the scan flushes, `runs/signoff_clean.rst`), whose sign-off figures the
+recorded runs on the same build repeat, unless a row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Receive rate | at least 595.2 Mpps | 595.2 Mpps (2,400 segments in 4,800 cycles) | the top's sign-off at f355f1e, bench `+test=workload` |
+| Receive rate | at least 595.2 Mpps | 595.2 Mpps (2,400 segments in 4,800 cycles) | the top's sign-off, bench `+test=workload` |
 | Transmit rate | at least 595.2 Mpps | 595.2 Mpps (3,424 segments in 6,848 cycles) | same run |
 | Reply latency | at most 29 cycles, equal for every partition | 28 cycles at each of the four partitions (min = max) | same run, `+test=latency`; `make targets` |
 | Send rate | 595.2 Mpps at queue depths 4 to 7 | one partition alone 2,048 sends in 2,048 slots at each depth; at the top, `send_alone` 2,048 sends in 4,096 cycles; under silent receive traffic 0.982 SYNs a slot (584.7 Mpps) from one partition, 0.989 spread over four, 0.989 with one slot in 2 or in 8 idle and 0.995 to 0.996 with 10% idle at random, at each depth; with receive idle and a busy scanner the longest wait of a held send is 584 cycles at depth 4 and 760 at depth 7 (`held_send_wait`, bound 1,024) | `tests/unit/part/part_check.py --scenario rate` and `tests/run_depth.sh` in CI's run at b0d547c |
 | Holding queue | 4 to 7 entries (planned 6) | miss: `QUEUE_DEPTH` + 8 entries, 12 at the default depth of 4 and 15 at 7, filled in the bench at each; 31,441 cells in the partition's synthesis | `tests/run_depth.sh` (depths 4 and 7) and `make part-synth` at 5ad6c01; `signoff/pending`, `queue_depth` |
 | Coverage | 90% of lines and branches | partition 99.8% of lines, 99.0% of branches; top 99.9% and 99.4% | both levels' CI runs at b0d547c (`signoff run signoff/NAME.toml --only lock,design,bench,coverage,mutants`) |
 | Mutants | 85% of 30 and 70% of 20 caught | partition 96.7% and 100%, survivor 12, proved equivalent in mode func by signal correspondence (535 s); top 100% and 100% (one control mutant proved equivalent) | CI's runs at b0d547c (`signoff run ... --only lock,design,bench,coverage,mutants`); `make -f tests/formal/formal.mk mutant-proofs mutant-proofs-fails MUTANT_SECONDS=1800` at ed97574 (both survivors' proofs and their three failing twins, 29 min 35 s) |
-| Partition sign-off | SIGNOFF PASS | FAIL: 24 checks pass; routing and drc fail on the router's markers, slack and electrical open | `signoff run signoff/cee_part.toml --record` at b7ea277 on `base_vt` of the partition of 9e3ab56 |
-| Clock, partition, routed | 840 ps at SS and FF, setup and hold | miss: setup -5.5 ps at SS on 1 endpoint (the reset register into the compare stage's clock gate), +143.9 ps at TT, +211.0 ps at FF; hold met, +3.3 ps at FF | same run |
+| Partition sign-off | SIGNOFF PASS | FAIL: 23 checks pass; routing fails on 6 router markers, clocks on clock slew; drc, slack and electrical failed only on pending rows of the earlier layout | `signoff run signoff/cee_part.toml` in `make signoff` |
+| Clock, partition, routed | 840 ps at SS and FF, setup and hold | setup +6.5 ps at SS, +138.7 ps at TT, +198.2 ps at FF; hold +9.9 ps at SS, +9.1 ps at TT, +1.9 ps at FF | same run |
 | Clock, partition, placed | within about 5% (-42 ps) at SS | -1.90 ps after the placement repair | `make part-place` at 9e3ab56, `runs/cee_part_mended.rst` |
-| Clock, partition, tree | 840 ps at SS | -1.00 ps setup, +6.02 ps hold (961 hold buffers) | same record |
-| Partition global routing | no overflow | 0 after 9 extra iterations, setup -4.26 ps, hold met after 7 more buffers | `make part-grt` at 9e3ab56, `runs/cee_part_mended.rst` |
-| Partition detailed routing | no violations | miss: 8 markers after 26 passes (4 h 11 min on eleven threads); sign-off's routing check counts 4: three M3 end-of-line keep-outs beside a gated clock's root net and one V4 cut spacing, which DRC also fails | `make part-route` at 9e3ab56, `runs/cee_part_mended.rst`; the sign-off above |
-| Partition utilization | 54% | 53.8% placed; miss: 58.3% routed | `make part-check-floorplan` at 9e3ab56; `make targets` |
-| Static IR drop, partition | at most 0.8% | 0.770% (5.39 mV) | `signoff run signoff/cee_part.toml --record` at b7ea277 on `base_vt` of the partition of 9e3ab56 |
-| Clock skew at the partition ports | at most 42 ps | 27.6 ps, the sign-off's worst corner | same run |
-| Slew, partition | at most 320 ps | miss: 39 pins over at SS, worst 0.345 ns; 25 at TT, 50 at FF; clock slew 59.4 ps | same run |
-| Top sign-off | SIGNOFF PASS | FAIL: 26 checks pass; clocks fails on clock slew and on a stale pending row for port skew, and reads OPEN with that row removed (`--only clocks`); electrical and levels (the partition's verdict) open | `signoff run signoff/cee_top.toml --record` at f355f1e on `eco_hold` (`make top-eco top-hold PART_FINAL_VARIANT=base_vt` at f355f1e, on the top of 9e3ab56's tree views) |
-| Clock, top, routed | 840 ps at SS and FF, setup and hold | setup +2.3 ps at SS, +115.9 ps at TT, +152.5 ps at FF; hold +7.3 ps at SS, +2.6 ps at TT, +0.9 ps at FF | same run |
-| Top detailed routing | no violations | 0 after 7 passes, 1 h 24 min on eight threads | `make top-route` on the tree views of 9e3ab56, `runs/cee_top_mended.rst` |
-| Top DRC and LVS | clean | DRC passes (189 of 945 windows drawn); LVS passes, partitions traced to their pins | the top's sign-off at f355f1e |
-| Static IR drop, top and sum | at most 1.7% at the top, 2.5% in all | top 1.30% VDD, 1.01% VSS; sum 2.02% VDD, 1.78% VSS | the top's sign-off at f355f1e; `make ir-sum` |
-| Power | reported | top 170.4 mW, partition 35.5 mW, at TT on the workload run | both recorded sign-offs |
-| Flat timing, both levels | no negative slack at SS and FF in both modes | setup met (+1.3 ps at SS in func); miss: hold -29.7 ps at SS (259 endpoints in func, 245 in shift) and -18.2 ps at FF (201), the worst from the partitions' outputs into the top's outbound return registers | `make flat-timing` |
-| Slew and clock slew, top | at most 320 ps; 60 ps at TT | miss: 3 pins over at SS, worst 0.332 ns; clock slew 94.3 ps at 3 pins | the top's sign-off at f355f1e |
-| Port skew, top | at most 42 ps | 30.2 ps, the sign-off's worst corner | same run |
+| Clock, partition, tree | 840 ps at SS | -1.00 ps setup, +6.02 ps hold (961 hold buffers) | `make signoff`, the partition's tree stage |
+| Partition global routing | no overflow | 0; setup +6.40 ps, hold +4.68 ps after 88 more hold buffers | `make signoff`, the partition's global routing |
+| Partition detailed routing | no violations | miss: 7 markers after 26 passes (3 h 04 min on eleven threads); the sign-off's routing check counts 6: two M4 shorts of bank 1's `read_data[88]` with its SRAM's obstruction, their M4 spacing and minimum-area markers, and one V3 cut spacing on a gated clock's root net | `make signoff`; the partition's sign-off |
+| Partition utilization | 54% | 53.8% placed; miss: 58.9% routed | `make part-check-floorplan` at 9e3ab56; `make targets` |
+| Static IR drop, partition | at most 0.8% | 0.770% (5.39 mV) | the partition's sign-off |
+| Clock skew at the partition ports | at most 42 ps | 27.0 ps, the sign-off's worst corner | same run |
+| Slew, partition | at most 320 ps | no pin over at any corner; miss: clock slew 60.4 ps at TT at 4 pins | same run |
+| Top sign-off | SIGNOFF PASS | FAIL: 25 checks pass; slack (setup), clocks (port skew, and a pending row of the earlier layout) and electrical (slew) fail; levels open on the partition's verdict | `signoff run signoff/cee_top.toml` in `make signoff`, on `eco_hold` |
+| Clock, top, routed | 840 ps at SS and FF, setup and hold | miss: setup -10.6 ps at SS on 11 endpoints; +92.9 ps at TT, +130.9 ps at FF; hold +5.4 ps at SS, +5.7 ps at TT, +1.6 ps at FF | same run |
+| Top detailed routing | no violations | 0 after 19 passes, 2 h 33 min on four threads | `make signoff`, the top's detailed routing |
+| Top DRC and LVS | clean | DRC passes; LVS passes, partitions traced to their pins | the top's sign-off |
+| Static IR drop, top and sum | at most 1.7% at the top, 2.5% in all | top 1.28% VDD, 0.98% VSS; sum 2.00% VDD, 1.75% VSS | the top's sign-off; `make ir-sum` |
+| Power | reported | top 170.5 mW, partition 35.5 mW, at TT on the workload run | both sign-offs |
+| Flat timing, both levels | no negative slack at SS and FF in both modes | hold met (+8.0 ps at SS, +1.9 ps at FF in both modes); miss: setup -10.6 ps at SS in func on 11 endpoints, the top's request count into an inbound detour's clock gate | `make flat-timing` |
+| Slew and clock slew, top | at most 320 ps; 60 ps at TT | miss: 6 pins over at SS, worst 0.380 ns (`wire10550/A`), 2 at TT; clock slew 47.9 ps | the top's sign-off |
+| Port skew, top | at most 42 ps | miss: 44.9 ps at SS, 10 of 750 port registers over | same run |
 | Plain channels | at most 12 um | 11.976 um, no cells | `make targets` |
 | Keep-out | 20 x 20 um with a 2 um halo, no cells, no M1 to M4 | no cells and no M1 to M4 shapes on the finished top | same run |
-| SLVT share | at most 32% of cells | 10.5% in the partition, 7.0% in the top | `make targets` |
-| Scan chains | at most 500 flops | partition 20 chains of 348 to 363 (7,245 flops), flushed in 463 cycles on the final netlist of `base_vt`; all 108 chains of the top flushed in 502 cycles, longest 402, on the final netlist of `eco_hold` with that partition in its four places | `make part-scan-flush SCAN_STAGE=6_final` and `make top-scan-flush SCAN_STAGE=6_final` with `SCAN_PART_RESULTS` and `SCAN_TOP_RESULTS` naming those variants |
-| Four-state reset | no control output unknown after reset | known from cycle 1 at the top ports and cycle 4 at the partition ports | `make xstate` |
-| Cells | about 25,000 a partition, 15,000 top | partition synthesis 31,441 at depth 4; top 26,248 in synthesis | `synth_cells.rpt` of `make part-synth` at 5ad6c01; the top's sign-off figure `synth_cells` |
-| Die area | partition at most 18,200 um2, top at most 93,000 um2, near square | partition 127.44 x 142.56 um, 18,168 um2; top 266.868 x 345.060 um, 92,085 um2; miss: 1.29:1 (`signoff/pending`, `top_aspect`) | both recorded sign-offs (goals); `runs/cee_top_square.rst` |
+| SLVT share | at most 32% of cells | 10.5% in the partition (3,678 cells), 8.4% in the top (2,855) | `make targets` |
+| Scan chains | at most 500 flops | partition 20 chains of 348 to 363 (7,245 flops), flushed in 463 cycles on the final netlist of `base_vt`; all 108 chains of the top (11,394 flops) flushed in 502 cycles, lengths 350 to 402, on the final netlist of `eco_hold` with that partition in its four places | the scan flushes of `make signoff` |
+| Four-state reset | no control output unknown after reset | known from cycle 1 at the top ports and cycle 4 at the partition ports, after resets of 1 and 8 cycles | `make xstate` in `make signoff` |
+| Cells | about 25,000 a partition, 15,000 top | partition synthesis 31,441 at depth 4; top 26,248 in synthesis | the sign-offs' figure `synth_cells` |
+| Die area | partition at most 18,200 um2, top at most 93,000 um2, near square | partition 127.44 x 142.56 um, 18,168 um2; top 266.868 x 345.060 um, 92,085 um2; miss: 1.29:1 (`signoff/pending`, `top_aspect`) | both sign-offs (goals); `runs/cee_top_square.rst` |
 
 ## Using the repository
 
@@ -170,7 +148,7 @@ Python 3 with pytest, and the ASAP7 kit of the flow.
 | `make depth`, `make part-unit` | The top-level bench at holding-queue depths 4 to 7; every partition testbench scenario |
 | `make part-sram-grid-drc` | The kit's deck on the grid around one bitmap SRAM drawn empty, failing on any M4.W.3 marker |
 | `make top-egress-report` | Timing, slew and clock slew of the egress FIFO and transmit port on a top database |
-| `make signoff` | Both levels from RTL to GDS with their ECO rounds and the partition's views, the top's feed points, each level's `signoff run` on the variants of record and every own script (flat timing, IR sum, scan flush of both levels, four-state reset, targets); `build/release.rpt` lists each step |
+| `make signoff` | Both levels from RTL to GDS with their ECO rounds and the partition's views, the partition's route and the top side by side on 11 and 4 threads, the top's feed points, each level's `signoff run` on the variants of record and every own script (flat timing, IR sum, scan flush of both levels, four-state reset, targets); `build/release.rpt` lists each step. From a clean checkout the partition reached its final views in 3 h 51 min (`runs/signoff_clean.rst`) |
 | `make handoff` | The hand-off views of both levels into `build/handoff/` from the results of `make signoff`, with the top's abstract and Liberty views written from its final database (`doc/integration.rst`, Views) |
 | `make flat-timing`, `make ir-sum`, `make targets` | Flat timing of both levels, the IR sum of both levels, and the targets that `signoff` does not measure, from the sign-off runs' outputs |
 | `python3 -m pytest tests` | The reference model and its HalfSipHash vectors |
@@ -186,19 +164,16 @@ integration notes in `doc/integration.rst`. Run records are in `runs/`.
 
 ## Open work
 
-- The partition's route at HEAD ends with seven markers above the timer
-  wheel and at bank 1's pins, two of them shorts. Routing again on a routed
-  database stops with DRT-1231 on the pin of a register that nothing
-  touched, even when only the markers' six nets lose their wires, although
-  `pin_access` alone finds an access point for every pin; a whole-block
-  route takes three hours on the partition.
-- The partition's clock slew at HEAD is 60.4 ps at TT at four pins, against
-  60 ps.
-- The top at HEAD misses setup by 10.6 ps at SS on a request count into an
-  inbound detour's clock gate, which its hold round's clock swaps worsened
-  from 8.0 ps, and has six slew pins at the inputs of the repair's wire
-  buffers.
-- The top was built on the partition's tree views, whose latency and
+- The partition's route ends with two M4 shorts of bank 1's `read_data[88]`
+  with its SRAM and a V3 cut spacing on a gated-clock root. Routing again
+  on a routed database stopped with DRT-1231 on the pin of a register that
+  nothing touched in earlier rounds, and a whole-block route takes three
+  hours on the partition.
+- The partition's clock slew is 60.4 ps at TT at four pins, against 60 ps.
+- The top misses setup by 10.6 ps at SS on a request count into an inbound
+  detour's clock gate, its port skew is 44.9 ps at SS, and six pins at the
+  inputs of the repair's wire buffers are over the slew limit.
+- The top is built on the partition's tree views, whose latency and
   clock-to-output differ from the final views; a top built on the final
   views repairs the boundary's hold before routing (such a top at 9eaf5f5
   reached global routing with 0 overflow), but it has not been routed.
@@ -206,5 +181,4 @@ integration notes in `doc/integration.rst`. Run records are in `runs/`.
   delay calculator's earliest arrival steps at 4.0 fF.
 - The holding queue has `QUEUE_DEPTH` + 8 entries and the top is 1.29:1
   (`signoff/pending`, `queue_depth` and `top_aspect`).
-- `make signoff` from a clean checkout has not run. `make handoff` ran on
-  the results of record.
+- `make handoff` has not run on this build.
