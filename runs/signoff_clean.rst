@@ -121,3 +121,13 @@ The top
 - Hold passes at every corner (+5.4 ps at SS, +1.6 ps at FF). Clock slew
   47.9 ps, routing, DRC and LVS pass. IR drop 1.28%, power 170.5 mW.
 - The level check is open on the partition's verdict.
+
+With the new rows
+-----------------
+
+With ``signoff/pending`` as it now stands, partial runs on the same build
+(``--only routing,drc,slack,clocks,electrical`` on the partition, ``--only
+slack,clocks,electrical,levels`` on the top, each with its own ``--out``)
+read the failing checks as OPEN and pass drc, slack and electrical on the
+partition. A whole run with these rows has not been made; the top's level
+check reads the partition's report of ``make signoff``, which says FAIL.
